@@ -1,0 +1,6 @@
+# ============================================================================
+# exedra_llr.toml : sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/exedra_llr.limits.toml"
+design  = "design.json"
