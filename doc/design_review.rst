@@ -1,0 +1,74 @@
+..
+   ============================================================================
+   design_review.rst : faults found in the plan and their fixes
+   ============================================================================
+
+##############################
+Exedra-LLR design review
+##############################
+
+1 Scope
+=======
+
+The plan was reviewed twice before design work by reviewers who had only the
+requirements and the plan. Each finding below is a failing case worked
+through the plan, with its severity, the change made, and the test or run
+that covers it. Findings R1 to R11 come from the first review and R12 to R17
+from the second. Test names refer to the runs of the top-level testbench
+(``+test=NAME``) and to the protocol models of ``make model``.
+
+2 Findings
+==========
+
+The findings are listed below.
+
+.. table:: Review findings
+
+   ==== ============================================================ ======== ============================================================ ==========================================
+   ID   Failing case                                                 Severity Fix                                                          Covered by
+   ==== ============================================================ ======== ============================================================ ==========================================
+   R1   A context bank written two cycles after its read loses an    high     The update stage drives the bank write port directly, so the  pipeline model; ``alternating``
+        update: flits (s0,v3), (s1,v3), (s0,v3) lose one tx-sent              write lands at the end of the update cycle and only the
+        increment, and alternating credit returns lose credits.               previous update needs a bypass.
+   R2   Two units read one bank in one cycle: 1.78 reads per core    high     Each bank has one owner. Credit balances and return counts    pipeline model; ``workload``
+        cycle on one read port at full rate.                                  are registers. Banks are tx-limit, tx-sent, rx-freed and
+                                                                              rx-delivered.
+   R3   An ACK handshake needs a round trip before it carries a new  high     The cumulative ACK crosses Gray-coded through a two-flop      ``ack_turnaround``
+        value, giving 25.1 ns turnaround under steady traffic.                synchronizer, with NACK and epoch beside it.
+   R4   An rx FIFO entry of 515 bits does not fit 8 x 64 bits.       medium   The CRC is not carried; the entry holds header, payload,      ``workload`` (sw_rx_data check)
+                                                                              sublink and CRC result (483 bits). Switch bytes 54 to 63 are
+                                                                              zero on rx and ignored on tx.
+   R5   A replayed flit carrying the credit count of when it was     high     Credit fields are written as a flit enters the tx FIFO, for   message model; ``errors``
+        built set the peer's limit back and overstated its credit.            new and replayed flits. A limit is taken only when ahead, an
+                                                                              ACK only inside the outstanding range.
+   R6   A one-bit epoch hides an even number of errors, so a burst   medium   The epoch is 4 bits, every bad CRC in RUN advances it, and    message model; ``errors``
+        hitting replayed flits leaves the sublink on its timer.               the transmitter replays on any change.
+   R7   A sublink whose peer stops acknowledging takes every         medium   Each of N sublinks holds at most 16/N segments of its own     ``silent_peer``
+        segment, and the healthy sublinks stop.                               pair, and its window is 32 (16/N - 1) flits.
+   R8   A reset of one fast domain restarts local records while the  high     Init and init acknowledge flits; data and grants wait until   message model; ``resets``
+        peer keeps its own, so flits are dropped silently and a               both directions have completed the exchange.
+        NACK(0) replays from segments that are not held.
+   R9   Both OCCs pulse on every capture, so crossing flops capture  high     Per-OCC enables; a pattern pulses one fast domain.            OCC netlist simulation
+        values that depend on the PLLs' phase.
+   R10  The PCS output budget seemed to absorb the link clock        none     Budgets count from the mean clock arrival at the port         sign-off clock check; skew script
+        insertion, leaving -165 ps.                                           registers. The link_clk pin and OCC sit at the south-west
+                                                                              corner to keep their spread small.
+   R11  A credit level with a reserve of 2 SWITCH_STAGES + 2 never   high     The switch gets one grant per flit and sends only on a        ``silent_peer`` (two-buffer phase)
+        rises for a VC whose peer has 8 buffers or fewer.                     granted credit.
+   R12  With one link and traffic on VC 0 only, grants to idle VCs   high     VC credits come from the peer's balance alone. Window and     ``review`` phase a
+        reserve every tx FIFO place and VC 0 hangs.                           segment places are a second, per-sublink credit that any VC
+                                                                              can use, and the FIFO takes no part in the grants.
+   R13  Inits still in flight after the exchange restart a sublink   high     A block leaves ACKED only on init acknowledge or control,     message model; ``review`` phase b
+        that already carries data, and data is lost silently.                 which the peer sends only after leaving INIT. Init in ACKED
+                                                                              causes no restart.
+   R14  One ready bit stops every sublink when one peer restarts or  medium   ``sw_tx_ready`` has one bit per sublink, and a low bit        ``review`` phase c
+        is unplugged, and loses their credits.                                cancels only that sublink's credits.
+   R15  A restart gives the peer full credit while the switch's      high     INIT waits until delivered minus freed reaches zero, and the  message model; ``review`` phase d
+        receive buffers are still full, so they overrun.                      counts survive the restart.
+   R16  A credit return lost on an idle sublink is never sent        high     Every count is sent again in rotation, idle sublinks send     message model; ``review`` phase e
+        again, and the VC hangs.                                              refresh control flits, and idle link-side flits repeat the
+                                                                              last credit field.
+   R17  Replay and outstanding grants claim the same tx FIFO         high     The FIFO write is always conditional on a free place. A flit  ``review`` phase f
+        places, and a late flit overwrites an entry being sent.               that finds none goes to the replay buffer alone and the
+                                                                              reader copies it in order.
+   ==== ============================================================ ======== ============================================================ ==========================================
