@@ -78,8 +78,9 @@ backpressure. A flit whose sublink is not active in the link mode, or that
 arrives while link_clk or core_clk logic is in reset, is discarded.
 
 ``pcs_tx_valid`` is high in every link cycle while both fast domains are out
-of reset, and low otherwise. Each flit is the one that section 6 of the
-specification gives for the slot's sublink.
+of reset, except in the slots of a sublink for which no flit has been
+written since the reset, and low otherwise. Each flit is the one that
+section 6 of the specification gives for the slot's sublink.
 
 1.3 Switch side
 ---------------

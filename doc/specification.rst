@@ -66,6 +66,20 @@ The ack, nack, epoch and credit fields are valid in data and control flits
 only. Init and init acknowledge flits carry zero in them, and the receiver
 ignores them there.
 
+Init, init acknowledge and control flits carry two more fields in their
+payload, which is otherwise zero. They are listed below. Data flits carry
+neither.
+
+.. table:: Fields in the payload of init, init acknowledge and control flits
+
+   ========== ========= ===== ===============================================
+   Bits       Field     Width Meaning
+   ========== ========= ===== ===============================================
+   7:0        tag       8     the sender's current tag
+   15:8       echo      8     the peer tag that the sender last took; zero in
+                              init flits
+   ========== ========= ===== ===============================================
+
 2.2 Switch flit
 ---------------
 
@@ -90,37 +104,51 @@ received limit ``n`` is ahead of the stored limit ``m`` when the distance from
 ------------------
 
 Each sublink has one state machine in the core clock domain. Its states are
-listed below. The state also decides the kind of the flits that the link side
-sends when the sublink has nothing queued.
+listed below.
 
 .. table:: Sublink states
 
    ======= ===== ================================================ ==============
-   State   Code  Behaviour                                        Idle flit sent
+   State   Code  Behaviour                                        Flit kind sent
    ======= ===== ================================================ ==============
    INIT    0     records restarted; no data, no grants            init
    ACKED   1     the peer's restart is known; no data, no grants  init ack
    RUN     3     data, ACKs and credit grants                     control
    ======= ===== ================================================ ==============
 
+Each end names its current life with an 8-bit tag, which init, init
+acknowledge and control flits carry (section 2.1). The tag advances by one
+in the first cycle after a reset and at every restart. Its register is not
+reset, so that a new life does not reuse the tag of an earlier one whose
+flits may still be on the link. Each sublink also keeps the peer tag, the
+tag of the peer's life that it last took.
+
 The transitions are listed below. A restart returns the sublink's sequence,
 ACK, segment and credit records to their reset values (section 3.7).
+Taking a flit's tag stores it as the peer tag. Flits that the table does not
+name are discarded and counted.
 
 .. table:: Sublink state transitions
 
-   ========== ============================================ ========== =========
-   From       Event                                        To         Restart
-   ========== ============================================ ========== =========
-   any        reset of either fast domain, or CTRL write   INIT       yes
-   INIT       init or init ack received, occupancy zero    ACKED      no
-   ACKED      init ack or control received                 RUN        no
-   ACKED      init received                                ACKED      no
-   RUN        init received                                ACKED      yes
-   RUN        init ack received                            RUN        no
-   ========== ============================================ ========== =========
+   ====== ======================================== ======== ============================
+   From   Event                                    To       Action
+   ====== ======================================== ======== ============================
+   any    reset of either fast domain, CTRL write  INIT     restart
+   INIT   init                                     ACKED    take the tag
+   INIT   init ack whose echo is the own tag       ACKED    take the tag
+   ACKED  init                                     ACKED    take the tag
+   ACKED  init ack or control whose echo is the    RUN      take the tag
+          own tag
+   RUN    init                                     ACKED    restart, take the tag
+   RUN    init ack or control whose tag differs    ACKED    restart, take the tag
+          from the peer tag
+   RUN    control whose tag is the peer tag        RUN      take the header fields
+   RUN    data                                     RUN      section 3.3
+   ====== ======================================== ======== ============================
 
-INIT remembers an init or init acknowledge that arrives while the occupancy is
-not zero, and moves to ACKED as soon as the occupancy reaches zero.
+INIT moves to ACKED only while the occupancy is zero. It remembers an init,
+or an init acknowledge with the right echo, that arrives while the occupancy
+is not zero, and moves to ACKED as soon as the occupancy reaches zero.
 
 Occupancy is the number of flits delivered to the switch on the sublink and
 not yet freed by ``sw_rx_credit_valid`` (section 4.3). INIT waits for it to
@@ -130,18 +158,15 @@ reset of core_clk. The switch must therefore have drained its receive buffers
 before ``core_rst_n`` is released.
 
 A block sends init acknowledge only in ACKED, and control and data only in
-RUN, so a block that sees either kind knows that the peer has left INIT. All
-of the peer's init flits were sent before it, and the link keeps order, so no
-older init can arrive afterwards and restart a sublink that already carries
-data. Init received in ACKED causes no restart, because nothing has been
-exchanged since the last one. Init acknowledge received in RUN is a late copy
-and is ignored.
-
-On a restart from RUN the state moves to ACKED four core cycles before the
-records return to zero, so that the link side stops placing the ACK record in
-flits before it changes. The state crosses to the link side two bits wide and
-changes one bit at a time, because RUN reaches INIT only through a reset,
-which stops the link side as well.
+RUN, so a block that sees either kind with its own tag in the echo knows that
+the peer has taken its current init and left INIT. All of the peer's init
+flits of that life were sent before it, and the link keeps order, so no older
+init can arrive afterwards and restart a sublink that already carries data.
+The echo test also rejects init acknowledge and control flits that the peer
+sent to an earlier life of this end. Init received in ACKED causes no
+restart, because nothing has been exchanged since the last one. An init
+acknowledge or control flit in RUN that carries a new tag shows that the
+peer has restarted and its init was lost, so the sublink restarts.
 
 3.2 Transmitter
 ---------------
@@ -163,6 +188,12 @@ copies flits from ``send_seq`` up to ``next_seq - 1`` in order, using cycles in
 which neither the replay buffer pair nor the FIFO write port is taken by an
 accepted flit.
 
+The core side also writes every init, init acknowledge and control flit into
+the partition, with the kind that the state gives, the own tag and the peer
+tag as echo: one when the sublink enters a state, one in RUN when a credit
+count is pending and the partition is empty, and one whenever the partition
+has been empty for REFRESH_INTERVAL core cycles.
+
 The credit fields of a flit are filled as it enters the tx crossing FIFO, for
 new and replayed flits alike. The ack, nack and epoch fields are filled on the
 link side as the flit leaves the FIFO, from the latest values that have
@@ -180,8 +211,9 @@ follows, in this order.
    flag was already set. It is then discarded and counted.
 2. A flit whose sublink is not active in the current link mode is discarded
    and counted.
-3. Init and init acknowledge flits drive the state machine (section 3.1).
-4. In any state but RUN, data and control flits are discarded and counted.
+3. Init, init acknowledge and control flits drive the state machine
+   (section 3.1).
+4. In any state but RUN, data flits are discarded and counted.
 5. In RUN, the ack, nack and epoch fields of every data and control flit are
    taken by the transmitter (section 3.4), and its credit fields by the credit
    logic (section 4.2). This includes data flits that are dropped for their
@@ -269,7 +301,8 @@ half of the sequence space, so the ACK test of section 3.4 is exact.
 A restart sets, for its sublink: ``next_seq``, ``oldest``, ``send_seq`` and
 ``expected`` to zero; the drop flag, the epoch and the last served epoch to
 zero; every segment to free; the place balance to ``W``; every VC credit
-balance and stored credit limit to zero; every pending credit return to set.
+balance and stored credit limit to zero; every pending credit return to set. The
+tag advances.
 The cumulative return counts are set to RX_BUFFERS when the sublink enters
 ACKED. The statistics held in the context banks and the event counters of the
 register file are not restarted.
@@ -340,9 +373,9 @@ pending, the next VC in rotation, so that every count is sent again at
 regular intervals even when nothing changes. When a sublink in RUN has an
 empty partition and either a pending count or REFRESH_INTERVAL core cycles
 without a written flit, the block writes a control flit that carries one
-count. On the link side, control flits sent in slots with nothing queued
-repeat the credit fields of the last flit sent on the sublink, so a lost
-header never loses a credit and a repeat never reads as new credit.
+count. On the link side, a slot with nothing queued repeats the last init,
+init acknowledge or control flit sent on the sublink, so a lost header never
+loses a credit and a repeat never reads as new credit.
 
 5 Clocks, resets and modes
 ==========================
@@ -459,12 +492,20 @@ scan_clk and either fast clock are false.
 6 Link mode and slot calendar
 =============================
 
-CTRL.LINK_MODE selects one link, two sublinks or four. The tx side sends one
-flit in every link cycle while the block runs. Cycle ``c`` of the slot
-calendar belongs to sublink ``c mod N``. In its slot, a sublink in RUN sends
-the oldest entry of its FIFO partition, or a control flit if the partition is
-empty. A sublink in INIT or ACKED sends init or init acknowledge, and discards
-its partition's entries unsent. ``pcs_tx_sublink`` names the slot's owner.
+CTRL.LINK_MODE selects one link, two sublinks or four. Cycle ``c`` of the
+slot calendar belongs to sublink ``c mod N``, and ``pcs_tx_sublink`` names
+the slot's owner. In its slot a sublink sends the oldest entry of its FIFO
+partition. If the partition is empty, it repeats the last init, init
+acknowledge or control flit sent on the sublink. Data and control flits get
+the ack, nack and epoch fields from the ACK crossing as they leave, and init
+and init acknowledge flits carry zero there. After a reset a sublink sends
+nothing until the core side has written its first flit, and
+``pcs_tx_valid`` is low in its slots until then.
+
+Data flits that are still in a partition when the sublink restarts are sent
+as usual. The peer is then in INIT or ACKED, because it sent the init that
+caused the restart, and discards them. The init acknowledge that follows
+them is written after them, so the peer cannot reach RUN before they pass.
 
 On the rx side the PCS may present a flit in any cycle, for any sublink.
 
@@ -486,7 +527,7 @@ The units are listed below from west to east, with their clocks.
    PCS transmit    link    slot calendar, partition read, ACK fields, CRC-32
                            generation in two stages, output registers
    Crossing FIFOs  both    eight fakeregfile_64x64 each way, Gray pointers
-   ACK crossing    both    ACK, NACK, epoch and state of each sublink
+   ACK crossing    both    ACK, NACK and epoch of each sublink
    Context engine  core    four banks, credit balances and grants, return counts
    Tx accept       core    sequence numbering, header build, FIFO write
    Replay manager  core    four fakeram7_256x256, segment table, replay reader
