@@ -139,16 +139,20 @@ name are discarded and counted.
    ACKED  init                                     ACKED    take the tag
    ACKED  init ack or control whose echo is the    RUN      take the tag
           own tag
-   RUN    init                                     ACKED    restart, take the tag
-   RUN    init ack or control whose tag differs    ACKED    restart, take the tag
-          from the peer tag
+   RUN    init                                     INIT     restart, take and remember
+                                                            the tag
+   RUN    init ack or control whose tag differs    INIT     restart, take and remember
+          from the peer tag                                 the tag
    RUN    control whose tag is the peer tag        RUN      take the header fields
    RUN    data                                     RUN      section 3.3
    ====== ======================================== ======== ============================
 
 INIT moves to ACKED only while the occupancy is zero. It remembers an init,
 or an init acknowledge with the right echo, that arrives while the occupancy
-is not zero, and moves to ACKED as soon as the occupancy reaches zero.
+is not zero, and moves to ACKED as soon as the occupancy reaches zero. A
+restart from RUN enters INIT with the peer's init remembered, so that the
+switch buffers still holding flits of the old life are freed before the new
+return counts go out.
 
 Occupancy is the number of flits delivered to the switch on the sublink and
 not yet freed by ``sw_rx_credit_valid`` (section 4.3). INIT waits for it to
@@ -166,7 +170,9 @@ The echo test also rejects init acknowledge and control flits that the peer
 sent to an earlier life of this end. Init received in ACKED causes no
 restart, because nothing has been exchanged since the last one. An init
 acknowledge or control flit in RUN that carries a new tag shows that the
-peer has restarted and its init was lost, so the sublink restarts.
+peer has restarted and its init was lost, so the sublink restarts. A control
+flit that moves ACKED to RUN is not taken further, so its ACK and credit
+fields count from the next flit.
 
 3.2 Transmitter
 ---------------
@@ -242,6 +248,11 @@ A received ACK value ``a`` is accepted when the distance from ``oldest`` to
 ``a`` is at most the distance from ``oldest`` to ``next_seq``. ``oldest``
 then becomes ``a``, and the places of the acknowledged flits are freed
 (section 4.1). Other values are ignored and counted.
+
+When the accepted ACK moves ``oldest`` past ``send_seq``, ``send_seq``
+moves to the new ``oldest`` too. This happens when flits that a timer rewind
+is about to send again are acknowledged first, and it keeps the replay
+reader from copying flits whose places were freed.
 
 After the ACK is taken, a set NACK flag whose epoch differs from the last one
 served rewinds ``send_seq`` to ``oldest`` and records the epoch as served. The

@@ -105,12 +105,18 @@ module llr_switch_retime #(
     logic [GRANT_WIDTH-1:0] grant_register;
 
     // flit clock gates
-    llr_clock_gate u_tx_gate (
-      .clk         (clk),
-      .enable      (tx_flit_valid[stage]),
-      .test_enable (scan_enable),
-      .gated_clk   (tx_flit_clock)
-    );
+    // The first tx stage samples the pins on every cycle, so that no pin
+    // drives a clock gate enable ahead of the clock tree.
+    if (stage == 0) begin : g_tx_pin_stage
+      assign tx_flit_clock = clk;
+    end else begin : g_tx_gated_stage
+      llr_clock_gate u_tx_gate (
+        .clk         (clk),
+        .enable      (tx_flit_valid[stage]),
+        .test_enable (scan_enable),
+        .gated_clk   (tx_flit_clock)
+      );
+    end
 
     llr_clock_gate u_rx_gate (
       .clk         (clk),
