@@ -195,7 +195,7 @@ module llr_replay_buffer (
     end
 
     always_ff @(posedge clk) begin
-      if (write_here) begin
+      if (!rst && write_here) begin
         assert (!read_here);
       end
     end

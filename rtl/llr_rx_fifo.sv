@@ -64,7 +64,7 @@ module llr_rx_fifo (
   assign full           = write_gray == {~read_gray_seen[6:5], read_gray_seen[4:0]};
 
   always_ff @(posedge link_clk) begin
-    if (write_enable) begin
+    if (!link_rst && write_enable) begin
       assert (!full);
     end
   end

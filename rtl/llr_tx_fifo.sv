@@ -123,7 +123,7 @@ module llr_tx_fifo (
 
     // no write into a full partition
     always_ff @(posedge core_clk) begin
-      if (write_here) begin
+      if (!core_rst && write_here) begin
         assert (gap != core_half);
       end
     end

@@ -1,0 +1,1457 @@
+// ============================================================================
+// exedra_llr_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module exedra_llr_tb;
+
+  import llr_model_pkg::*;
+  import llr_bench_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] ADDRESS_ID               = 16'h0000;
+  localparam logic [15:0] ADDRESS_CTRL             = 16'h0004;
+  localparam logic [15:0] ADDRESS_RX_BUFFERS       = 16'h0008;
+  localparam logic [15:0] ADDRESS_REPLAY_TIMEOUT   = 16'h000C;
+  localparam logic [15:0] ADDRESS_REFRESH_INTERVAL = 16'h0010;
+  localparam logic [15:0] ADDRESS_STATUS           = 16'h0020;
+  localparam logic [15:0] ADDRESS_TX_SEQ           = 16'h0030;
+  localparam logic [15:0] ADDRESS_RX_SEQ           = 16'h0040;
+  localparam logic [15:0] ADDRESS_COUNT            = 16'h0100;
+  localparam logic [15:0] ADDRESS_RESTARTS         = 16'h0180;
+  localparam logic [15:0] ADDRESS_BANK             = 16'h1000;
+
+  localparam logic [31:0] RESET_ID               = 32'h4C4C_5201;
+  localparam logic [31:0] RESET_RX_BUFFERS       = 32'h0000_0020;
+  localparam logic [31:0] RESET_REPLAY_TIMEOUT   = 32'h0000_0400;
+  localparam logic [31:0] RESET_REFRESH_INTERVAL = 32'h0000_0020;
+
+  localparam int COUNT_CRC_ERRORS      = 0;
+  localparam int COUNT_SEQ_ERRORS      = 1;
+  localparam int COUNT_NACK_REPLAYS    = 2;
+  localparam int COUNT_TIMER_REPLAYS   = 3;
+  localparam int COUNT_ACKS_IGNORED    = 4;
+  localparam int COUNT_CREDITS_IGNORED = 5;
+  localparam int COUNT_TX_DISCARDED    = 6;
+  localparam int COUNT_RX_DISCARDED    = 7;
+
+  localparam int BANK_TX_LIMIT     = 0;
+  localparam int BANK_TX_SENT      = 1;
+  localparam int BANK_RX_FREED     = 2;
+  localparam int BANK_RX_DELIVERED = 3;
+
+  // a core reset lasts 32 cycles past its pin, plus the synchronizer
+  localparam int RESET_STRETCH = 40;
+
+  // Loaded slots of the link per 1000 link cycles, of which each of N
+  // sublinks carries its Nth part
+  localparam int SLOTS_PER_KCYCLE = 999;
+
+  // ACK turnaround limit, and the partner's latency from the pcs_tx pins
+  // back to the pcs_rx pins at zero link delay and immediate freeing, in ns
+  localparam int TURNAROUND_LIMIT_NS = 24;
+  localparam int PARTNER_LATENCY     = 8;
+
+  localparam logic [1:0] MODE_ONE  = 2'd0;
+  localparam logic [1:0] MODE_TWO  = 2'd1;
+  localparam logic [1:0] MODE_FOUR = 2'd2;
+
+  // ==========================================================================
+  // Clocks, resets and test inputs
+  // ==========================================================================
+
+  real  core_period_ns = 0.8888;
+  real  link_period_ns = 1.0;
+  real  cfg_period_ns  = 10.0;
+  real  scan_period_ns = 10.0;
+
+  logic core_clk   = 1'b0;
+  logic link_clk   = 1'b0;
+  logic cfg_clk    = 1'b0;
+  logic scan_clk   = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic cfg_rst_n  = 1'b0;
+
+  logic        test_mode   = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic        occ_core_en = 1'b0;
+  logic        occ_link_en = 1'b0;
+  logic [15:0] scan_in     = 16'd0;
+  logic [15:0] scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.8888;
+    end
+  end
+
+  initial begin
+    #0.1;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.3;
+    forever #(link_period_ns / 2.0) link_clk = ~link_clk;
+  end
+
+  initial begin
+    #0.7;
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    #1.1;
+    forever #(scan_period_ns / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // ==========================================================================
+  // Block
+  // ==========================================================================
+
+  logic         pcs_rx_valid;
+  logic [1:0]   pcs_rx_sublink;
+  logic [511:0] pcs_rx_data;
+  logic         pcs_tx_valid;
+  logic [1:0]   pcs_tx_sublink;
+  logic [511:0] pcs_tx_data;
+  logic         sw_tx_valid;
+  logic [1:0]   sw_tx_sublink;
+  logic [3:0]   sw_tx_vc;
+  logic [511:0] sw_tx_data;
+  logic [3:0]   sw_tx_ready;
+  logic         sw_tx_credit_valid;
+  logic [1:0]   sw_tx_credit_sublink;
+  logic [3:0]   sw_tx_credit_vc;
+  logic         sw_tx_place_valid;
+  logic [1:0]   sw_tx_place_sublink;
+  logic         sw_rx_valid;
+  logic [1:0]   sw_rx_sublink;
+  logic [3:0]   sw_rx_vc;
+  logic [511:0] sw_rx_data;
+  logic         sw_rx_credit_valid;
+  logic [1:0]   sw_rx_credit_sublink;
+  logic [3:0]   sw_rx_credit_vc;
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic         reg_err;
+  logic [31:0]  reg_rdata;
+
+  exedra_llr dut (
+    .pcs_rx_valid         (pcs_rx_valid),
+    .pcs_rx_sublink       (pcs_rx_sublink),
+    .pcs_rx_data          (pcs_rx_data),
+    .pcs_tx_valid         (pcs_tx_valid),
+    .pcs_tx_sublink       (pcs_tx_sublink),
+    .pcs_tx_data          (pcs_tx_data),
+    .sw_tx_valid          (sw_tx_valid),
+    .sw_tx_sublink        (sw_tx_sublink),
+    .sw_tx_vc             (sw_tx_vc),
+    .sw_tx_data           (sw_tx_data),
+    .sw_tx_ready          (sw_tx_ready),
+    .sw_tx_credit_valid   (sw_tx_credit_valid),
+    .sw_tx_credit_sublink (sw_tx_credit_sublink),
+    .sw_tx_credit_vc      (sw_tx_credit_vc),
+    .sw_tx_place_valid    (sw_tx_place_valid),
+    .sw_tx_place_sublink  (sw_tx_place_sublink),
+    .sw_rx_valid          (sw_rx_valid),
+    .sw_rx_sublink        (sw_rx_sublink),
+    .sw_rx_vc             (sw_rx_vc),
+    .sw_rx_data           (sw_rx_data),
+    .sw_rx_credit_valid   (sw_rx_credit_valid),
+    .sw_rx_credit_sublink (sw_rx_credit_sublink),
+    .sw_rx_credit_vc      (sw_rx_credit_vc),
+    .reg_req              (reg_req),
+    .reg_we               (reg_we),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_err              (reg_err),
+    .reg_rdata            (reg_rdata),
+    .core_clk             (core_clk),
+    .link_clk             (link_clk),
+    .cfg_clk              (cfg_clk),
+    .scan_clk             (scan_clk),
+    .core_rst_n           (core_rst_n),
+    .link_rst_n           (link_rst_n),
+    .cfg_rst_n            (cfg_rst_n),
+    .test_mode            (test_mode),
+    .scan_en              (scan_en),
+    .occ_core_en          (occ_core_en),
+    .occ_link_en          (occ_link_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  // ==========================================================================
+  // Link partner, switch, model and monitors
+  // ==========================================================================
+
+  peer_config_t   peer_settings   = PEER_DEFAULT;
+  switch_config_t switch_settings = SWITCH_DEFAULT;
+  fault_config_t  to_dut_faults   [2];
+  fault_config_t  from_dut_faults [2];
+  logic           armed            = 1'b0;
+  logic [1:0]     link_mode        = MODE_ONE;
+  int             rx_buffers       = 32;
+  logic           check_calendar   = 1'b0;
+  logic           check_continuity = 1'b0;
+  logic           measure          = 1'b0;
+  real            turnaround_limit_ns = 0.0;
+
+  // Flops start at random values, so the outputs are judged only once the
+  // resets, low from the start, have acted in every domain.
+  initial begin
+    #45.0;
+    armed = 1'b1;
+  end
+
+  initial begin
+    for (int r = 0; r < 2; r++) begin
+      to_dut_faults[r]   = FAULT_IDLE;
+      from_dut_faults[r] = FAULT_IDLE;
+    end
+  end
+
+  logic         peer_accept_valid;
+  logic [1:0]   peer_accept_sublink;
+  logic [3:0]   peer_accept_vc;
+  logic [31:0]  peer_accept_id;
+  logic         peer_deliver_valid;
+  logic [1:0]   peer_deliver_sublink;
+  logic [3:0]   peer_deliver_vc;
+  logic [431:0] peer_deliver_payload;
+  logic [3:0]   peer_restart;
+  int           peer_occupancy [4][16];
+  int           peer_balance   [4][16];
+  int           peer_buffers   [4];
+
+  logic         switch_accept_valid;
+  logic [1:0]   switch_accept_sublink;
+  logic [3:0]   switch_accept_vc;
+  logic [31:0]  switch_accept_id;
+  logic [3:0]   switch_ready_fall;
+  logic         switch_deliver_valid;
+  logic [1:0]   switch_deliver_sublink;
+  logic [3:0]   switch_deliver_vc;
+  logic [431:0] switch_deliver_payload;
+  int           switch_occupancy     [4][16];
+  int           switch_vc_credits    [4][16];
+  int           switch_place_credits [4];
+
+  llr_peer #(.SOURCE_DIRECTION(DIRECTION_RX)) peer (
+    .clk              (link_clk),
+    .settings         (peer_settings),
+    .faults_to_dut    (to_dut_faults),
+    .faults_from_dut  (from_dut_faults),
+    .link_out_valid   (pcs_rx_valid),
+    .link_out_sublink (pcs_rx_sublink),
+    .link_out_data    (pcs_rx_data),
+    .link_in_valid    (pcs_tx_valid),
+    .link_in_sublink  (pcs_tx_sublink),
+    .link_in_data     (pcs_tx_data),
+    .accept_valid     (peer_accept_valid),
+    .accept_sublink   (peer_accept_sublink),
+    .accept_vc        (peer_accept_vc),
+    .accept_id        (peer_accept_id),
+    .deliver_valid    (peer_deliver_valid),
+    .deliver_sublink  (peer_deliver_sublink),
+    .deliver_vc       (peer_deliver_vc),
+    .deliver_payload  (peer_deliver_payload),
+    .restart_event    (peer_restart),
+    .occupancy        (peer_occupancy),
+    .balance          (peer_balance),
+    .buffers          (peer_buffers)
+  );
+
+  llr_switch switch_model (
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .armed                (armed),
+    .settings             (switch_settings),
+    .sw_tx_valid          (sw_tx_valid),
+    .sw_tx_sublink        (sw_tx_sublink),
+    .sw_tx_vc             (sw_tx_vc),
+    .sw_tx_data           (sw_tx_data),
+    .sw_tx_ready          (sw_tx_ready),
+    .sw_tx_credit_valid   (sw_tx_credit_valid),
+    .sw_tx_credit_sublink (sw_tx_credit_sublink),
+    .sw_tx_credit_vc      (sw_tx_credit_vc),
+    .sw_tx_place_valid    (sw_tx_place_valid),
+    .sw_tx_place_sublink  (sw_tx_place_sublink),
+    .sw_rx_valid          (sw_rx_valid),
+    .sw_rx_sublink        (sw_rx_sublink),
+    .sw_rx_vc             (sw_rx_vc),
+    .sw_rx_data           (sw_rx_data),
+    .sw_rx_credit_valid   (sw_rx_credit_valid),
+    .sw_rx_credit_sublink (sw_rx_credit_sublink),
+    .sw_rx_credit_vc      (sw_rx_credit_vc),
+    .accept_valid         (switch_accept_valid),
+    .accept_sublink       (switch_accept_sublink),
+    .accept_vc            (switch_accept_vc),
+    .accept_id            (switch_accept_id),
+    .ready_fall           (switch_ready_fall),
+    .deliver_valid        (switch_deliver_valid),
+    .deliver_sublink      (switch_deliver_sublink),
+    .deliver_vc           (switch_deliver_vc),
+    .deliver_payload      (switch_deliver_payload),
+    .occupancy            (switch_occupancy),
+    .vc_credits           (switch_vc_credits),
+    .place_credits        (switch_place_credits)
+  );
+
+  llr_reference reference (
+    .core_clk               (core_clk),
+    .link_clk               (link_clk),
+    .switch_accept_valid    (switch_accept_valid),
+    .switch_accept_sublink  (switch_accept_sublink),
+    .switch_accept_vc       (switch_accept_vc),
+    .switch_accept_id       (switch_accept_id),
+    .switch_ready_fall      (switch_ready_fall),
+    .peer_deliver_valid     (peer_deliver_valid),
+    .peer_deliver_sublink   (peer_deliver_sublink),
+    .peer_deliver_vc        (peer_deliver_vc),
+    .peer_deliver_payload   (peer_deliver_payload),
+    .peer_accept_valid      (peer_accept_valid),
+    .peer_accept_sublink    (peer_accept_sublink),
+    .peer_accept_vc         (peer_accept_vc),
+    .peer_accept_id         (peer_accept_id),
+    .peer_restart           (peer_restart),
+    .switch_deliver_valid   (switch_deliver_valid),
+    .switch_deliver_sublink (switch_deliver_sublink),
+    .switch_deliver_vc      (switch_deliver_vc),
+    .switch_deliver_payload (switch_deliver_payload),
+    .link_mode              (link_mode),
+    .rx_buffers             (rx_buffers),
+    .switch_occupancy       (switch_occupancy),
+    .switch_vc_credits      (switch_vc_credits),
+    .switch_place_credits   (switch_place_credits),
+    .peer_occupancy         (peer_occupancy),
+    .peer_balance           (peer_balance),
+    .peer_buffers           (peer_buffers)
+  );
+
+  llr_link_monitor monitor (
+    .clk                 (link_clk),
+    .armed               (armed),
+    .link_mode           (link_mode),
+    .check_calendar      (check_calendar),
+    .check_continuity    (check_continuity),
+    .measure             (measure),
+    .turnaround_limit_ns (turnaround_limit_ns),
+    .pcs_rx_valid        (pcs_rx_valid),
+    .pcs_rx_sublink      (pcs_rx_sublink),
+    .pcs_rx_data         (pcs_rx_data),
+    .pcs_tx_valid        (pcs_tx_valid),
+    .pcs_tx_sublink      (pcs_tx_sublink),
+    .pcs_tx_data         (pcs_tx_data)
+  );
+
+  llr_register_driver registers (
+    .clk       (cfg_clk),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_err   (reg_err),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Sequencer helpers
+  // ==========================================================================
+
+  typedef struct {
+    int unsigned tx [4];
+    int unsigned rx [4];
+  } snapshot_t;
+
+  string test_name;
+  real   watchdog_ns = 40000.0;
+  int    falls_mark    [4];
+  int    restarts_mark [4];
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %0.3f ns: %s", $realtime, message);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // a sublink outside the link mode never runs
+  always @(posedge core_clk) begin
+    for (int s = sublinks_of(link_mode); s < 4; s++) begin
+      if (check_calendar && sw_tx_ready[s]) begin
+        fail($sformatf("sw_tx_ready[%0d] high in a mode of %0d sublinks", s, sublinks_of(link_mode)));
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+      end
+    end
+  end
+
+  task automatic link_cycles(input int count);
+    repeat (count) @(posedge link_clk);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic cfg_cycles(input int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  // registers
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data);
+    bit err;
+    registers.access(1'b0, address, 32'd0, data, err);
+    if (err) begin
+      fail($sformatf("read of %04h failed", address));
+    end
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          err;
+    registers.access(1'b1, address, data, unused, err);
+    if (err) begin
+      fail($sformatf("write of %08h to %04h failed", data, address));
+    end
+  endtask
+
+  task automatic register_expect(input logic [15:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s at %04h reads %08h, %08h expected", what, address, data, expected));
+    end
+  endtask
+
+  task automatic register_refused(input bit write, input logic [15:0] address,
+                                  input logic [31:0] data, input string what);
+    logic [31:0] rdata;
+    bit          err;
+    registers.access(write, address, data, rdata, err);
+    if (!err) begin
+      fail($sformatf("%s of %04h (%s) accepted", write ? "write" : "read", address, what));
+    end
+    if (!write && rdata !== 32'd0) begin
+      fail($sformatf("failed read of %04h (%s) returns %08h", address, what, rdata));
+    end
+  endtask
+
+  function automatic logic [15:0] count_address(input int s, input int k);
+    return ADDRESS_COUNT + 16'(32 * s + 4 * k);
+  endfunction
+
+  function automatic logic [15:0] bank_address(input int bank, input int s, input int v);
+    return ADDRESS_BANK + 16'(256 * bank + 4 * (16 * s + v));
+  endfunction
+
+  task automatic check_bank(input int bank, input int s, input int v);
+    logic [31:0] expected;
+    case (bank)
+      BANK_TX_LIMIT: expected = {23'd0, peer.return_count[s][v]};
+      BANK_TX_SENT:  expected = switch_model.sent[s][v];
+      BANK_RX_FREED: expected = switch_model.freed[s][v];
+      default:       expected = switch_model.delivered[s][v];
+    endcase
+    register_expect(bank_address(bank, s, v), expected,
+                    $sformatf("BANK[%0d][%0d][%0d]", bank, s, v));
+  endtask
+
+  // faults
+  function automatic fault_config_t fault(input fault_action_t action, input fault_match_t match,
+                                          input int sublink, input int vc, input int skip,
+                                          input int count, input bit burst, input int one_in);
+    fault_config_t rule;
+    rule             = FAULT_IDLE;
+    rule.action      = action;
+    rule.match       = match;
+    rule.any_sublink = sublink < 0;
+    rule.sublink     = 2'(sublink);
+    rule.any_vc      = vc < 0;
+    rule.vc          = 4'(vc);
+    rule.skip        = 16'(skip);
+    rule.count       = 16'(count);
+    rule.burst       = burst;
+    rule.one_in      = 8'(one_in);
+    return rule;
+  endfunction
+
+  task automatic arm_to_dut(input int slot, input fault_config_t rule);
+    rule.tag             = to_dut_faults[slot].tag + 8'd1;
+    to_dut_faults[slot]  = rule;
+  endtask
+
+  task automatic arm_from_dut(input int slot, input fault_config_t rule);
+    rule.tag              = from_dut_faults[slot].tag + 8'd1;
+    from_dut_faults[slot] = rule;
+  endtask
+
+  // traffic
+  task automatic switch_traffic(input logic [3:0] sublinks, input logic [15:0] vcs);
+    for (int s = 0; s < 4; s++) begin
+      switch_settings.source_limit[s] = sublinks[s] ? UNLIMITED : 32'd0;
+      switch_settings.vc_mask[s]      = vcs;
+    end
+  endtask
+
+  task automatic peer_traffic(input logic [3:0] sublinks, input logic [15:0] vcs);
+    for (int s = 0; s < 4; s++) begin
+      peer_settings.source_limit[s] = sublinks[s] ? UNLIMITED : 32'd0;
+    end
+    peer_settings.vc_mask = vcs;
+  endtask
+
+  task automatic stop_traffic();
+    switch_traffic(4'h0, 16'hFFFF);
+    peer_traffic(4'h0, 16'hFFFF);
+  endtask
+
+  function automatic snapshot_t snapshot();
+    snapshot_t taken;
+    for (int s = 0; s < 4; s++) begin
+      taken.tx[s] = monitor.tx_data_total[s];
+      taken.rx[s] = switch_model.rx_total[s];
+    end
+    return taken;
+  endfunction
+
+  function automatic int rate(input int unsigned count, input int cycles);
+    return int'((longint'(count) * 1000) / cycles);
+  endfunction
+
+  // Every active sublink must carry its share of the slots in both directions.
+  task automatic check_rates(input snapshot_t first, input snapshot_t last, input int cycles,
+                             input logic [3:0] sublinks, input int minimum, input string where);
+    for (int s = 0; s < 4; s++) begin
+      if (sublinks[s]) begin
+        $display("  %s: sublink %0d carries %0d tx and %0d rx flits per 1000 link cycles", where, s,
+                 rate(last.tx[s] - first.tx[s], cycles), rate(last.rx[s] - first.rx[s], cycles));
+        if (rate(last.tx[s] - first.tx[s], cycles) < minimum
+            || rate(last.rx[s] - first.rx[s], cycles) < minimum) begin
+          fail($sformatf("%s: sublink %0d below %0d flits per 1000 link cycles", where, s, minimum));
+        end
+      end
+    end
+  endtask
+
+  // link state
+  function automatic bit link_up();
+    for (int s = 0; s < sublinks_of(link_mode); s++) begin
+      if (!switch_model.ready_seen[s] || peer.state[s] != STATE_RUN) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_link_up(input string where);
+    int cycles;
+    cycles = 0;
+    while (!link_up()) begin
+      core_cycles(1);
+      cycles++;
+      if (cycles > 10000) begin
+        for (int s = 0; s < 4; s++) begin
+          $display("  sublink %0d: sw_tx_ready %0b, partner state %0d", s, sw_tx_ready[s], peer.state[s]);
+        end
+        fail($sformatf("%s: link not up after 10000 core cycles", where));
+      end
+    end
+  endtask
+
+  task automatic mark_restarts();
+    for (int s = 0; s < 4; s++) begin
+      falls_mark[s]    = switch_model.ready_falls[s];
+      restarts_mark[s] = peer.restarts[s];
+    end
+  endtask
+
+  task automatic check_restarts(input logic [3:0] expected, input string where);
+    for (int s = 0; s < 4; s++) begin
+      if (switch_model.ready_falls[s] - falls_mark[s] != int'(expected[s])
+          || peer.restarts[s] - restarts_mark[s] != int'(expected[s])) begin
+        fail($sformatf("%s: sublink %0d restarted %0d times at the block and %0d at the partner, %0d expected",
+                       where, s, switch_model.ready_falls[s] - falls_mark[s],
+                       peer.restarts[s] - restarts_mark[s], expected[s]));
+      end
+    end
+  endtask
+
+  // Every run starts from a reset of all three domains, with the partner held
+  // until the link mode is written.
+  task automatic start_block(input logic [1:0] mode);
+    check_calendar       = 1'b0;
+    check_continuity     = 1'b0;
+    core_rst_n           = 1'b0;
+    link_rst_n           = 1'b0;
+    cfg_rst_n            = 1'b0;
+    peer_settings.hold   = 1'b1;
+    #50.0;
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    core_cycles(RESET_STRETCH);
+    if (mode != MODE_ONE) begin
+      register_write(ADDRESS_CTRL, 32'(mode));
+    end
+    link_mode               = mode;
+    peer_settings.link_mode = mode;
+    peer_settings.hold      = 1'b0;
+    wait_link_up("start");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    mark_restarts();
+  endtask
+
+  // The partner is held in reset across the write, so that it neither sees
+  // flits of the old mode nor restarts the block a second time. A sublink
+  // that has sent nothing since the last reset leaves its slots empty until
+  // its first init.
+  task automatic set_mode(input logic [1:0] mode);
+    check_calendar     = 1'b0;
+    check_continuity   = 1'b0;
+    peer_settings.hold = 1'b1;
+    register_write(ADDRESS_CTRL, 32'(mode));
+    link_mode               = mode;
+    peer_settings.link_mode = mode;
+    peer_settings.hold      = 1'b0;
+    wait_link_up("link mode");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    mark_restarts();
+  endtask
+
+  // Waits until the sources have sent up to their limits and every flit
+  // sent is delivered.
+  task automatic wait_delivered(input string where);
+    int cycles;
+    bit done;
+    cycles = 0;
+    do begin
+      link_cycles(16);
+      cycles += 16;
+      done = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        done &= switch_model.source_id[s] >= switch_settings.source_limit[s]
+             && peer.source_id[s] >= peer_settings.source_limit[s]
+             && reference.tx_stream.settled(s) && reference.rx_stream.settled(s);
+      end
+      if (cycles > 10000) begin
+        fail($sformatf("%s: flits not delivered after 10000 link cycles", where));
+      end
+    end while (!done);
+  endtask
+
+  // Stops the sources and lifts every hold, then waits for a quiet link.
+  task automatic drain(input string where);
+    int cycles;
+    stop_traffic();
+    switch_settings.place_hold = 4'h0;
+    switch_settings.free_hold  = '0;
+    peer_settings.free_hold    = 4'h0;
+    peer_settings.silent       = 4'h0;
+    cycles = 0;
+    while (!reference.quiet(1'b0)) begin
+      core_cycles(16);
+      cycles += 16;
+      if (cycles > 12000) begin
+        void'(reference.quiet(1'b1));
+        fail($sformatf("%s: link not quiet after 12000 core cycles", where));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    snapshot_t   first;
+    snapshot_t   last;
+    int unsigned tx;
+    int unsigned rx;
+
+    start_block(MODE_FOUR);
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(1000);
+
+    first = snapshot();
+    link_cycles(10000);
+    last  = snapshot();
+    tx    = 0;
+    rx    = 0;
+    for (int s = 0; s < 4; s++) begin
+      tx += last.tx[s] - first.tx[s];
+      rx += last.rx[s] - first.rx[s];
+      $display("  sublink %0d: %0d tx and %0d rx data flits in 10000 link cycles", s,
+               last.tx[s] - first.tx[s], last.rx[s] - first.rx[s]);
+    end
+    $display("FIGURE tx_flits_per_kcycle %0d", rate(tx, 10000));
+    $display("FIGURE rx_flits_per_kcycle %0d", rate(rx, 10000));
+
+    drain("workload");
+    check_restarts(4'h0, "workload");
+    for (int s = 0; s < 4; s++) begin
+      check_bank(BANK_TX_SENT, s, 0);
+      check_bank(BANK_RX_DELIVERED, s, 15);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: ACK turnaround
+  // ==========================================================================
+
+  task automatic run_ack_turnaround();
+    start_block(MODE_FOUR);
+    peer_settings.free_pacing = 1'b1;
+    monitor.clear_turnaround();
+    turnaround_limit_ns = 0.0;
+    measure             = 1'b1;
+
+    // single flits on an idle link, at every phase of the slot calendar
+    for (int i = 0; i < 12; i++) begin
+      peer_settings.source_limit[0] = peer.source_id[0] + 1;
+      link_cycles(60 + i);
+    end
+    if (monitor.turnarounds != 12) begin
+      fail($sformatf("%0d of 12 single flits acknowledged", monitor.turnarounds));
+    end
+    $display("FIGURE ack_turnaround_ns %0.3f", monitor.turnaround_max_ns);
+
+    // steady traffic on the same sublink
+    monitor.clear_turnaround();
+    turnaround_limit_ns = real'(TURNAROUND_LIMIT_NS);
+    switch_traffic(4'h1, 16'hFFFF);
+    peer_traffic(4'h1, 16'hFFFF);
+    link_cycles(3000);
+    measure = 1'b0;
+    $display("  steady traffic: %0d turnarounds, longest %0.3f ns", monitor.turnarounds,
+             monitor.turnaround_max_ns);
+    if (monitor.turnarounds < 1000) begin
+      fail($sformatf("only %0d flits acknowledged in steady traffic", monitor.turnarounds));
+    end
+
+    drain("ack turnaround");
+    check_restarts(4'h0, "ack turnaround");
+  endtask
+
+  // ==========================================================================
+  // Run: one link and two sublinks
+  // ==========================================================================
+
+  task automatic run_link_modes();
+    snapshot_t first;
+    snapshot_t last;
+
+    start_block(MODE_ONE);
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(500);
+    first = snapshot();
+    link_cycles(2500);
+    last  = snapshot();
+    check_rates(first, last, 2500, 4'h1, SLOTS_PER_KCYCLE, "one link");
+    drain("one link");
+
+    // two sublinks, switched to under traffic and back again
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(300);
+    set_mode(MODE_TWO);
+    link_cycles(500);
+    first = snapshot();
+    link_cycles(2500);
+    last  = snapshot();
+    check_rates(first, last, 2500, 4'h3, SLOTS_PER_KCYCLE / 2, "two sublinks");
+    set_mode(MODE_ONE);
+    link_cycles(500);
+    set_mode(MODE_TWO);
+    link_cycles(1000);
+    drain("two sublinks");
+    check_restarts(4'h0, "two sublinks");
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  task automatic run_errors();
+    logic [31:0] replays;
+
+    start_block(MODE_FOUR);
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(500);
+
+    // scattered CRC errors both ways
+    arm_to_dut(0, fault(FAULT_CORRUPT, MATCH_ANY, -1, -1, 0, 24, 1'b0, 60));
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_ANY, -1, -1, 0, 24, 1'b0, 60));
+    link_cycles(2000);
+
+    // lost flits both ways
+    arm_to_dut(0, fault(FAULT_DROP, MATCH_ANY, -1, -1, 0, 16, 1'b0, 80));
+    arm_from_dut(0, fault(FAULT_DROP, MATCH_ANY, -1, -1, 0, 16, 1'b0, 80));
+    link_cycles(2000);
+
+    // lost NACKs of the partner on sublink 1 and of the block on sublink 2
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, 1, -1, 0, 1, 1'b0, 0));
+    arm_to_dut(0, fault(FAULT_DROP, MATCH_NACK, 1, -1, 0, 12, 1'b0, 0));
+    arm_to_dut(1, fault(FAULT_CORRUPT, MATCH_DATA, 2, -1, 0, 1, 1'b0, 0));
+    arm_from_dut(1, fault(FAULT_DROP, MATCH_NACK, 2, -1, 0, 12, 1'b0, 0));
+    link_cycles(1500);
+
+    // CRC errors on flits that carry a new credit limit
+    arm_to_dut(0, fault(FAULT_CORRUPT, MATCH_CREDIT, 3, -1, 0, 2, 1'b0, 0));
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_CREDIT, 3, -1, 0, 2, 1'b0, 0));
+    link_cycles(1000);
+
+    // 11-flit bursts, the second one on the first replayed flits
+    arm_to_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, -1, -1, 0, 11, 1'b1, 0));
+    arm_to_dut(1, fault(FAULT_CORRUPT, MATCH_REPLAY, -1, -1, 0, 11, 1'b1, 0));
+    link_cycles(1500);
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, -1, -1, 0, 11, 1'b1, 0));
+    arm_from_dut(1, fault(FAULT_CORRUPT, MATCH_REPLAY, -1, -1, 0, 11, 1'b1, 0));
+    link_cycles(1500);
+
+    drain("errors");
+    check_restarts(4'h0, "errors");
+    for (int s = 0; s < 4; s++) begin
+      $display("  sublink %0d: %0d and %0d flits corrupted, %0d and %0d dropped (to and from the block)", s,
+               peer.to_dut_corrupt_hits[s], peer.from_dut_corrupt_hits[s],
+               peer.to_dut_drop_hits[s], peer.from_dut_drop_hits[s]);
+      register_expect(count_address(s, COUNT_CRC_ERRORS), peer.to_dut_corrupt_hits[s],
+                      $sformatf("CRC_ERRORS of sublink %0d", s));
+      register_read(count_address(s, COUNT_NACK_REPLAYS), replays);
+      if (peer.from_dut_corrupt_hits[s] != 0 && replays == 0) begin
+        fail($sformatf("sublink %0d: no NACK replay after %0d corrupted flits", s, peer.from_dut_corrupt_hits[s]));
+      end
+      if (peer.to_dut_corrupt_hits[s] != 0 && peer.nack_replays[s] == 0) begin
+        fail($sformatf("sublink %0d: no NACK from the block after %0d corrupted flits", s, peer.to_dut_corrupt_hits[s]));
+      end
+    end
+    if (peer.from_dut_drop_hits[2] == 0 || peer.to_dut_drop_hits[1] == 0) begin
+      fail("no NACK was dropped");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: silent partner and two partner buffers
+  // ==========================================================================
+
+  task automatic run_silent_peer();
+    snapshot_t   first;
+    snapshot_t   last;
+    logic [31:0] replays;
+
+    start_block(MODE_FOUR);
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(500);
+
+    // sublink 2 of the partner stops sending anything
+    peer_settings.silent = 4'b0100;
+    link_cycles(300);
+    first = snapshot();
+    link_cycles(3000);
+    last  = snapshot();
+    check_rates(first, last, 3000, 4'b1011, SLOTS_PER_KCYCLE / 4, "silent sublink 2");
+    peer_settings.silent = 4'h0;
+    drain("silent sublink 2");
+    check_restarts(4'h0, "silent sublink 2");
+    for (int s = 0; s < 4; s++) begin
+      register_read(count_address(s, COUNT_TIMER_REPLAYS), replays);
+      if ((s == 2) != (replays != 0)) begin
+        fail($sformatf("sublink %0d: %0d timer replays", s, replays));
+      end
+    end
+
+    // two partner buffers a VC, taken when the sublinks restart
+    peer_settings.buffers = 8'd2;
+    for (int s = 0; s < 4; s++) begin
+      peer_settings.restart_tag[s] = peer_settings.restart_tag[s] + 8'd1;
+    end
+    link_cycles(20);
+    wait_link_up("two buffers");
+    mark_restarts();
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(3000);
+    drain("two buffers");
+    check_restarts(4'h0, "two buffers");
+  endtask
+
+  // ==========================================================================
+  // Run: alternating sublinks
+  // ==========================================================================
+
+  // One VC on the two sublinks, so that back-to-back context updates meet in
+  // the banks at addresses 5 and 21.
+  task automatic run_alternating();
+    start_block(MODE_TWO);
+    switch_traffic(4'h3, 16'h0020);
+    peer_traffic(4'h3, 16'h0020);
+
+    for (int round = 0; round < 4; round++) begin
+      switch_settings.free_hold[0] = 16'hFFFF;
+      switch_settings.free_hold[1] = 16'hFFFF;
+      link_cycles(400);
+      switch_settings.free_hold = '0;
+      link_cycles(300);
+    end
+
+    drain("alternating");
+    check_restarts(4'h0, "alternating");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int s = 0; s < 2; s++) begin
+        check_bank(bank, s, 5);
+      end
+      check_bank(bank, 0, 4);
+      check_bank(bank, 1, 6);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic run_resets();
+    start_block(MODE_FOUR);
+    register_write(ADDRESS_REFRESH_INTERVAL, 32'h0000_0040);
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(1000);
+
+    // A core reset returns the register file to one link, so the partner
+    // follows at once and the four sublinks are written again afterwards.
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    @(negedge core_clk);
+    core_rst_n              = 1'b0;
+    link_mode               = MODE_ONE;
+    peer_settings.link_mode = MODE_ONE;
+    for (int s = 0; s < 4; s++) begin
+      peer_settings.restart_tag[s] = peer_settings.restart_tag[s] + 8'd1;
+    end
+    register_refused(1'b0, ADDRESS_ID, 32'd0, "during core reset");
+    @(posedge cfg_clk);
+    core_rst_n = 1'b1;
+    register_refused(1'b0, ADDRESS_ID, 32'd0, "first cfg cycle after core reset");
+    core_cycles(RESET_STRETCH);
+    register_expect(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL, "REFRESH_INTERVAL after core reset");
+    register_write(ADDRESS_REFRESH_INTERVAL, 32'h0000_0040);
+    set_mode(MODE_FOUR);
+    link_cycles(1500);
+
+    // link reset, which keeps the register file
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    @(negedge link_clk);
+    link_rst_n = 1'b0;
+    link_cycles(8);
+    @(posedge cfg_clk);
+    link_rst_n = 1'b1;
+    register_expect(ADDRESS_REFRESH_INTERVAL, 32'h0000_0040, "REFRESH_INTERVAL after link reset");
+    wait_link_up("link reset");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    mark_restarts();
+    link_cycles(1500);
+
+    // cfg reset, under which traffic goes on without a restart
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_cycles(5);
+    @(posedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    register_expect(ADDRESS_REFRESH_INTERVAL, 32'h0000_0040, "REFRESH_INTERVAL after cfg reset");
+    register_expect(ADDRESS_CTRL, 32'(MODE_FOUR), "CTRL after cfg reset");
+    link_cycles(1000);
+    check_restarts(4'h0, "cfg reset");
+
+    drain("resets");
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [15:0] unmapped [10];
+    int          occupied;
+
+    // reset values, with the partner held and the block in INIT
+    check_calendar     = 1'b0;
+    check_continuity   = 1'b0;
+    peer_settings.hold = 1'b1;
+    #50.0;
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    core_cycles(RESET_STRETCH);
+    register_expect(ADDRESS_ID, RESET_ID, "ID");
+    register_expect(ADDRESS_CTRL, 32'd0, "CTRL");
+    register_expect(ADDRESS_RX_BUFFERS, RESET_RX_BUFFERS, "RX_BUFFERS");
+    register_expect(ADDRESS_REPLAY_TIMEOUT, RESET_REPLAY_TIMEOUT, "REPLAY_TIMEOUT");
+    register_expect(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL, "REFRESH_INTERVAL");
+    for (int s = 0; s < 4; s++) begin
+      register_expect(ADDRESS_STATUS + 16'(4 * s), 32'd0, $sformatf("STATUS[%0d] in INIT", s));
+      register_expect(ADDRESS_TX_SEQ + 16'(4 * s), 32'd0, $sformatf("TX_SEQ[%0d]", s));
+      register_expect(ADDRESS_RX_SEQ + 16'(4 * s), 32'd0, $sformatf("RX_SEQ[%0d]", s));
+      register_expect(count_address(s, s), 32'd0, $sformatf("COUNT[%0d][%0d]", s, s));
+      register_expect(bank_address(s, s, 15 - s), 32'd0, $sformatf("BANK[%0d][%0d][%0d]", s, s, 15 - s));
+    end
+
+    // field widths
+    register_write(ADDRESS_RX_BUFFERS, 32'hFFFF_FF40);
+    register_expect(ADDRESS_RX_BUFFERS, 32'h0000_0040, "RX_BUFFERS");
+    register_write(ADDRESS_RX_BUFFERS, RESET_RX_BUFFERS);
+    register_write(ADDRESS_REPLAY_TIMEOUT, 32'hFFFF_1234);
+    register_expect(ADDRESS_REPLAY_TIMEOUT, 32'h0000_1234, "REPLAY_TIMEOUT");
+    register_write(ADDRESS_REPLAY_TIMEOUT, RESET_REPLAY_TIMEOUT);
+    register_write(ADDRESS_REFRESH_INTERVAL, 32'h5A5A_0041);
+    register_expect(ADDRESS_REFRESH_INTERVAL, 32'h0000_0041, "REFRESH_INTERVAL");
+    register_write(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL);
+    register_write(ADDRESS_CTRL, 32'hFFFF_FFF1);
+    register_expect(ADDRESS_CTRL, 32'h0000_0001, "CTRL");
+
+    // illegal values leave the register as it was
+    register_refused(1'b1, ADDRESS_CTRL, 32'h0000_0003, "LINK_MODE 3");
+    register_refused(1'b1, ADDRESS_CTRL, 32'hFFFF_FFFF, "LINK_MODE 3");
+    register_expect(ADDRESS_CTRL, 32'h0000_0001, "CTRL after illegal writes");
+    register_refused(1'b1, ADDRESS_RX_BUFFERS, 32'h0000_0000, "RX_BUFFERS 0");
+    register_refused(1'b1, ADDRESS_RX_BUFFERS, 32'h0000_0100, "RX_BUFFERS field 0");
+    register_expect(ADDRESS_RX_BUFFERS, RESET_RX_BUFFERS, "RX_BUFFERS after illegal writes");
+
+    // read-only registers
+    register_refused(1'b1, ADDRESS_ID, 32'h0000_0000, "ID");
+    register_refused(1'b1, ADDRESS_STATUS + 16'd4, 32'hFFFF_FFFF, "STATUS[1]");
+    register_refused(1'b1, ADDRESS_TX_SEQ + 16'd8, 32'hFFFF_FFFF, "TX_SEQ[2]");
+    register_refused(1'b1, ADDRESS_RX_SEQ + 16'd12, 32'hFFFF_FFFF, "RX_SEQ[3]");
+    register_refused(1'b1, bank_address(BANK_TX_SENT, 0, 0), 32'h0000_0001, "BANK[1][0][0]");
+    register_expect(ADDRESS_ID, RESET_ID, "ID after a write");
+    register_expect(bank_address(BANK_TX_SENT, 0, 0), 32'd0, "BANK[1][0][0] after a write");
+
+    // unmapped addresses
+    unmapped = '{16'h0002, 16'h0014, 16'h001C, 16'h0050, 16'h00FC, 16'h0190, 16'h0FFC, 16'h1400,
+                 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      register_refused(1'b0, unmapped[i], 32'd0, "unmapped");
+    end
+    register_refused(1'b1, 16'h0014, 32'h0000_0001, "unmapped");
+    register_refused(1'b1, 16'h1400, 32'h0000_0001, "unmapped");
+
+    // four sublinks, each restarted once by every CTRL write
+    register_write(ADDRESS_CTRL, 32'(MODE_FOUR));
+    link_mode               = MODE_FOUR;
+    peer_settings.link_mode = MODE_FOUR;
+    peer_settings.hold      = 1'b0;
+    wait_link_up("registers");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      register_expect(ADDRESS_STATUS + 16'(4 * s), 32'h0000_000B, $sformatf("STATUS[%0d] in RUN", s));
+      register_write(ADDRESS_RESTARTS + 16'(4 * s), 32'hFFFF_FFFF);
+      register_expect(ADDRESS_RESTARTS + 16'(4 * s), 32'd0, $sformatf("RESTARTS[%0d] after a write", s));
+    end
+    set_mode(MODE_FOUR);
+    for (int s = 0; s < 4; s++) begin
+      register_expect(ADDRESS_RESTARTS + 16'(4 * s), 32'd1, $sformatf("RESTARTS[%0d]", s));
+    end
+
+    // sequence records after a known amount of traffic, with five buffers
+    // of sublink 1 VC 3 still held at the switch
+    switch_settings.free_hold[1] = 16'h0008;
+    for (int s = 0; s < 4; s++) begin
+      switch_settings.source_limit[s] = switch_model.source_id[s] + 40 + 8 * s;
+      peer_settings.source_limit[s]   = peer.source_id[s] + 5 + 30 * s;
+    end
+    wait_delivered("sequence records");
+    link_cycles(200);
+    for (int s = 0; s < 4; s++) begin
+      occupied = 0;
+      for (int v = 0; v < 16; v++) begin
+        occupied += switch_occupancy[s][v];
+      end
+      register_expect(ADDRESS_TX_SEQ + 16'(4 * s), {4'd0, peer.expected[s], 4'd0, peer.expected[s]},
+                      $sformatf("TX_SEQ[%0d]", s));
+      register_expect(ADDRESS_RX_SEQ + 16'(4 * s), {3'd0, 13'(occupied), 4'd0, peer.next_seq[s]},
+                      $sformatf("RX_SEQ[%0d]", s));
+    end
+    if (switch_occupancy[1][3] == 0) begin
+      fail("no buffer held on sublink 1 VC 3");
+    end
+    switch_settings.free_hold = '0;
+
+    // event counters, each from a known cause under traffic
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(300);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        register_write(count_address(s, k), 32'hFFFF_FFFF);
+      end
+    end
+    arm_to_dut(0, fault(FAULT_CORRUPT, MATCH_ANY, 0, -1, 0, 3, 1'b0, 0));
+    arm_to_dut(1, fault(FAULT_DROP, MATCH_DATA, 1, -1, 0, 1, 1'b0, 0));
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, 2, -1, 0, 1, 1'b0, 0));
+    link_cycles(600);
+    arm_to_dut(0, fault(FAULT_BAD_ACK, MATCH_ANY, 3, -1, 0, 2, 1'b0, 0));
+    arm_to_dut(1, fault(FAULT_BAD_CREDIT, MATCH_ANY, 1, -1, 0, 2, 1'b0, 0));
+    link_cycles(300);
+    if (peer.to_dut_header_hits[3] != 2 || peer.to_dut_header_hits[1] != 2) begin
+      fail("bad ACK and credit fields not sent");
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        expected = 32'd0;
+        if (s == 0 && k == COUNT_CRC_ERRORS) expected = 32'd3;
+        if (s == 1 && k == COUNT_SEQ_ERRORS) expected = 32'd1;
+        if (s == 2 && k == COUNT_NACK_REPLAYS) expected = 32'd1;
+        if (s == 3 && k == COUNT_ACKS_IGNORED) expected = 32'd2;
+        if (s == 1 && k == COUNT_CREDITS_IGNORED) expected = 32'd2;
+        register_expect(count_address(s, k), expected, $sformatf("COUNT[%0d][%0d]", s, k));
+      end
+    end
+    register_write(count_address(0, COUNT_CRC_ERRORS), 32'd0);
+    register_expect(count_address(0, COUNT_CRC_ERRORS), 32'd0, "CRC_ERRORS after a write");
+
+    // replay timer against a silent sublink 3, then stopped by a zero limit
+    register_write(ADDRESS_REPLAY_TIMEOUT, 32'd100);
+    peer_settings.silent = 4'b1000;
+    core_cycles(450);
+    register_read(count_address(3, COUNT_TIMER_REPLAYS), data);
+    if (data < 2 || data > 8) begin
+      fail($sformatf("%0d timer replays of a silent sublink in about 600 core cycles at 100", data));
+    end
+    register_write(ADDRESS_REPLAY_TIMEOUT, 32'd0);
+    register_write(count_address(3, COUNT_TIMER_REPLAYS), 32'd0);
+    core_cycles(500);
+    register_expect(count_address(3, COUNT_TIMER_REPLAYS), 32'd0, "TIMER_REPLAYS with the timer stopped");
+    register_write(ADDRESS_REPLAY_TIMEOUT, RESET_REPLAY_TIMEOUT);
+    peer_settings.silent = 4'h0;
+    drain("registers");
+
+    // discarded flits on an inactive sublink
+    set_mode(MODE_TWO);
+    register_write(count_address(3, COUNT_TX_DISCARDED), 32'd0);
+    register_write(count_address(3, COUNT_RX_DISCARDED), 32'd0);
+    switch_settings.junk_sublink = 2'd3;
+    switch_settings.junk_tag     = switch_settings.junk_tag + 8'd1;
+    peer_settings.probe_sublink  = 2'd3;
+    peer_settings.probe_tag      = peer_settings.probe_tag + 8'd1;
+    link_cycles(50);
+    register_expect(count_address(3, COUNT_TX_DISCARDED), 32'd1, "TX_DISCARDED of sublink 3");
+    register_expect(count_address(3, COUNT_RX_DISCARDED), 32'd1, "RX_DISCARDED of sublink 3");
+
+    // context banks
+    drain("registers");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (bank == BANK_TX_LIMIT && s >= 2) begin
+          register_expect(bank_address(bank, s, 3), 32'd0, "BANK[0] of an inactive sublink");
+        end else begin
+          check_bank(bank, s, 3);
+          check_bank(bank, s, 12);
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: review
+  // ==========================================================================
+
+  task automatic run_review();
+    snapshot_t first;
+    snapshot_t last;
+    int        cycles;
+    int        tx_rate;
+    int        minimum;
+    int        nacks;
+
+    // Phase a runs one link with traffic on VC 0 alone, at 16 and then 64
+    // partner buffers. Grants rotate over every VC with a balance, so VC 0
+    // reaches its full rate only once the idle VCs hold all their credits,
+    // 16 times the partner buffers in core cycles after the restart. With 16
+    // buffers VC 0 is held to 16 flits per credit loop, which crosses the
+    // block twice, so it must reach 16 flits per two ACK turnaround limits
+    // and the partner's own latency.
+    peer_settings.buffers        = 8'd16;
+    peer_settings.delay_to_dut   = 9'd0;
+    peer_settings.delay_from_dut = 9'd0;
+    peer_settings.free_delay     = 16'd0;
+    start_block(MODE_ONE);
+    switch_traffic(4'h1, 16'h0001);
+    link_cycles(300);
+    first   = snapshot();
+    link_cycles(1000);
+    last    = snapshot();
+    tx_rate = rate(last.tx[0] - first.tx[0], 1000);
+    minimum = 16 * 1000 / (2 * TURNAROUND_LIMIT_NS + PARTNER_LATENCY);
+    $display("  a: VC 0 alone, 16 partner buffers: %0d flits per 1000 link cycles", tx_rate);
+    if (tx_rate < minimum) begin
+      fail($sformatf("VC 0 alone with 16 partner buffers: %0d flits per 1000 link cycles, %0d expected",
+                     tx_rate, minimum));
+    end
+    peer_settings.buffers        = 8'd64;
+    peer_settings.restart_tag[0] = peer_settings.restart_tag[0] + 8'd1;
+    link_cycles(20);
+    wait_link_up("phase a");
+    mark_restarts();
+    link_cycles(1000);
+    first   = snapshot();
+    link_cycles(1000);
+    last    = snapshot();
+    tx_rate = rate(last.tx[0] - first.tx[0], 1000);
+    $display("  a: VC 0 alone, 64 partner buffers: %0d flits per 1000 link cycles", tx_rate);
+    if (tx_rate < 950) begin
+      fail($sformatf("VC 0 alone with 64 partner buffers: %0d flits per 1000 link cycles", tx_rate));
+    end
+    drain("phase a");
+    check_restarts(4'h0, "phase a");
+    peer_settings.free_delay = PEER_DEFAULT.free_delay;
+
+    // In phase b both ends leave reset together, 100 ns apart, first in one
+    // link from a reset of every domain, then in four sublinks from a link
+    // reset under traffic.
+    check_calendar     = 1'b0;
+    check_continuity   = 1'b0;
+    core_rst_n         = 1'b0;
+    link_rst_n         = 1'b0;
+    cfg_rst_n          = 1'b0;
+    peer_settings.hold = 1'b1;
+    #50.0;
+    peer_settings.buffers        = 8'd32;
+    peer_settings.delay_to_dut   = 9'd100;
+    peer_settings.delay_from_dut = 9'd100;
+    link_mode                    = MODE_ONE;
+    peer_settings.link_mode      = MODE_ONE;
+    core_rst_n                   = 1'b1;
+    link_rst_n                   = 1'b1;
+    cfg_rst_n                    = 1'b1;
+    peer_settings.hold           = 1'b0;
+    wait_link_up("phase b in one link");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    mark_restarts();
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(600);
+    drain("phase b in one link");
+    check_restarts(4'h0, "phase b in one link");
+
+    set_mode(MODE_FOUR);
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(300);
+    check_calendar     = 1'b0;
+    check_continuity   = 1'b0;
+    @(negedge link_clk);
+    link_rst_n         = 1'b0;
+    peer_settings.hold = 1'b1;
+    link_cycles(8);
+    link_rst_n         = 1'b1;
+    peer_settings.hold = 1'b0;
+    wait_link_up("phase b in four sublinks");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    mark_restarts();
+    link_cycles(600);
+    drain("phase b in four sublinks");
+    check_restarts(4'h0, "phase b in four sublinks");
+
+    // the partner restarts every sublink to take a short link again
+    peer_settings.hold = 1'b1;
+    link_cycles(4);
+    peer_settings.delay_to_dut   = PEER_DEFAULT.delay_to_dut;
+    peer_settings.delay_from_dut = PEER_DEFAULT.delay_from_dut;
+    peer_settings.hold           = 1'b0;
+    link_cycles(20);
+    wait_link_up("short link");
+    mark_restarts();
+
+    // phase c, the partner restarting sublink 2 alone under traffic
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(300);
+    first = snapshot();
+    peer_settings.restart_tag[2] = peer_settings.restart_tag[2] + 8'd1;
+    link_cycles(1500);
+    last  = snapshot();
+    check_restarts(4'b0100, "phase c");
+    check_rates(first, last, 1500, 4'b1011, SLOTS_PER_KCYCLE / 4, "c: partner restart of sublink 2");
+    wait_link_up("phase c");
+    mark_restarts();
+
+    // phase d, a link reset while the switch buffers of sublink 1 VC 4 are full
+    switch_settings.free_hold[1] = 16'h0010;
+    peer_traffic(4'hF, 16'h0010);
+    cycles = 0;
+    while (switch_occupancy[1][4] < rx_buffers) begin
+      link_cycles(16);
+      cycles += 16;
+      if (cycles > 5000) begin
+        fail("switch buffers of sublink 1 VC 4 do not fill");
+      end
+    end
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    @(negedge link_clk);
+    link_rst_n = 1'b0;
+    link_cycles(8);
+    link_rst_n = 1'b1;
+    link_cycles(600);
+    if (switch_model.ready_seen[1] || !switch_model.ready_seen[0] || !switch_model.ready_seen[2]
+        || !switch_model.ready_seen[3]) begin
+      fail($sformatf("sw_tx_ready %4b while sublink 1 holds full switch buffers", sw_tx_ready));
+    end
+    switch_settings.free_hold = '0;
+    peer_traffic(4'hF, 16'hFFFF);
+    wait_link_up("phase d");
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    mark_restarts();
+    link_cycles(500);
+    drain("phase d");
+    check_restarts(4'h0, "phase d");
+
+    // In phase e, 20 buffers of idle sublink 2 VC 9 are freed at once, and
+    // the flits that carry the new counts are dropped.
+    switch_settings.free_hold[2]  = 16'h0200;
+    peer_settings.vc_mask         = 16'h0200;
+    peer_settings.source_limit[2] = peer.source_id[2] + 20;
+    cycles = 0;
+    while (switch_occupancy[2][9] < 20) begin
+      link_cycles(16);
+      cycles += 16;
+      if (cycles > 3000) begin
+        fail("20 flits of sublink 2 VC 9 not delivered");
+      end
+    end
+    arm_from_dut(0, fault(FAULT_DROP, MATCH_CREDIT, 2, 9, 0, 40, 1'b0, 0));
+    switch_settings.free_hold = '0;
+    cycles = 0;
+    while (peer_balance[2][9] != rx_buffers) begin
+      link_cycles(16);
+      cycles += 16;
+      if (cycles > 5000) begin
+        fail($sformatf("sublink 2 VC 9 holds %0d credits of %0d after lost returns",
+                       peer_balance[2][9], rx_buffers));
+      end
+    end
+    if (peer.from_dut_drop_hits[2] == 0) begin
+      fail("no credit return of sublink 2 dropped");
+    end
+    peer_settings.source_limit[2] = peer.source_id[2] + 2 * rx_buffers;
+    wait_delivered("phase e");
+    drain("phase e");
+
+    // Phase f replays many flits while the switch holds the spare places of
+    // sublink 0. The 64 flits go out in one burst and the third is lost,
+    // so the NACK comes back with most of them unacknowledged, and the held
+    // places are then spent back to back against the replay.
+    peer_settings.hold = 1'b1;
+    link_cycles(4);
+    peer_settings.delay_to_dut   = 9'd40;
+    peer_settings.delay_from_dut = 9'd40;
+    peer_settings.hold           = 1'b0;
+    link_cycles(20);
+    wait_link_up("phase f");
+    mark_restarts();
+    peer_traffic(4'hF, 16'hFFFF);
+    cycles = 0;
+    while (switch_place_credits[0] < window_of(link_mode) || switch_vc_credits[0][0] < peer_buffers[0]
+           || switch_vc_credits[0][1] < peer_buffers[0] || switch_vc_credits[0][2] < peer_buffers[0]
+           || switch_vc_credits[0][3] < peer_buffers[0]) begin
+      link_cycles(16);
+      cycles += 16;
+      if (cycles > 3000) begin
+        fail("credits of sublink 0 not granted");
+      end
+    end
+    nacks = monitor.rx_nack_flits[0];
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, 0, -1, 2, 1, 1'b0, 0));
+    switch_settings.vc_mask[0]      = 16'h000F;
+    switch_settings.source_limit[0] = switch_model.source_id[0] + 64;
+    while (switch_model.source_id[0] < switch_settings.source_limit[0]) begin
+      core_cycles(1);
+    end
+    switch_settings.place_hold[0] = 1'b1;
+    switch_traffic(4'hE, 16'hFFFF);
+    cycles = 0;
+    while (monitor.rx_nack_flits[0] == nacks) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 2000) begin
+        fail("no NACK on sublink 0");
+      end
+    end
+    $display("  f: NACK at the pins with %0d places held", switch_place_credits[0]);
+    switch_settings.vc_mask[0]      = 16'h000F;
+    switch_settings.source_limit[0] = UNLIMITED;
+    switch_settings.place_hold[0]   = 1'b0;
+    link_cycles(800);
+    drain("phase f");
+    check_restarts(4'h0, "phase f");
+    if (peer.from_dut_corrupt_hits[0] != 1) begin
+      fail("the replay of phase f was not started");
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, core_clk %0.4f ns", test_name, core_period_ns);
+    case (test_name)
+      "workload":         begin watchdog_ns = 40000.0; run_workload();        end
+      "ack_turnaround":   begin watchdog_ns = 30000.0; run_ack_turnaround();  end
+      "link_modes":       begin watchdog_ns = 40000.0; run_link_modes();      end
+      "errors":           begin watchdog_ns = 40000.0; run_errors();          end
+      "silent_peer":      begin watchdog_ns = 40000.0; run_silent_peer();     end
+      "alternating":      begin watchdog_ns = 30000.0; run_alternating();     end
+      "resets":           begin watchdog_ns = 40000.0; run_resets();          end
+      "registers":        begin watchdog_ns = 60000.0; run_registers();       end
+      "review":           begin watchdog_ns = 50000.0; run_review();          end
+      default:            fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("  partner: %0d restarts, %0d bad CRCs, %0d gaps, %0d NACK and %0d timer replays, %0d flits discarded",
+             peer.restarts.sum(), peer.crc_errors.sum(), peer.seq_gaps.sum(), peer.nack_replays.sum(),
+             peer.timer_replays.sum(), peer.discarded.sum());
+    $display("  %0d tx and %0d rx flits delivered, %0d and %0d lost across restarts, %0d register accesses",
+             reference.tx_stream.delivered.sum(), reference.rx_stream.delivered.sum(),
+             reference.tx_stream.lost.sum(), reference.rx_stream.lost.sum(), registers.accesses);
+    $display("BENCH PASS");
+    $finish;
+  end
+endmodule
