@@ -139,6 +139,8 @@ name are discarded and counted.
    ACKED  init                                     ACKED    take the tag
    ACKED  init ack or control whose echo is the    RUN      take the tag
           own tag
+   ACKED  init ack whose echo is not the own tag   ACKED    take the tag
+          and whose tag differs from the peer tag
    RUN    init                                     INIT     restart, take and remember
                                                             the tag
    RUN    init ack or control whose tag differs    INIT     restart, take and remember
@@ -166,6 +168,10 @@ RUN, so a block that sees either kind with its own tag in the echo knows that
 the peer has taken its current init and left INIT. All of the peer's init
 flits of that life were sent before it, and the link keeps order, so no older
 init can arrive afterwards and restart a sublink that already carries data.
+An init acknowledge with a new tag and a foreign echo comes from a peer that
+restarted after the init that this end took, so ACKED takes its tag and
+answers with a new init acknowledge, and two ends that restart in turns
+still meet.
 The echo test also rejects init acknowledge and control flits that the peer
 sent to an earlier life of this end. Init received in ACKED causes no
 restart, because nothing has been exchanged since the last one. An init
@@ -196,7 +202,8 @@ accepted flit.
 
 The core side also writes every init, init acknowledge and control flit into
 the partition, with the kind that the state gives, the own tag and the peer
-tag as echo: one when the sublink enters a state, one in RUN when a credit
+tag as echo: one whenever the state, the own tag or the peer tag changes, one
+in RUN when a credit
 count is pending and the partition is empty, and one whenever the partition
 has been empty for REFRESH_INTERVAL core cycles.
 
@@ -385,8 +392,10 @@ regular intervals even when nothing changes. When a sublink in RUN has an
 empty partition and either a pending count or REFRESH_INTERVAL core cycles
 without a written flit, the block writes a control flit that carries one
 count. On the link side, a slot with nothing queued repeats the last init,
-init acknowledge or control flit sent on the sublink, so a lost header never
-loses a credit and a repeat never reads as new credit.
+init acknowledge or control flit sent on the sublink, with the credit fields
+of the last flit of any kind sent on it. A lost header therefore never loses
+a credit, and a repeat never carries a count older than one already sent, so
+it never reads as new credit.
 
 5 Clocks, resets and modes
 ==========================
@@ -507,7 +516,8 @@ CTRL.LINK_MODE selects one link, two sublinks or four. Cycle ``c`` of the
 slot calendar belongs to sublink ``c mod N``, and ``pcs_tx_sublink`` names
 the slot's owner. In its slot a sublink sends the oldest entry of its FIFO
 partition. If the partition is empty, it repeats the last init, init
-acknowledge or control flit sent on the sublink. Data and control flits get
+acknowledge or control flit sent on the sublink, with the credit fields of
+the last flit sent on it (section 4.3). Data and control flits get
 the ack, nack and epoch fields from the ACK crossing as they leave, and init
 and init acknowledge flits carry zero there. After a reset a sublink sends
 nothing until the core side has written its first flit, and

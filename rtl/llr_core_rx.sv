@@ -102,6 +102,7 @@ module llr_core_rx (
   logic [3:0]   enter_run;
   logic [3:0]   restart_now;
   logic [3:0]   take_tag;
+  logic [3:0]   foreign_ack;
   logic [3:0]   take_header;
   logic [3:0]   in_order;
   logic [3:0]   deliver_here;
@@ -222,8 +223,10 @@ module llr_core_rx (
                              && (flit_is_init_ack || flit_is_control) && echo_own[s];
     assign restart_now[s]  = accepted[s] && in_run[s]
                              && (flit_is_init || ((flit_is_init_ack || flit_is_control) && !tag_same[s]));
+    assign foreign_ack[s]  = accepted[s] && in_acked[s] && flit_is_init_ack
+                             && !echo_own[s] && !tag_same[s];
     assign take_tag[s]     = (accepted[s] && flit_is_init) || init_request[s] || enter_run[s]
-                             || restart_now[s];
+                             || restart_now[s] || foreign_ack[s];
     assign take_header[s]  = accepted[s] && in_run[s]
                              && (flit_is_data || (flit_is_control && tag_same[s]));
 

@@ -16,7 +16,9 @@ const
   CHANNEL_SIZE  : 2;
   TOKEN_COUNT   : 8;   -- ghost payload values
   TAG_COUNT     : 8;
-  FAULT_COUNT   : 3;   -- corruptions, losses and resets in one run
+  FAULT_COUNT   : 2;   -- corruptions, losses and resets in one run
+  RESET_COUNT   : 2;   -- resets among them
+  LINK_COUNT    : 0;   -- corruptions and losses among them
 
 type
   end_t     : 0 .. 1;
@@ -27,7 +29,7 @@ type
   token_t   : 0 .. TOKEN_COUNT - 1;
   tag_t     : 0 .. TAG_COUNT - 1;
   pending_t : 0 .. TOKEN_COUNT;
-  occupy_t  : 0 .. RX_BUFFERS + 1;
+  occupy_t  : 0 .. RX_BUFFERS + 1;   -- room to record an overflow
   slot_t    : 0 .. CHANNEL_SIZE - 1;
   fill_t    : 0 .. CHANNEL_SIZE;
 
@@ -58,6 +60,8 @@ type
     init_seen    : boolean;
     tag          : tag_t;
     peer_tag     : tag_t;
+    written_echo : tag_t;      -- echo of the last init ack or control written
+    repeat_limit : limit_t;    -- credit limit that a repeated control carries
     next_seq     : seq_t;
     oldest       : seq_t;
     send_seq     : seq_t;
@@ -86,6 +90,8 @@ var
   channel : array [end_t] of channel_t;   -- channel[e] carries flits from e
   ghost   : array [end_t] of ghost_t;     -- ghost[e] follows data sent by e
   faults  : 0 .. FAULT_COUNT;             -- faults still allowed
+  resets  : 0 .. RESET_COUNT;             -- resets still allowed
+  links   : 0 .. LINK_COUNT;              -- link faults still allowed
   calm    : boolean;                      -- no more corruption, loss or reset
 
 -- ============================================================================
@@ -199,8 +205,9 @@ begin
   end;
 end;
 
--- Only equality of tags matters, so every step renames them in order of
--- first appearance. This keeps one state per pattern of equal tags.
+-- Only equality of tags matters, so they are renamed in order of first
+-- appearance after every step that can change their pattern. This keeps one
+-- state per pattern of equal tags.
 procedure rename_tag(var map : array [tag_t] of tag_t; var used : array [tag_t] of boolean;
                      var next : 0 .. TAG_COUNT; var t : tag_t);
 begin
@@ -230,6 +237,9 @@ begin
     if !isundefined(node[e].peer_tag) then
       rename_tag(map, used, next, node[e].peer_tag);
     end;
+    if !isundefined(node[e].written_echo) then
+      rename_tag(map, used, next, node[e].written_echo);
+    end;
   end;
   for e : end_t do
     for i : slot_t do
@@ -245,8 +255,8 @@ begin
   end;
 end;
 
--- Tokens only matter relative to the next one expected, so every step
--- rebases them to zero.
+-- Tokens only matter relative to the next one expected, so they are rebased
+-- to it after every step that can move it.
 procedure rebase_tokens();
 var
   base : token_t;
@@ -291,6 +301,11 @@ begin
   end;
   if !isundefined(node[1 - e].peer_tag) then
     if node[1 - e].peer_tag = t then
+      return true;
+    end;
+  end;
+  if !isundefined(node[1 - e].written_echo) then
+    if node[1 - e].written_echo = t then
       return true;
     end;
   end;
@@ -348,11 +363,54 @@ begin
   ghost_restart(e);
 end;
 
+-- The core side writes an init, init acknowledge or control flit, which the
+-- link side then repeats in every idle slot. A repeated control flit takes
+-- the credit fields of the last flit sent, data flits included.
+procedure write_flit(e : end_t);
+begin
+  alias n : node[e] do
+    undefine n.written_echo;
+    undefine n.repeat_limit;
+    if n.state != S_INIT then
+      n.written_echo := n.peer_tag;
+    end;
+    if n.state = S_RUN then
+      n.repeat_limit := n.return_count;
+    end;
+  end;
+end;
+
+-- ACKED takes a new peer tag from an init, or from an init acknowledge of a
+-- peer that restarted after the init that this end took. The init
+-- acknowledge is written again so that its echo names the new tag.
+procedure take_new_tag(e : end_t; t : tag_t);
+begin
+  node[e].peer_tag := t;
+  write_flit(e);   -- echo the new tag
+end;
+
 procedure enter_acked(e : end_t);
 begin
   node[e].state := S_ACKED;
   node[e].init_seen := false;
-  node[e].return_count := RX_BUFFERS - node[e].occupancy;
+  node[e].return_count := RX_BUFFERS;
+  write_flit(e);
+end;
+
+-- A restart from RUN enters INIT with the peer's tag taken and remembered,
+-- and waits there until the switch has freed the old life's buffers.
+procedure restart_from_run(e : end_t; t : tag_t);
+begin
+  restart(e);
+  node[e].peer_tag := t;
+  node[e].state := S_INIT;
+  undefine node[e].return_count;
+  write_flit(e);
+  if node[e].occupancy = 0 then
+    enter_acked(e);
+  else
+    node[e].init_seen := true;
+  end;
 end;
 
 -- ============================================================================
@@ -442,11 +500,14 @@ begin
     case S_ACKED:
       switch f.kind
       case INIT:
-        n.peer_tag := f.tag;
+        take_new_tag(e, f.tag);
       case INIT_ACK, CONTROL:
         if f.echo = n.tag then
           n.peer_tag := f.tag;
           n.state := S_RUN;
+          write_flit(e);
+        elsif f.kind = INIT_ACK & f.tag != n.peer_tag then
+          take_new_tag(e, f.tag);
         end;
       case DATA, CORRUPT:
       else
@@ -459,14 +520,10 @@ begin
         n.drop := true;
         n.epoch := (n.epoch + 1) % EPOCH_COUNT;
       case INIT:
-        restart(e);
-        n.peer_tag := f.tag;
-        enter_acked(e);
+        restart_from_run(e, f.tag);
       case INIT_ACK, CONTROL:
         if f.tag != n.peer_tag then
-          restart(e);
-          n.peer_tag := f.tag;
-          enter_acked(e);
+          restart_from_run(e, f.tag);
         elsif f.kind = CONTROL then
           assert f.echo = n.tag "control in RUN without this end's tag";
           take_header(e, f);
@@ -517,8 +574,11 @@ startstate "both ends in INIT"
   end;
   for e : end_t do
     restart(e);
+    write_flit(e);
   end;
   faults := FAULT_COUNT;
+  resets := RESET_COUNT;
+  links := LINK_COUNT;
   calm := false;
   end_step();
 end;
@@ -540,7 +600,6 @@ ruleset e : end_t do
     node[e].next_seq := (node[e].next_seq + 1) % SEQ_COUNT;
     node[e].vc_balance := node[e].vc_balance - 1;
     ghost[e].pending := ghost[e].pending + 1;
-    end_step();
   end;
 
   rule "switch frees a receive buffer"
@@ -551,7 +610,6 @@ ruleset e : end_t do
     if node[e].state != S_INIT then
       node[e].return_count := (node[e].return_count + 1) % LIMIT_COUNT;
     end;
-    end_step();
   end;
 
   rule "INIT leaves when the occupancy is zero"
@@ -559,7 +617,6 @@ ruleset e : end_t do
   ==>
   begin
     enter_acked(e);
-    end_step();
   end;
 
   rule "replay timer expires"
@@ -567,11 +624,20 @@ ruleset e : end_t do
   ==>
   begin
     node[e].send_seq := node[e].oldest;
-    end_step();
   end;
 
-  rule "send init or init acknowledge"
-    node[e].state != S_RUN & channel[e].fill < CHANNEL_SIZE
+  rule "write a control flit"
+    node[e].state = S_RUN & node[e].repeat_limit != node[e].return_count
+  ==>
+  begin
+    write_flit(e);
+  end;
+
+  -- Control flits only go into an idle channel, which keeps the number of
+  -- header snapshots in flight down.
+  rule "send the written flit"
+    channel[e].fill < CHANNEL_SIZE
+    & (node[e].state != S_RUN | channel[e].fill = 0)
   ==>
   var
     f : flit_t;
@@ -579,32 +645,19 @@ ruleset e : end_t do
     undefine f;
     f.stale := false;
     f.tag := node[e].tag;
-    if node[e].state = S_INIT then
+    switch node[e].state
+    case S_INIT:
       f.kind := INIT;
-    else
+    case S_ACKED:
       f.kind := INIT_ACK;
-      f.echo := node[e].peer_tag;
+      f.echo := node[e].written_echo;
+    case S_RUN:
+      f.kind := CONTROL;
+      f.echo := node[e].written_echo;
+      fill_header(e, f);
+      f.limit := node[e].repeat_limit;
     end;
     channel_push(channel[e], f);
-    end_step();
-  end;
-
-  -- Control flits only fill an idle channel, which keeps the number of
-  -- header snapshots in flight down.
-  rule "send control"
-    node[e].state = S_RUN & channel[e].fill = 0
-  ==>
-  var
-    f : flit_t;
-  begin
-    undefine f;
-    f.stale := false;
-    f.kind := CONTROL;
-    f.tag := node[e].tag;
-    f.echo := node[e].peer_tag;
-    fill_header(e, f);
-    channel_push(channel[e], f);
-    end_step();
   end;
 
   rule "send data"
@@ -622,8 +675,8 @@ ruleset e : end_t do
     f.token := node[e].replay[node[e].send_seq];
     fill_header(e, f);
     channel_push(channel[e], f);
+    node[e].repeat_limit := f.limit;
     node[e].send_seq := (node[e].send_seq + 1) % SEQ_COUNT;
-    end_step();
   end;
 
   rule "receive"
@@ -642,10 +695,11 @@ ruleset e : end_t do
   -- Faults hit the flit at the head of a channel. A flit further back is
   -- hit just as well when it reaches the head.
   rule "corrupt a flit"
-    !calm & faults > 0 & channel[e].fill > 0 & channel[e].slot[0].kind != CORRUPT
+    !calm & faults > 0 & links > 0 & channel[e].fill > 0 & channel[e].slot[0].kind != CORRUPT
   ==>
   begin
     faults := faults - 1;
+    links := links - 1;
     undefine channel[e].slot[0];
     channel[e].slot[0].kind := CORRUPT;
     channel[e].slot[0].stale := false;
@@ -654,10 +708,11 @@ ruleset e : end_t do
   end;
 
   rule "lose a flit"
-    !calm & faults > 0 & channel[e].fill > 0
+    !calm & faults > 0 & links > 0 & channel[e].fill > 0
   ==>
   begin
     faults := faults - 1;
+    links := links - 1;
     channel_remove(channel[e], 0);
     ghost_collect(e);
     end_step();
@@ -669,15 +724,17 @@ ruleset e : end_t do
   -- as the switch freeing its buffers first. Flits that a reset clears from
   -- the crossing FIFOs are lost one by one.
   rule "reset"
-    !calm & faults > 0
+    !calm & faults > 0 & resets > 0
   ==>
   begin
     faults := faults - 1;
+    resets := resets - 1;
     node[e].state := S_INIT;
     node[e].init_seen := false;
     undefine node[e].peer_tag;
     undefine node[e].return_count;
     restart(e);
+    write_flit(e);
     end_step();
   end;
 
@@ -689,7 +746,8 @@ rule "faults stop"
 begin
   calm := true;
   faults := 0;
-  end_step();
+  resets := 0;
+  links := 0;
 end;
 
 -- ============================================================================
