@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 2,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=ack_turnaround",
@@ -76,7 +76,10 @@
       "+test=alternating",
       "+test=resets",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=timer_and_credits",
+      "+test=stale_flits",
+      "+test=crossed_inits"
     ],
     "timescale": "1ns/1ps"
   },

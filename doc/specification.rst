@@ -202,8 +202,9 @@ accepted flit.
 
 The core side also writes every init, init acknowledge and control flit into
 the partition, with the kind that the state gives, the own tag and the peer
-tag as echo: one whenever the state, the own tag or the peer tag changes, one
-in RUN when a credit
+tag as echo: one whenever the state, the own tag or the peer tag changes
+(when the state changes again before that flit is written, only the flit of
+the newest state is written), one in RUN when a credit
 count is pending and the partition is empty, and one whenever the partition
 has been empty for REFRESH_INTERVAL core cycles.
 
@@ -392,10 +393,10 @@ regular intervals even when nothing changes. When a sublink in RUN has an
 empty partition and either a pending count or REFRESH_INTERVAL core cycles
 without a written flit, the block writes a control flit that carries one
 count. On the link side, a slot with nothing queued repeats the last init,
-init acknowledge or control flit sent on the sublink, with the credit fields
-of the last flit of any kind sent on it. A lost header therefore never loses
-a credit, and a repeat never carries a count older than one already sent, so
-it never reads as new credit.
+init acknowledge or control flit sent on the sublink. A repeated control
+flit carries the credit fields of the last flit of any kind sent on it. A
+lost header therefore never loses a credit, and a repeat never carries a
+count older than one already sent, so it never reads as new credit.
 
 5 Clocks, resets and modes
 ==========================
@@ -516,8 +517,9 @@ CTRL.LINK_MODE selects one link, two sublinks or four. Cycle ``c`` of the
 slot calendar belongs to sublink ``c mod N``, and ``pcs_tx_sublink`` names
 the slot's owner. In its slot a sublink sends the oldest entry of its FIFO
 partition. If the partition is empty, it repeats the last init, init
-acknowledge or control flit sent on the sublink, with the credit fields of
-the last flit sent on it (section 4.3). Data and control flits get
+acknowledge or control flit sent on the sublink, and a repeated control
+flit carries the credit fields of the last flit sent on it (section 4.3).
+Data and control flits get
 the ack, nack and epoch fields from the ACK crossing as they leave, and init
 and init acknowledge flits carry zero there. After a reset a sublink sends
 nothing until the core side has written its first flit, and

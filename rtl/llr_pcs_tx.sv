@@ -84,9 +84,9 @@ module llr_pcs_tx (
   // Flit assembly
   // ==========================================================================
 
-  // An empty slot repeats the last control-class flit of the sublink, with
-  // the credit fields of the last flit of any kind, so that a repeat never
-  // carries a count older than one already sent.
+  // An empty slot repeats the last control-class flit of the sublink. A
+  // repeated control flit takes the credit fields of the last flit of any
+  // kind, so that it never carries a count older than one already sent.
   always_comb begin
     if (read_send) begin
       kind     = fifo_entry[433:432];
@@ -95,7 +95,7 @@ module llr_pcs_tx (
     end else begin
       kind     = last_kind[read_owner];
       tag_echo = last_tag_echo[read_owner];
-      credit   = last_credit[read_owner];
+      credit   = last_kind[read_owner] == KIND_CONTROL ? last_credit[read_owner] : 13'd0;
     end
   end
 

@@ -503,6 +503,14 @@ module exedra_llr_tb;
     from_dut_faults[slot] = rule;
   endtask
 
+  task automatic disarm_to_dut(input int slot);
+    arm_to_dut(slot, FAULT_IDLE);
+  endtask
+
+  task automatic disarm_from_dut(input int slot);
+    arm_from_dut(slot, FAULT_IDLE);
+  endtask
+
   // traffic
   task automatic switch_traffic(input logic [3:0] sublinks, input logic [15:0] vcs);
     for (int s = 0; s < 4; s++) begin
@@ -596,7 +604,7 @@ module exedra_llr_tb;
 
   // Every run starts from a reset of all three domains, with the partner held
   // until the link mode is written.
-  task automatic start_block(input logic [1:0] mode);
+  task automatic reset_block();
     check_calendar       = 1'b0;
     check_continuity     = 1'b0;
     core_rst_n           = 1'b0;
@@ -607,7 +615,11 @@ module exedra_llr_tb;
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
+    rx_buffers = int'(RESET_RX_BUFFERS);
     core_cycles(RESET_STRETCH);
+  endtask
+
+  task automatic open_link(input logic [1:0] mode);
     if (mode != MODE_ONE) begin
       register_write(ADDRESS_CTRL, 32'(mode));
     end
@@ -619,6 +631,11 @@ module exedra_llr_tb;
     check_calendar   = 1'b1;
     check_continuity = 1'b1;
     mark_restarts();
+  endtask
+
+  task automatic start_block(input logic [1:0] mode);
+    reset_block();
+    open_link(mode);
   endtask
 
   // The partner is held in reset across the write, so that it neither sees
@@ -679,6 +696,161 @@ module exedra_llr_tb;
       end
     end
   endtask
+
+  // ==========================================================================
+  // Flits of the block
+  // ==========================================================================
+
+  // flit counts, and the last init, init acknowledge or control flit
+  int          block_controls   [4];
+  int          block_data       [4];
+  logic [1:0]  block_kind       [4];
+  logic [7:0]  block_tag        [4];
+  logic [7:0]  block_echo       [4];
+  logic [3:0]  block_control_vc [4];
+  logic        answer_seen      [4];
+  logic [7:0]  answer_echo      [4];
+
+  // copies of one data flit, and the first ACK past it from the partner
+  logic [11:0] watch_seq       = 12'd0;
+  int          watch_copies    = 0;
+  real         watch_last_ns   = 0.0;
+  real         watch_ack_ns    = -1.0;
+
+  // return counts of this life, unwrapped, against the buffers freed since
+  // the sublink last restarted
+  logic        count_known      [4][16];
+  int          count_sent       [4][16];
+  int          freed_total      [4][16];
+  int          freed_at_restart [4][16];
+  int          freed_at_fall    [4][16];
+  logic        fall_seen        [4];
+
+  logic        check_free_buffers = 1'b0;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      block_controls[s]   = 0;
+      block_data[s]       = 0;
+      block_kind[s]       = KIND_INIT;
+      block_tag[s]        = 8'd0;
+      block_echo[s]       = 8'd0;
+      block_control_vc[s] = 4'd0;
+      answer_seen[s]      = 1'b0;
+      answer_echo[s]      = 8'd0;
+      fall_seen[s]        = 1'b0;
+      for (int v = 0; v < 16; v++) begin
+        count_known[s][v]      = 1'b0;
+        count_sent[s][v]       = 0;
+        freed_total[s][v]      = 0;
+        freed_at_restart[s][v] = 0;
+        freed_at_fall[s][v]    = 0;
+      end
+    end
+  end
+
+  // The first init acknowledge or control flit from now on is recorded, as
+  // the block may skip an init acknowledge when it passes ACKED at once.
+  function automatic void watch_answer(input int s);
+    answer_seen[s] = 1'b0;
+  endfunction
+
+  always @(posedge link_clk) begin
+    link_flit_t flit;
+    int         s;
+    int         bound;
+    int         unwrapped;
+
+    flit = link_flit_t'(pcs_tx_data);
+    s    = int'(pcs_tx_sublink);
+    if (armed && pcs_tx_valid && crc_good(flit)) begin
+      if (flit.kind == KIND_DATA) begin
+        block_data[s]++;
+        if (s == 0 && flit.seq == watch_seq) begin
+          watch_copies++;
+          watch_last_ns = $realtime;
+        end
+      end else begin
+        block_kind[s] = flit.kind;
+        block_tag[s]  = flit.payload[7:0];
+        block_echo[s] = flit.payload[15:8];
+      end
+      if (flit.kind == KIND_INIT || flit.kind == KIND_INIT_ACK) begin
+        for (int v = 0; v < 16; v++) begin
+          count_known[s][v] = 1'b0;
+          if (fall_seen[s]) begin
+            freed_at_restart[s][v] = freed_at_fall[s][v];
+          end
+        end
+        fall_seen[s] = 1'b0;
+      end
+      if ((flit.kind == KIND_INIT_ACK || flit.kind == KIND_CONTROL) && !answer_seen[s]) begin
+        answer_seen[s] = 1'b1;
+        answer_echo[s] = flit.payload[15:8];
+      end
+      if (flit.kind == KIND_CONTROL) begin
+        block_controls[s]++;
+        block_control_vc[s] = flit.cr_vc;
+      end
+
+      // A count is taken as the nearest value at or above the last one sent,
+      // so a stale count shows as one beyond the buffers freed.
+      if (flit.kind == KIND_DATA || flit.kind == KIND_CONTROL) begin
+        bound = rx_buffers + freed_total[s][flit.cr_vc] - freed_at_restart[s][flit.cr_vc];
+        if (!count_known[s][flit.cr_vc]) begin
+          unwrapped = bound - limit_distance(flit.cr_count, 9'(bound));
+        end else begin
+          unwrapped = count_sent[s][flit.cr_vc]
+                    + limit_distance(9'(count_sent[s][flit.cr_vc]), flit.cr_count);
+        end
+        if (unwrapped > bound || unwrapped < rx_buffers) begin
+          fail($sformatf("sublink %0d VC %0d: return count %0d sent after %0d, with %0d buffers freed",
+                         s, flit.cr_vc, flit.cr_count, count_sent[s][flit.cr_vc] % 512, bound - rx_buffers));
+        end
+        count_known[s][flit.cr_vc] = 1'b1;
+        count_sent[s][flit.cr_vc]  = unwrapped;
+      end
+    end
+  end
+
+  // A restart shows at the switch a few core cycles late, and the switch
+  // frees at most one buffer a cycle, so eight frees are allowed for. Flits
+  // of the old life may still follow, so the new base applies from the
+  // first init or init acknowledge on.
+  always @(posedge core_clk) begin
+    if (armed && sw_rx_credit_valid) begin
+      freed_total[sw_rx_credit_sublink][sw_rx_credit_vc]++;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (switch_ready_fall[s]) begin
+        fall_seen[s] = 1'b1;
+        for (int v = 0; v < 16; v++) begin
+          freed_at_fall[s][v] = freed_total[s][v] - 8;
+        end
+      end
+    end
+  end
+
+  always @(posedge link_clk) begin
+    link_flit_t flit;
+    flit = link_flit_t'(pcs_rx_data);
+    if (armed && pcs_rx_valid && pcs_rx_sublink == 2'd0 && crc_good(flit) && watch_ack_ns < 0.0
+        && (flit.kind == KIND_DATA || flit.kind == KIND_CONTROL) && flit.ack == watch_seq + 12'd1) begin
+      watch_ack_ns = $realtime;
+    end
+  end
+
+  // The partner never holds credit for a buffer that the switch still holds.
+  always @(posedge core_clk) begin
+    for (int s = 0; s < sublinks_of(link_mode); s++) begin
+      for (int v = 0; v < 16; v++) begin
+        if (check_free_buffers && peer_balance[s][v] + switch_occupancy[s][v] > rx_buffers) begin
+          fail($sformatf("sublink %0d VC %0d: partner holds %0d credits with %0d of %0d switch buffers full",
+                         s, v, peer_balance[s][v], switch_occupancy[s][v], rx_buffers));
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Run: workload
@@ -1425,6 +1597,505 @@ module exedra_llr_tb;
   endtask
 
   // ==========================================================================
+  // Scenario helpers
+  // ==========================================================================
+
+  function automatic link_flit_t newest_held_to_dut();
+    return link_flit_t'(peer.to_dut_faults.held_data[(peer.to_dut_held - 1) % HELD_DEPTH]);
+  endfunction
+
+  function automatic link_flit_t newest_held_from_dut();
+    return link_flit_t'(peer.from_dut_faults.held_data[(peer.from_dut_held - 1) % HELD_DEPTH]);
+  endfunction
+
+  task automatic link_reset();
+    @(negedge link_clk);
+    link_rst_n = 1'b0;
+    link_cycles(8);
+    link_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_block_echo(input logic [7:0] echo, input string where);
+    int cycles;
+    cycles = 0;
+    while (block_kind[0] != KIND_INIT_ACK || block_echo[0] != echo) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 400) begin
+        fail($sformatf("%s: no init acknowledge with echo %02h, last flit of kind %0d has tag %02h and echo %02h",
+                       where, echo, block_kind[0], block_tag[0], block_echo[0]));
+      end
+    end
+  endtask
+
+  task automatic wait_block_init(input logic [7:0] old_tag, input string where);
+    int cycles;
+    cycles = 0;
+    while (block_kind[0] != KIND_INIT || block_tag[0] == old_tag) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 400) begin
+        fail($sformatf("%s: no init flit from the block", where));
+      end
+    end
+  endtask
+
+  task automatic wait_held(input int held, input bit to_dut, input string where);
+    int cycles;
+    cycles = 0;
+    while ((to_dut ? peer.to_dut_held : peer.from_dut_held) == held) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 400) begin
+        fail($sformatf("%s: no flit held", where));
+      end
+    end
+  endtask
+
+  // A CTRL write restarts the sublink, and its tag must advance by one.
+  task automatic restart_by_ctrl(input string where);
+    logic [7:0] tag;
+    int         falls;
+    int         cycles;
+    tag              = block_tag[0];
+    falls            = switch_model.ready_falls[0];
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    register_write(ADDRESS_CTRL, 32'(link_mode));
+    wait_block_init(tag, where);
+    if (block_tag[0] != tag + 8'd1) begin
+      fail($sformatf("%s: init tag %02h after tag %02h", where, block_tag[0], tag));
+    end
+    cycles = 0;
+    while (switch_model.ready_falls[0] == falls) begin
+      core_cycles(1);
+      cycles++;
+      if (cycles > 400) begin
+        fail($sformatf("%s: sw_tx_ready[0] did not fall", where));
+      end
+    end
+    wait_link_up(where);
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Run: timer and credits
+  // ==========================================================================
+
+  task automatic run_timer_and_credits();
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [11:0] seq;
+    logic [3:0]  vc;
+    int          cycles;
+    int          data_mark;
+    int          controls;
+    int unsigned freed_mark;
+    real         latest_ns;
+
+    // Phase a holds the partner's ACK of one flit across timer rewinds, with
+    // the ACK stepped over the 16-cycle timer period from trial to trial.
+    // A stale copy written just after the ACK is taken leaves no later than
+    // one already in the FIFO, so only copies later than one ACK turnaround
+    // are caught.
+    reset_block();
+    register_write(ADDRESS_REPLAY_TIMEOUT, 32'd16);
+    open_link(MODE_ONE);
+    register_read(count_address(0, COUNT_TIMER_REPLAYS), replays_before);
+    latest_ns = -1000.0;
+    for (int trial = 0; trial < 15; trial++) begin
+
+      // partner silenced, one switch flit
+      seq = peer.expected[0];
+      arm_to_dut(0, fault(FAULT_DROP, MATCH_ANY, 0, -1, 0, 65535, 1'b0, 0));
+      link_cycles(12);
+      watch_seq    = seq;
+      watch_copies = 0;
+      watch_ack_ns = -1.0;
+      switch_settings.source_limit[0] = switch_model.source_id[0] + 1;
+
+      cycles = 0;
+      while (peer.expected[0] == seq) begin
+        link_cycles(1);
+        cycles++;
+        if (cycles > 300) begin
+          fail($sformatf("a: flit %0d not delivered to the partner", seq));
+        end
+      end
+
+      // ACK released after the timer has fired
+      link_cycles(24 + trial);
+      disarm_to_dut(0);
+      link_cycles(80);
+
+      if (watch_copies < 2) begin
+        fail($sformatf("a: flit %0d sent %0d times, no timer copy before its ACK", seq, watch_copies));
+      end
+      if (watch_ack_ns < 0.0) begin
+        fail($sformatf("a: no ACK of flit %0d reached the block", seq));
+      end
+      if (watch_last_ns > watch_ack_ns + real'(TURNAROUND_LIMIT_NS)) begin
+        fail($sformatf("a: copy of flit %0d sent %0.3f ns after its ACK reached the block", seq,
+                       watch_last_ns - watch_ack_ns));
+      end
+      if (watch_last_ns - watch_ack_ns > latest_ns) begin
+        latest_ns = watch_last_ns - watch_ack_ns;
+      end
+      register_expect(ADDRESS_TX_SEQ, {4'd0, seq + 12'd1, 4'd0, seq + 12'd1}, "a: TX_SEQ[0] after the ACK");
+    end
+    register_read(count_address(0, COUNT_TIMER_REPLAYS), replays_after);
+    $display("  a: %0d timer replays in 15 trials, last copy %0.3f ns after the ACK at the latest",
+             replays_after - replays_before, latest_ns);
+    if (replays_after - replays_before < 15) begin
+      fail("a: fewer timer replays than trials");
+    end
+    drain("phase a");
+
+    // Phase b restarts the partner while the switch holds the only buffer of
+    // sublink 0 VC 0, so the block must wait in INIT until it is freed.
+    reset_block();
+    register_write(ADDRESS_RX_BUFFERS, 32'd1);
+    rx_buffers = 1;
+    open_link(MODE_ONE);
+
+    // one partner flit, held at the switch
+    check_free_buffers            = 1'b1;
+    switch_settings.free_hold[0]  = 16'h0001;
+    peer_settings.vc_mask         = 16'h0001;
+    peer_settings.source_limit[0] = peer.source_id[0] + 1;
+    cycles = 0;
+    while (switch_occupancy[0][0] == 0) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 500) begin
+        fail("b: partner flit not delivered to the switch");
+      end
+    end
+    register_expect(ADDRESS_RX_SEQ, {3'd0, 13'd1, 4'd0, 12'd1}, "b: RX_SEQ[0] with the buffer held");
+
+
+    // partner restart
+    peer_settings.restart_tag[0] = peer_settings.restart_tag[0] + 8'd1;
+    link_cycles(600);
+    register_read(ADDRESS_STATUS, status);
+    if (status[1:0] != STATE_INIT || status[3]) begin
+      fail($sformatf("b: STATUS[0] reads %08h while the switch holds the buffer, INIT expected", status));
+    end
+    register_expect(ADDRESS_RX_SEQ, {3'd0, 13'd1, 4'd0, 12'd0}, "b: RX_SEQ[0] in INIT");
+
+
+    // buffer freed
+    switch_settings.free_hold = '0;
+    wait_link_up("phase b");
+    cycles = 0;
+    while (peer_balance[0][0] == 0) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 500) begin
+        fail("b: no credit for the freed buffer");
+      end
+    end
+    peer_settings.source_limit[0] = peer.source_id[0] + 4;
+    wait_delivered("phase b");
+    register_read(ADDRESS_RX_SEQ, data);
+    if (data[28:16] > 13'd1) begin
+      fail($sformatf("b: RX_SEQ[0] reads %08h with one buffer", data));
+    end
+    $display("  b: INIT held until the buffer was freed, %0d partner flits delivered after the restart",
+             peer.source_id[0] - 1);
+    drain("phase b");
+    check_free_buffers = 1'b0;
+
+    // Phase c streams switch data without a gap while the partner sends 300
+    // flits on the VC of the last control flit, then lets the partition
+    // empty, so that a repeat of that control flit would carry a count more
+    // than half the modulus behind.
+    reset_block();
+    open_link(MODE_ONE);
+    peer_settings.free_delay   = 16'd0;
+    switch_settings.free_delay = 16'd0;
+    link_cycles(100);
+
+    // switch stream
+    data_mark = block_data[0];
+    switch_traffic(4'h1, 16'hFFFF);
+    cycles = 0;
+    while (block_data[0] == data_mark) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 300) begin
+        fail("c: no switch data on the link");
+      end
+    end
+
+    // partner flits on the VC of the last control flit
+    vc         = block_control_vc[0];
+    controls   = block_controls[0];
+    freed_mark = switch_model.freed[0][vc];
+    peer_settings.vc_mask         = 16'h0001 << vc;
+    peer_settings.source_limit[0] = peer.source_id[0] + 300;
+    cycles = 0;
+    while (switch_model.freed[0][vc] - freed_mark < 300) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 3000) begin
+        fail($sformatf("c: only %0d buffers of VC %0d freed", switch_model.freed[0][vc] - freed_mark, vc));
+      end
+    end
+    if (block_controls[0] != controls) begin
+      fail($sformatf("c: %0d control flits inside the switch stream", block_controls[0] - controls));
+    end
+
+    // partition empties
+    switch_traffic(4'h0, 16'hFFFF);
+    link_cycles(300);
+    if (block_controls[0] == controls) begin
+      fail("c: no control flit after the switch stream");
+    end
+    $display("  c: return count of VC %0d moved %0d past the last control flit before the stream", vc,
+             switch_model.freed[0][vc] - freed_mark);
+    drain("phase c");
+    peer_settings.free_delay   = PEER_DEFAULT.free_delay;
+    switch_settings.free_delay = SWITCH_DEFAULT.free_delay;
+  endtask
+
+  // ==========================================================================
+  // Run: stale flits
+  // ==========================================================================
+
+  task automatic run_stale_flits();
+    link_flit_t  held;
+    logic [7:0]  peer_first;
+    logic [7:0]  block_first;
+    logic [31:0] discarded_before;
+    logic [31:0] discarded_after;
+    logic [31:0] status;
+    logic [7:0]  tag;
+    int          held_mark;
+    int          released;
+    int unsigned delivered;
+
+    // Phase a keeps back the partner's last init acknowledge and its first
+    // data flit, and delivers both just after a link reset of the block.
+    reset_block();
+    arm_to_dut(0, fault(FAULT_HOLD, MATCH_INIT_ACK, 0, -1, 0, 65535, 1'b0, 0));
+    open_link(MODE_ONE);
+    disarm_to_dut(0);
+    held        = newest_held_to_dut();
+    peer_first  = peer.tag[0];
+    block_first = block_tag[0];
+    if (peer.to_dut_held == 0 || held.kind != KIND_INIT_ACK || held.payload[7:0] != peer_first
+        || held.payload[15:8] != block_first) begin
+      fail("a: the partner's last init acknowledge was not held");
+    end
+
+    // first data flit held
+    held_mark = peer.to_dut_held;
+    arm_to_dut(0, fault(FAULT_HOLD, MATCH_DATA, 0, -1, 0, 1, 1'b0, 0));
+    peer_settings.source_limit[0] = peer.source_id[0] + 1;
+    wait_held(held_mark, 1'b1, "a: partner data flit");
+    register_read(count_address(0, COUNT_RX_DISCARDED), discarded_before);
+
+    // link reset, then the held flits
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    link_reset();
+    wait_block_init(block_first, "a: link reset");
+    watch_answer(0);
+    released = peer.to_dut_released;
+    arm_to_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 2, 1'b0, 0));
+    wait_link_up("phase a");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+
+    if (peer.to_dut_released - released != 2) begin
+      fail("a: held flits not released");
+    end
+    if (!answer_seen[0] || answer_echo[0] != peer.tag[0] || peer.tag[0] == peer_first) begin
+      fail($sformatf("a: first answer after the reset echoes %02h, partner tag %02h, held tag %02h",
+                     answer_echo[0], peer.tag[0], peer_first));
+    end
+    register_read(count_address(0, COUNT_RX_DISCARDED), discarded_after);
+    if (discarded_after - discarded_before < 2) begin
+      fail($sformatf("a: %0d flits discarded across the reset", discarded_after - discarded_before));
+    end
+
+    // two flits of the partner's new life
+    delivered = switch_model.rx_total[0];
+    peer_settings.source_limit[0] = peer.source_id[0] + 2;
+    wait_delivered("phase a");
+    if (switch_model.rx_total[0] - delivered != 2) begin
+      fail($sformatf("a: %0d flits delivered, the partner's two new flits expected",
+                     switch_model.rx_total[0] - delivered));
+    end
+    $display("  a: held init acknowledge (tag %02h, echo %02h) and data flit discarded in INIT at tag %02h",
+             peer_first, block_first, block_tag[0]);
+    drain("phase a");
+
+    // Phase b keeps back an init acknowledge across three CTRL restarts
+    // and delivers it while the block waits in INIT after a fourth.
+    // The held echo is four restarts old rather than 255, so the tag
+    // register never wraps around onto it.
+    reset_block();
+    arm_to_dut(0, fault(FAULT_HOLD, MATCH_INIT_ACK, 0, -1, 0, 65535, 1'b0, 0));
+    open_link(MODE_ONE);
+    disarm_to_dut(0);
+    held        = newest_held_to_dut();
+    block_first = block_tag[0];
+    if (held.kind != KIND_INIT_ACK || held.payload[15:8] != block_first) begin
+      fail("b: the partner's last init acknowledge was not held");
+    end
+    for (int k = 0; k < 3; k++) begin
+      restart_by_ctrl("phase b");
+    end
+
+    // fourth restart with the partner cut off, then the held flit
+    arm_to_dut(1, fault(FAULT_DROP, MATCH_ANY, 0, -1, 0, 65535, 1'b0, 0));
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    tag              = block_tag[0];
+    register_write(ADDRESS_CTRL, 32'(MODE_ONE));
+    wait_block_init(tag, "b: fourth restart");
+    watch_answer(0);
+    released = peer.to_dut_released;
+    arm_to_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 1, 1'b0, 0));
+    link_cycles(200);
+    if (peer.to_dut_released - released != 1) begin
+      fail("b: held flit not released");
+    end
+    register_read(ADDRESS_STATUS, status);
+    if (status[1:0] != STATE_INIT || answer_seen[0]) begin
+      fail($sformatf("b: STATUS[0] reads %08h after an init acknowledge with echo %02h at tag %02h",
+                     status, block_first, block_tag[0]));
+    end
+
+    // partner answers
+    disarm_to_dut(1);
+    wait_link_up("phase b");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    if (!answer_seen[0] || answer_echo[0] != peer.tag[0]) begin
+      fail($sformatf("b: first answer echoes %02h, partner tag %02h", answer_echo[0], peer.tag[0]));
+    end
+    $display("  b: init acknowledge with echo %02h ignored in INIT at tag %02h", block_first, block_tag[0]);
+    drain("phase b");
+  endtask
+
+  // ==========================================================================
+  // Run: crossed inits
+  // ==========================================================================
+
+  task automatic run_crossed_inits();
+    link_flit_t held;
+    logic [7:0] peer_first;
+    logic [7:0] peer_second;
+    logic [7:0] block_first;
+    logic [7:0] block_second;
+    logic [7:0] block_third;
+    int         cycles;
+
+    // Phase a restarts the partner before it has taken a flit of the block,
+    // which is then in ACKED.
+    reset_block();
+    arm_from_dut(0, fault(FAULT_DROP, MATCH_ANY, 0, -1, 0, 65535, 1'b0, 0));
+    link_mode               = MODE_ONE;
+    peer_settings.link_mode = MODE_ONE;
+    peer_settings.hold      = 1'b0;
+    link_cycles(2);
+    peer_first = peer.tag[0];
+    wait_block_echo(peer_first, "a: first init");
+    block_first = block_tag[0];
+
+    // partner restart
+    peer_settings.restart_tag[0] = peer_settings.restart_tag[0] + 8'd1;
+    link_cycles(2);
+    peer_second = peer.tag[0];
+    wait_block_echo(peer_second, "a: init of the partner's second life");
+    if (block_tag[0] != block_first) begin
+      fail($sformatf("a: block tag moved from %02h to %02h on an init in ACKED", block_first, block_tag[0]));
+    end
+
+    // partner hears the block
+    disarm_from_dut(0);
+    wait_link_up("phase a");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    $display("  a: block in ACKED took partner tag %02h after %02h", peer_second, peer_first);
+    drain("phase a");
+
+    // Phase b holds the partner's second init across two link resets of
+    // the block and the block's first init after them, so that both ends
+    // meet in ACKED holding tags of each other's earlier lives.
+    reset_block();
+    arm_to_dut(0, fault(FAULT_HOLD, MATCH_INIT, 0, -1, 1, 1, 1'b0, 0));
+    open_link(MODE_ONE);
+    disarm_to_dut(0);
+    held        = newest_held_to_dut();
+    peer_first  = peer.tag[0];
+    block_first = block_tag[0];
+    if (peer.to_dut_held != 1 || held.kind != KIND_INIT || held.payload[7:0] != peer_first) begin
+      fail("b: the partner's second init was not held");
+    end
+
+    // two link resets, the partner hearing nothing
+    arm_from_dut(0, fault(FAULT_HOLD, MATCH_INIT, 0, -1, 0, 1, 1'b0, 0));
+    arm_from_dut(1, fault(FAULT_DROP, MATCH_ANY, 0, -1, 0, 65535, 1'b0, 0));
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    link_reset();
+    wait_held(0, 1'b0, "b: first init after the first link reset");
+    block_second = newest_held_from_dut().payload[7:0];
+    link_reset();
+    wait_block_init(block_second, "b: second link reset");
+    block_third = block_tag[0];
+
+    // held init of the partner
+    arm_to_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 1, 1'b0, 0));
+    wait_block_echo(peer_first, "b: the partner's held init");
+    if (block_tag[0] != block_third || block_third == block_second) begin
+      fail($sformatf("b: block tags %02h, %02h and %02h over two link resets", block_first, block_second,
+                     block_tag[0]));
+    end
+    link_cycles(20);
+
+    // held init of the block
+    arm_from_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 1, 1'b0, 0));
+    cycles = 0;
+    while (peer.tag[0] == peer_first || peer.state[0] != STATE_ACKED) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 100) begin
+        fail("b: partner did not restart on the held init");
+      end
+    end
+    peer_second = peer.tag[0];
+    if (peer.peer_tag[0] != block_second) begin
+      fail($sformatf("b: partner took tag %02h, the held init has %02h", peer.peer_tag[0], block_second));
+    end
+    wait_block_echo(peer_second, "b: init acknowledge of the partner's second life");
+
+    // partner hears the block again
+    disarm_from_dut(1);
+    wait_link_up("phase b");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    if (peer.peer_tag[0] != block_third) begin
+      fail($sformatf("b: partner runs with block tag %02h, %02h expected", peer.peer_tag[0], block_third));
+    end
+    $display("  b: block %02h took partner tag %02h in ACKED, and both ends reached RUN", block_third,
+             peer_second);
+    drain("phase b");
+  endtask
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
@@ -1434,16 +2105,19 @@ module exedra_llr_tb;
     end
     $display("test %s, core_clk %0.4f ns", test_name, core_period_ns);
     case (test_name)
-      "workload":         begin watchdog_ns = 40000.0; run_workload();        end
-      "ack_turnaround":   begin watchdog_ns = 30000.0; run_ack_turnaround();  end
-      "link_modes":       begin watchdog_ns = 40000.0; run_link_modes();      end
-      "errors":           begin watchdog_ns = 40000.0; run_errors();          end
-      "silent_peer":      begin watchdog_ns = 40000.0; run_silent_peer();     end
-      "alternating":      begin watchdog_ns = 30000.0; run_alternating();     end
-      "resets":           begin watchdog_ns = 40000.0; run_resets();          end
-      "registers":        begin watchdog_ns = 60000.0; run_registers();       end
-      "review":           begin watchdog_ns = 50000.0; run_review();          end
-      default:            fail($sformatf("unknown test %s", test_name));
+      "workload":          begin watchdog_ns = 40000.0; run_workload();          end
+      "ack_turnaround":    begin watchdog_ns = 30000.0; run_ack_turnaround();    end
+      "link_modes":        begin watchdog_ns = 40000.0; run_link_modes();        end
+      "errors":            begin watchdog_ns = 40000.0; run_errors();            end
+      "silent_peer":       begin watchdog_ns = 40000.0; run_silent_peer();       end
+      "alternating":       begin watchdog_ns = 30000.0; run_alternating();       end
+      "resets":            begin watchdog_ns = 40000.0; run_resets();            end
+      "registers":         begin watchdog_ns = 60000.0; run_registers();         end
+      "review":            begin watchdog_ns = 50000.0; run_review();            end
+      "timer_and_credits": begin watchdog_ns = 30000.0; run_timer_and_credits(); end
+      "stale_flits":       begin watchdog_ns = 20000.0; run_stale_flits();       end
+      "crossed_inits":     begin watchdog_ns = 20000.0; run_crossed_inits();     end
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     $display("  partner: %0d restarts, %0d bad CRCs, %0d gaps, %0d NACK and %0d timer replays, %0d flits discarded",
              peer.restarts.sum(), peer.crc_errors.sum(), peer.seq_gaps.sum(), peer.nack_replays.sum(),

@@ -12,21 +12,30 @@ package llr_bench_pkg;
     FAULT_CORRUPT    = 3'd0,
     FAULT_DROP       = 3'd1,
     FAULT_BAD_ACK    = 3'd2,
-    FAULT_BAD_CREDIT = 3'd3
+    FAULT_BAD_CREDIT = 3'd3,
+    FAULT_HOLD       = 3'd4,
+    FAULT_RELEASE    = 3'd5
   } fault_action_t;
 
   typedef enum logic [2:0] {
-    MATCH_ANY     = 3'd0,
-    MATCH_DATA    = 3'd1,
-    MATCH_CONTROL = 3'd2,
-    MATCH_NACK    = 3'd3,
-    MATCH_CREDIT  = 3'd4,
-    MATCH_REPLAY  = 3'd5
+    MATCH_ANY      = 3'd0,
+    MATCH_DATA     = 3'd1,
+    MATCH_CONTROL  = 3'd2,
+    MATCH_NACK     = 3'd3,
+    MATCH_CREDIT   = 3'd4,
+    MATCH_REPLAY   = 3'd5,
+    MATCH_INIT     = 3'd6,
+    MATCH_INIT_ACK = 3'd7
   } fault_match_t;
 
   // A new tag arms the injector. It lets skip matching flits pass and then
   // hits count of them. A burst hits every flit on the link after the first
   // hit, and with one_in above one each matching flit is hit at those odds.
+  // A held flit leaves the link and is kept, up to the newest HELD_DEPTH. A
+  // release sends the newest count held flits again, oldest first, each in
+  // place of a matching flit, which is lost.
+  localparam int HELD_DEPTH = 8;
+
   typedef struct packed {
     logic [7:0]    tag;
     fault_action_t action;

@@ -1,5 +1,5 @@
 // ============================================================================
-// llr_fault_injector.sv : flit corruption and loss on one link direction
+// llr_fault_injector.sv : flit corruption, loss and hold on one link direction
 // ============================================================================
 
 module llr_fault_injector
@@ -18,7 +18,9 @@ module llr_fault_injector
   output logic [511:0]          out_data,
   output logic [3:0][31:0]      corrupt_hits,
   output logic [3:0][31:0]      drop_hits,
-  output logic [3:0][31:0]      header_hits
+  output logic [3:0][31:0]      header_hits,
+  output int                    held_flits,
+  output int                    released_flits
 );
 
   // ==========================================================================
@@ -31,6 +33,11 @@ module llr_fault_injector
   logic [15:0] burst_left  [2];
   logic [31:0] random;
   logic [31:0] total_hits;
+
+  // held flits, kept in a ring, and the next one to release
+  logic [1:0]   held_sublink [HELD_DEPTH];
+  logic [511:0] held_data    [HELD_DEPTH];
+  int           release_next;
 
   // last credit count passed per sublink and VC, and next new sequence number
   logic [8:0]  passed_count [4][16];
@@ -49,14 +56,17 @@ module llr_fault_injector
         passed_count[s][v] = 9'd0;
       end
     end
-    random       = SEED;
-    total_hits   = 0;
-    corrupt_hits = '0;
-    drop_hits    = '0;
-    header_hits  = '0;
-    out_valid    = 1'b0;
-    out_sublink  = 2'd0;
-    out_data     = '0;
+    random         = SEED;
+    total_hits     = 0;
+    held_flits     = 0;
+    released_flits = 0;
+    release_next   = 0;
+    corrupt_hits   = '0;
+    drop_hits      = '0;
+    header_hits    = '0;
+    out_valid      = 1'b0;
+    out_sublink    = 2'd0;
+    out_data       = '0;
   end
 
   // ==========================================================================
@@ -70,12 +80,14 @@ module llr_fault_injector
     bit vc_match;
     carries_header = flit.kind == KIND_DATA || flit.kind == KIND_CONTROL;
     case (rule.match)
-      MATCH_DATA:    kind_match = flit.kind == KIND_DATA;
-      MATCH_CONTROL: kind_match = flit.kind == KIND_CONTROL;
-      MATCH_NACK:    kind_match = carries_header && flit.nack;
-      MATCH_CREDIT:  kind_match = carries_header && flit.cr_count != passed_count[sublink][flit.cr_vc];
-      MATCH_REPLAY:  kind_match = flit.kind == KIND_DATA && is_replay;
-      default:       kind_match = 1'b1;
+      MATCH_DATA:     kind_match = flit.kind == KIND_DATA;
+      MATCH_CONTROL:  kind_match = flit.kind == KIND_CONTROL;
+      MATCH_NACK:     kind_match = carries_header && flit.nack;
+      MATCH_CREDIT:   kind_match = carries_header && flit.cr_count != passed_count[sublink][flit.cr_vc];
+      MATCH_REPLAY:   kind_match = flit.kind == KIND_DATA && is_replay;
+      MATCH_INIT:     kind_match = flit.kind == KIND_INIT;
+      MATCH_INIT_ACK: kind_match = flit.kind == KIND_INIT_ACK;
+      default:        kind_match = 1'b1;
     endcase
     case (rule.match)
       MATCH_DATA, MATCH_REPLAY: vc_match = rule.any_vc || flit.vc == rule.vc;
@@ -91,10 +103,12 @@ module llr_fault_injector
 
   always @(posedge clk) begin
     link_flit_t flit;
+    logic [1:0] sublink;
     bit         is_replay;
     bit         hit;
     bit         dropped;
     int         rule_hit;
+    int         available;
 
     for (int r = 0; r < 2; r++) begin
       if (rules[r].tag != armed_tag[r]) begin
@@ -102,10 +116,19 @@ module llr_fault_injector
         skip_left[r]  = rules[r].skip;
         hits_left[r]  = rules[r].count;
         burst_left[r] = 16'd0;
+        if (rules[r].action == FAULT_RELEASE) begin
+          available = held_flits < HELD_DEPTH ? held_flits : HELD_DEPTH;
+          if (int'(rules[r].count) < available) begin
+            available = int'(rules[r].count);
+          end
+          hits_left[r] = 16'(available);
+          release_next = held_flits - available;
+        end
       end
     end
 
     flit     = link_flit_t'(in_data);
+    sublink  = in_sublink;
     hit      = 1'b0;
     dropped  = 1'b0;
     rule_hit = 0;
@@ -169,6 +192,18 @@ module llr_fault_injector
             flit                    = seal(flit);
             header_hits[in_sublink] = header_hits[in_sublink] + 1;
           end
+          FAULT_HOLD: begin
+            dropped                               = 1'b1;
+            held_sublink[held_flits % HELD_DEPTH] = in_sublink;
+            held_data[held_flits % HELD_DEPTH]    = flit;
+            held_flits                            = held_flits + 1;
+          end
+          FAULT_RELEASE: begin
+            sublink        = held_sublink[release_next % HELD_DEPTH];
+            flit           = link_flit_t'(held_data[release_next % HELD_DEPTH]);
+            release_next   = release_next + 1;
+            released_flits = released_flits + 1;
+          end
           default: begin
             flit[(17 + 97 * total_hits) % 512] = ~flit[(17 + 97 * total_hits) % 512];
             corrupt_hits[in_sublink]           = corrupt_hits[in_sublink] + 1;
@@ -180,7 +215,7 @@ module llr_fault_injector
     end
 
     out_valid   <= in_valid && !dropped;
-    out_sublink <= in_sublink;
+    out_sublink <= sublink;
     out_data    <= flit;
   end
 

@@ -42,6 +42,9 @@ module llr_peer
   // Sublink records
   // ==========================================================================
 
+  // idle link cycles after which a control flit with a new count is written
+  localparam int REFRESH_CYCLES = 32;
+
   logic [1:0]  state          [4];
   logic        init_pending   [4];
   logic [7:0]  tag            [4];
@@ -62,6 +65,10 @@ module llr_peer
   logic [8:0]  return_count   [4][16];
   logic        pending        [4][16];
   logic [3:0]  last_return_vc [4];
+  logic        control_due    [4];
+  logic [3:0]  last_cr_vc     [4];
+  logic [8:0]  last_cr_count  [4];
+  int unsigned written_cycle  [4];
   logic [7:0]  restart_seen   [4];
   logic [7:0]  probe_seen;
   logic        held;
@@ -112,23 +119,29 @@ module llr_peer
   logic [3:0][31:0] to_dut_header_hits;
   logic [3:0][31:0] from_dut_corrupt_hits;
   logic [3:0][31:0] from_dut_drop_hits;
+  int               to_dut_held;
+  int               to_dut_released;
+  int               from_dut_held;
+  int               from_dut_released;
 
   // ==========================================================================
   // Link directions
   // ==========================================================================
 
   llr_fault_injector #(.SEED(32'h2545_F491)) to_dut_faults (
-    .clk          (clk),
-    .rules        (faults_to_dut),
-    .in_valid     (build_valid),
-    .in_sublink   (build_sublink),
-    .in_data      (build_data),
-    .out_valid    (faulted_out_valid),
-    .out_sublink  (faulted_out_sublink),
-    .out_data     (faulted_out_data),
-    .corrupt_hits (to_dut_corrupt_hits),
-    .drop_hits    (to_dut_drop_hits),
-    .header_hits  (to_dut_header_hits)
+    .clk            (clk),
+    .rules          (faults_to_dut),
+    .in_valid       (build_valid),
+    .in_sublink     (build_sublink),
+    .in_data        (build_data),
+    .out_valid      (faulted_out_valid),
+    .out_sublink    (faulted_out_sublink),
+    .out_data       (faulted_out_data),
+    .corrupt_hits   (to_dut_corrupt_hits),
+    .drop_hits      (to_dut_drop_hits),
+    .header_hits    (to_dut_header_hits),
+    .held_flits     (to_dut_held),
+    .released_flits (to_dut_released)
   );
 
   llr_link_delay to_dut_delay (
@@ -144,17 +157,19 @@ module llr_peer
   );
 
   llr_fault_injector #(.SEED(32'h9E37_79B9)) from_dut_faults (
-    .clk          (clk),
-    .rules        (faults_from_dut),
-    .in_valid     (link_in_valid && !settings.hold),
-    .in_sublink   (link_in_sublink),
-    .in_data      (link_in_data),
-    .out_valid    (faulted_in_valid),
-    .out_sublink  (faulted_in_sublink),
-    .out_data     (faulted_in_data),
-    .corrupt_hits (from_dut_corrupt_hits),
-    .drop_hits    (from_dut_drop_hits),
-    .header_hits  ()
+    .clk            (clk),
+    .rules          (faults_from_dut),
+    .in_valid       (link_in_valid && !settings.hold),
+    .in_sublink     (link_in_sublink),
+    .in_data        (link_in_data),
+    .out_valid      (faulted_in_valid),
+    .out_sublink    (faulted_in_sublink),
+    .out_data       (faulted_in_data),
+    .corrupt_hits   (from_dut_corrupt_hits),
+    .drop_hits      (from_dut_drop_hits),
+    .header_hits    (),
+    .held_flits     (from_dut_held),
+    .released_flits (from_dut_released)
   );
 
   llr_link_delay from_dut_delay (
@@ -194,6 +209,9 @@ module llr_peer
     drop[s]           = 1'b0;
     epoch[s]          = 4'd0;
     last_return_vc[s] = 4'd15;
+    control_due[s]    = 1'b1;
+    last_cr_vc[s]     = 4'd0;
+    last_cr_count[s]  = 9'd0;
     for (int v = 0; v < 16; v++) begin
       stored_limit[s][v] = 9'd0;
       balance[s][v]      = 0;
@@ -235,6 +253,15 @@ module llr_peer
 
   function automatic bit has_data(input int s);
     return state[s] == STATE_RUN && (send_seq[s] != next_seq[s] || can_accept(s));
+  endfunction
+
+  function automatic bit count_pending(input int s);
+    for (int v = 0; v < 16; v++) begin
+      if (pending[s][v]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // ==========================================================================
@@ -309,16 +336,21 @@ module llr_peer
     end
   endfunction
 
-  // A restart from RUN waits for the receive buffers to drain like INIT,
-  // so that fresh limits never count a buffer that is still full.
-  function automatic void restart_on(input int s, input link_flit_t flit);
-    restart(s);
+  // INIT takes the peer's init at once only with every receive buffer free,
+  // and otherwise remembers it until the last one is freed.
+  function automatic void take_init(input int s, input link_flit_t flit);
     peer_tag[s] = flit.payload[7:0];
     if (occupancy_zero(s)) begin
       enter_acked(s);
     end else begin
       init_pending[s] = 1'b1;
     end
+  endfunction
+
+  // A restart from RUN passes through INIT with the peer's init remembered.
+  function automatic void restart_on(input int s, input link_flit_t flit);
+    restart(s);
+    take_init(s, flit);
   endfunction
 
   function automatic void receive(input int s, input link_flit_t flit);
@@ -341,12 +373,7 @@ module llr_peer
     case ({state[s], flit.kind})
       {STATE_INIT, KIND_INIT}, {STATE_INIT, KIND_INIT_ACK}: begin
         if (flit.kind == KIND_INIT || own_echo) begin
-          peer_tag[s] = flit.payload[7:0];
-          if (occupancy_zero(s)) begin
-            enter_acked(s);
-          end else begin
-            init_pending[s] = 1'b1;
-          end
+          take_init(s, flit);
         end else begin
           discarded[s] = discarded[s] + 1;
         end
@@ -356,8 +383,11 @@ module llr_peer
       end
       {STATE_ACKED, KIND_INIT_ACK}, {STATE_ACKED, KIND_CONTROL}: begin
         if (own_echo) begin
+          peer_tag[s]    = flit.payload[7:0];
+          state[s]       = STATE_RUN;
+          control_due[s] = 1'b1;
+        end else if (flit.kind == KIND_INIT_ACK && new_tag) begin
           peer_tag[s] = flit.payload[7:0];
-          state[s]    = STATE_RUN;
         end else begin
           discarded[s] = discarded[s] + 1;
         end
@@ -403,6 +433,7 @@ module llr_peer
     link_flit_t  flit;
     logic [3:0]  vc;
     logic [31:0] id;
+    bit          fresh;
     flit = '0;
     case (state[s])
       STATE_INIT: begin
@@ -415,6 +446,7 @@ module llr_peer
         flit.payload[15:8] = peer_tag[s];
       end
       default: begin
+        fresh = 1'b1;
         if (send_seq[s] != next_seq[s]) begin
           vc           = replay_vc[s][send_seq[s][8:0]];
           id           = replay_id[s][send_seq[s][8:0]];
@@ -431,34 +463,45 @@ module llr_peer
               break;
             end
           end
-          id                           = source_id[s];
-          source_id[s]                 = source_id[s] + 1;
-          source_vc[s]                 = vc;
-          balance[s][vc]               = balance[s][vc] - 1;
+          id                             = source_id[s];
+          source_id[s]                   = source_id[s] + 1;
+          source_vc[s]                   = vc;
+          balance[s][vc]                 = balance[s][vc] - 1;
           replay_id[s][next_seq[s][8:0]] = id;
           replay_vc[s][next_seq[s][8:0]] = vc;
-          flit.kind                    = KIND_DATA;
-          flit.seq                     = next_seq[s];
-          flit.vc                      = vc;
-          flit.payload                 = payload_of(SOURCE_DIRECTION, 2'(s), vc, id);
-          next_seq[s]                  = next_seq[s] + 12'd1;
-          send_seq[s]                  = next_seq[s];
-          accepted                     = 1'b1;
-          accepted_sublink             = 2'(s);
-          accepted_vc                  = vc;
-          accepted_id                  = id;
+          flit.kind                      = KIND_DATA;
+          flit.seq                       = next_seq[s];
+          flit.vc                        = vc;
+          flit.payload                   = payload_of(SOURCE_DIRECTION, 2'(s), vc, id);
+          next_seq[s]                    = next_seq[s] + 12'd1;
+          send_seq[s]                    = next_seq[s];
+          accepted                       = 1'b1;
+          accepted_sublink               = 2'(s);
+          accepted_vc                    = vc;
+          accepted_id                    = id;
         end else begin
+          fresh              = control_due[s] || count_pending(s)
+                            || cycle - written_cycle[s] >= REFRESH_CYCLES;
           flit.kind          = KIND_CONTROL;
           flit.payload[7:0]  = tag[s];
           flit.payload[15:8] = peer_tag[s];
+          control_due[s]     = 1'b0;
         end
-        flit.ack           = expected[s];
-        flit.nack          = drop[s];
-        flit.epoch         = epoch[s];
-        flit.cr_vc         = next_return_vc(s);
-        flit.cr_count      = return_count[s][flit.cr_vc];
-        pending[s][flit.cr_vc] = 1'b0;
-        last_return_vc[s]  = flit.cr_vc;
+
+        // An idle slot repeats the last control flit with the credit fields
+        // of the last flit sent, so a repeat never carries an older count.
+        if (fresh) begin
+          last_cr_vc[s]             = next_return_vc(s);
+          last_cr_count[s]          = return_count[s][last_cr_vc[s]];
+          pending[s][last_cr_vc[s]] = 1'b0;
+          last_return_vc[s]         = last_cr_vc[s];
+          written_cycle[s]          = cycle;
+        end
+        flit.ack      = expected[s];
+        flit.nack     = drop[s];
+        flit.epoch    = epoch[s];
+        flit.cr_vc    = last_cr_vc[s];
+        flit.cr_count = last_cr_count[s];
       end
     endcase
     return seal(flit);
@@ -476,6 +519,7 @@ module llr_peer
       source_id[s]    = 0;
       source_vc[s]    = 4'd15;
       restart_seen[s] = 8'd0;
+      written_cycle[s] = 0;
       free_head[s]    = 0;
       free_tail[s]    = 0;
       restarts[s]     = 0;
