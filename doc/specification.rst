@@ -196,9 +196,12 @@ partition of the tx crossing FIFO, and ``send_seq`` advances with
 ``next_seq``, when three conditions hold: ``send_seq`` equals ``next_seq``,
 the partition has a free place, and the sublink has been in RUN for at least
 eight core cycles. Otherwise the replay reader copies it later. The reader
-copies flits from ``send_seq`` up to ``next_seq - 1`` in order, using cycles in
-which neither the replay buffer pair nor the FIFO write port is taken by an
-accepted flit.
+copies flits from ``send_seq`` up to ``next_seq - 1`` in order. A read needs
+only a cycle in which its macro pair is not written. A copy that cannot take
+the FIFO write port in the cycle its data arrives waits in a one-flit skid
+register and enters at the next free port cycle. Until then its sublink
+takes no direct flit and no other read, and a rewind or restart drops it.
+Reads go to the sublink that the reader served least recently.
 
 The core side also writes every init, init acknowledge and control flit into
 the partition, with the kind that the state gives, the own tag and the peer
@@ -341,11 +344,16 @@ for that sublink and VC and one place credit for that sublink. It spends one
 of each per flit. The block grants the two kinds separately:
 
 * A VC credit for sublink ``s`` and VC ``v`` is granted when the peer's credit
-  balance for them is positive, and the balance drops by one.
+  balance for them is positive and the sublink's window is not full, and the
+  balance drops by one. The window is full while ``next_seq - oldest`` has
+  reached ``W`` (section 3.6), when no place is left to be granted or used.
 * A place credit for sublink ``s`` is granted when its place balance is
-  positive, and the balance drops by one. A place stands for one flit of the
-  window and so of the replay buffer. It returns to the balance when the
-  flit is acknowledged.
+  positive and no flit of the sublink waits for the replay reader
+  (``send_seq`` equals ``next_seq``), and the balance drops by one. A place
+  stands for one flit of the window and so of the replay buffer. It returns
+  to the balance when the flit is acknowledged. The pause lets a sublink
+  that fell behind catch up and return to the direct path, because every
+  flit on the reader path costs its macro pair a write and a read.
 
 The block grants at most one credit of each kind per core cycle. VC credits
 rotate over all eligible sublinks and VCs, and place credits over all

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module exedra_llr #(
-  parameter int SWITCH_STAGES = 3
+  parameter int SWITCH_STAGES = 2
 ) (
   // PCS side
   input  logic         pcs_rx_valid,

@@ -122,6 +122,8 @@ module llr_core_rx (
   logic [8:0]   limit_stored;
   logic [8:0]   limit_difference;
   logic         limit_ahead;
+  logic         limit_equal;
+  logic         limit_borrow;
   logic         limit_update;
   logic         limit_register_acknowledge;
   logic [8:0]   limit_register_data;
@@ -303,8 +305,30 @@ module llr_core_rx (
     .register_data        (limit_register_data)
   );
 
+  // two-level compare, kept out of the adder mapping
+  function automatic logic less_than_4(input logic [3:0] a, input logic [3:0] b);
+    logic [3:0] less;
+    logic [3:0] equal;
+    less  = ~a & b;
+    equal = ~(a ^ b);
+    return less[3]
+           | (equal[3] & less[2])
+           | (equal[3] & equal[2] & less[1])
+           | (equal[3] & equal[2] & equal[1] & less[0]);
+  endfunction
+
+  function automatic logic less_than_8(input logic [7:0] a, input logic [7:0] b);
+    return less_than_4(a[7:4], b[7:4]) | ((a[7:4] == b[7:4]) & less_than_4(a[3:0], b[3:0]));
+  endfunction
+
+  // The ahead test drives the bank's write enable inside the one-cycle
+  // update, so it is built as a flat compare rather than from the sign of
+  // the difference: ahead means unequal, with the top bits differing
+  // exactly when the low eight bits borrow.
   assign limit_difference = flit_cr_count - limit_stored;
-  assign limit_ahead      = limit_difference != 9'd0 && !limit_difference[8];
+  assign limit_equal      = flit_cr_count == limit_stored;
+  assign limit_borrow     = less_than_8(flit_cr_count[7:0], limit_stored[7:0]);
+  assign limit_ahead      = !limit_equal && (limit_borrow == (flit_cr_count[8] ^ limit_stored[8]));
   assign limit_update     = header_taken && limit_ahead;
 
   // rx-delivered

@@ -83,6 +83,10 @@ module llr_core_tx #(
   logic [7:0]   state_before;
   logic [3:0]   acked_entry;
 
+  // credit grants
+  logic [3:0]   vc_grant_next;
+  logic [3:0]   place_grant_next;
+
   // registered peer fields
   logic         ack_valid;
   logic [1:0]   ack_sublink;
@@ -111,9 +115,19 @@ module llr_core_tx #(
   logic [3:0]   discard;
   logic [3:0]   data_open;
   logic         direct;
-  logic [3:0]   copy_request;
-  logic [3:0]   copy_grant;
-  logic         copy_any;
+  logic [3:0]   read_request;
+  logic [3:0]   read_ahead [4];
+  logic [5:0]   read_order;
+  logic [3:0]   read_grant;
+  logic         read_any;
+  logic         read;
+  logic [1:0]   read_sublink;
+  logic         read_parks;
+  logic [3:0]   parked;
+  logic         parked_any;
+  logic         parked_drop;
+  logic         parked_goes;
+  logic [11:0]  parked_seq;
   logic         copy;
   logic [1:0]   copy_sublink;
   logic [3:0]   control_request;
@@ -137,12 +151,18 @@ module llr_core_tx #(
   logic         write_pair;
   logic [3:0]   read_pair;
   logic [437:0] replay_data;
+  logic         park1_valid;
+  logic         park2_valid;
+  logic         skid_clock;
+  logic [437:0] skid_flit;
+  logic [437:0] copy_flit;
 
   // tx FIFO write pipeline
   logic         write1_valid;
   logic [1:0]   write1_source;
   logic [1:0]   write1_sublink;
   logic [11:0]  write1_seq;
+  logic         write1_parked;
   logic         consume_valid;
   logic [3:0]   credit_vc;
   logic [8:0]   credit_count;
@@ -151,6 +171,7 @@ module llr_core_tx #(
   logic [15:0]  capture_tags;
   logic         write2_valid;
   logic [1:0]   write2_source;
+  logic         write2_parked;
   logic [1:0]   write2_sublink;
   logic [11:0]  write2_seq;
   logic [1:0]   write2_kind;
@@ -167,6 +188,11 @@ module llr_core_tx #(
   logic         freed_read_taken;
   logic [31:0]  freed_read_data;
   logic         bank_from_freed;
+
+  // Bit of read_order for sublinks low and high, set while low goes first.
+  function automatic int order_bit(input int low, input int high);
+    return low * (7 - low) / 2 + high - low - 1;
+  endfunction
 
   function automatic logic [1:0] encode4(input logic [3:0] one_hot);
     case (one_hot)
@@ -298,6 +324,23 @@ module llr_core_tx #(
   // Credit grants
   // ==========================================================================
 
+  // A sublink whose window is full has no place left, so a VC credit for it
+  // would only wait at the switch while other sublinks lose the grant port.
+  // The rule acts through the registered eligibility mask, so one credit can
+  // still leave in the cycle after the window fills.
+  for (genvar s = 0; s < 4; s++) begin : g_window
+    logic [8:0] filled;
+
+    assign filled           = next_seq[12*s +: 9] - oldest[12*s +: 9];
+    assign vc_grant_next[s] = ready_next[s] && filled != window;
+  end
+
+  // Place credits pause while an accepted flit of the sublink waits for the
+  // replay reader. Otherwise a switch that sends faster than the link drains
+  // keeps the backlog full, each new flit takes a write cycle from the
+  // reader's pair, and the sublink never gets back to the direct path.
+  assign place_grant_next = ready_next & ~backlog;
+
   llr_grant_credits #(
     .ENTRIES (64)
   ) u_vc_credits (
@@ -306,8 +349,8 @@ module llr_core_tx #(
     .initial_balance (9'd0),
     .clear           ({{16{restart[3]}}, {16{restart[2]}}, {16{restart[1]}}, {16{restart[0]}}}),
     .open_now        ({{16{run_now[3]}}, {16{run_now[2]}}, {16{run_now[1]}}, {16{run_now[0]}}}),
-    .open_next       ({{16{ready_next[3]}}, {16{ready_next[2]}}, {16{ready_next[1]}},
-                       {16{ready_next[0]}}}),
+    .open_next       ({{16{vc_grant_next[3]}}, {16{vc_grant_next[2]}}, {16{vc_grant_next[1]}},
+                       {16{vc_grant_next[0]}}}),
     .add_valid       (credit_limit_valid),
     .add_index       ({credit_limit_sublink, credit_limit_vc}),
     .add_amount      (credit_limit_delta),
@@ -323,7 +366,7 @@ module llr_core_tx #(
     .initial_balance (window),
     .clear           (restart),
     .open_now        (run_now),
-    .open_next       (ready_next),
+    .open_next       (place_grant_next),
     .add_valid       (advance_valid),
     .add_index       (advance_sublink),
     .add_amount      (advance_distance),
@@ -376,30 +419,77 @@ module llr_core_tx #(
   end
 
   // direct path
-  assign direct = accept && !backlog[tx_in_sublink] && place_free[tx_in_sublink]
-                  && data_open[tx_in_sublink] && !rewind[tx_in_sublink];
+  assign direct = accept && !backlog[tx_in_sublink] && !parked[tx_in_sublink]
+                  && place_free[tx_in_sublink] && data_open[tx_in_sublink] && !rewind[tx_in_sublink];
 
-  // A copy reads its pair in the next cycle, when the accepted flit now in
+  // A read reaches its pair in the next cycle, when the accepted flit now in
   // the first stage writes its own pair.
-  for (genvar s = 0; s < 4; s++) begin : g_copy_request
-    assign copy_request[s] = !rst && backlog[s] && place_free[s] && data_open[s] && !rewind[s]
-                             && !restart[s] && !(accept1_valid && write_pair == read_pair[s]);
+  for (genvar s = 0; s < 4; s++) begin : g_read_request
+    assign read_request[s] = !rst && backlog[s] && !parked[s] && place_free[s] && data_open[s]
+                             && !rewind[s] && !restart[s] && !(accept1_valid && write_pair == read_pair[s]);
   end
 
-  // replay copy
-  llr_grant_arbiter #(
-    .WIDTH (4)
-  ) u_copy_arbiter (
-    .clk     (clk),
-    .rst     (rst),
-    .request (copy_request),
-    .taken   (copy),
-    .grant   (copy_grant),
-    .granted (copy_any)
-  );
+  // Replay reads go to the sublink served least recently. A rotating
+  // pointer would favour the lower sublink of each pair, since every read of
+  // the other pair moves it past both.
+  for (genvar i = 0; i < 4; i++) begin : g_read_grant
+    for (genvar j = 0; j < 4; j++) begin : g_ahead
+      if (i < j) begin : g_upper
+        assign read_ahead[i][j] = read_order[order_bit(i, j)];
+      end else if (i > j) begin : g_lower
+        assign read_ahead[i][j] = !read_order[order_bit(j, i)];
+      end else begin : g_self
+        assign read_ahead[i][j] = 1'b1;
+      end
+    end
 
-  assign copy         = copy_any && !direct;
-  assign copy_sublink = encode4(copy_grant);
+    assign read_grant[i] = read_request[i] && &(read_ahead[i] | ~read_request);
+  end
+
+  // service order, one bit per pair of sublinks
+  for (genvar i = 0; i < 3; i++) begin : g_order
+    for (genvar j = i + 1; j < 4; j++) begin : g_later
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          read_order[order_bit(i, j)] <= 1'b1;
+        end else if (read && read_grant[i]) begin
+          read_order[order_bit(i, j)] <= 1'b0;
+        end else if (read && read_grant[j]) begin
+          read_order[order_bit(i, j)] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign read_any     = |read_request;
+  assign read_sublink = encode4(read_grant);
+
+  // A copy that cannot take the port in its read cycle is parked, one at a
+  // time. Its sublink takes no direct flit and no further read until it
+  // leaves, to keep the sublink's flits in order, and a rewind or restart
+  // drops it.
+  assign parked_any  = |parked;
+  assign parked_drop = |(parked & (rewind | restart));
+  assign parked_goes = |(parked & place_free & data_open) && !parked_drop && !direct;
+  assign read        = read_any && (!parked_any || parked_goes);
+  assign read_parks  = read && (parked_any || direct);
+
+  // replay copy at the FIFO port
+  assign copy         = parked_goes || (read && !read_parks);
+  assign copy_sublink = parked_any ? encode4(parked) : read_sublink;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked <= '0;
+    end else if (read_parks) begin
+      parked <= read_grant;
+    end else if (parked_goes || parked_drop) begin
+      parked <= '0;
+    end
+    if (read_parks) begin
+      parked_seq <= send_seq[12*read_sublink +: 12];
+    end
+  end
 
   // control flit
   llr_grant_arbiter #(
@@ -417,8 +507,9 @@ module llr_core_tx #(
   assign control_sublink = encode4(control_grant);
 
   for (genvar s = 0; s < 4; s++) begin : g_issue
-    assign issue[s]   = (direct && tx_in_sublink == 2'(s)) || (copy && copy_grant[s]);
-    assign written[s] = issue[s] || (control && control_grant[s]);
+    assign issue[s]   = (direct && tx_in_sublink == 2'(s)) || (read && read_grant[s]);
+    assign written[s] = (direct && tx_in_sublink == 2'(s)) || (copy && copy_sublink == 2'(s))
+                        || (control && control_grant[s]);
   end
 
   // ==========================================================================
@@ -469,9 +560,11 @@ module llr_core_tx #(
     if (rst) begin
       write1_valid  <= 1'b0;
       accept1_valid <= 1'b0;
+      park1_valid   <= 1'b0;
     end else begin
       write1_valid  <= direct || copy || control;
       accept1_valid <= accept;
+      park1_valid   <= read_parks;
     end
 
     // source of the write
@@ -482,7 +575,8 @@ module llr_core_tx #(
     end else if (copy) begin
       write1_source  <= SOURCE_COPY;
       write1_sublink <= copy_sublink;
-      write1_seq     <= send_seq[12*copy_sublink +: 12];
+      write1_seq     <= parked_any ? parked_seq : send_seq[12*read_sublink +: 12];
+      write1_parked  <= parked_any;
     end else begin
       write1_source  <= SOURCE_CONTROL;
       write1_sublink <= control_sublink;
@@ -517,10 +611,13 @@ module llr_core_tx #(
   always_ff @(posedge clk) begin
     if (rst) begin
       write2_valid <= 1'b0;
+      park2_valid  <= 1'b0;
     end else begin
       write2_valid <= write1_valid;
+      park2_valid  <= park1_valid;
     end
     write2_source       <= write1_source;
+    write2_parked       <= write1_parked;
     write2_sublink      <= write1_sublink;
     write2_seq          <= write1_seq;
     write2_kind         <= capture_kind;
@@ -542,6 +639,18 @@ module llr_core_tx #(
     held_flit <= accept1_flit;
   end
 
+  // skid register of the parked copy
+  llr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (park2_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_flit <= replay_data;
+  end
+
   // ==========================================================================
   // Replay buffer
   // ==========================================================================
@@ -557,8 +666,8 @@ module llr_core_tx #(
     .write_data      (held_flit),
     .write_pair      (write_pair),
     .copy_position   ({send_seq[44:36], send_seq[32:24], send_seq[20:12], send_seq[8:0]}),
-    .read_valid      (copy),
-    .read_sublink    (copy_sublink),
+    .read_valid      (read),
+    .read_sublink    (read_sublink),
     .read_pair       (read_pair),
     .read_data       (replay_data),
     .free_valid      (advance_valid),
@@ -572,14 +681,16 @@ module llr_core_tx #(
   // ==========================================================================
 
   // Replay copies go from the macro outputs to the FIFO write port without
-  // a register. All three sources then share one write latency, so the
-  // choice of a cycle owns the port two cycles later.
+  // a register, unless they were parked. All three sources then share one
+  // write latency, so the choice of a cycle owns the port two cycles later.
+  assign copy_flit = write2_parked ? skid_flit : replay_data;
+
   always_comb begin
     case (write2_source)
       SOURCE_COPY: begin
-        entry_payload = replay_data[431:0];
-        entry_kind    = replay_data[433:432];
-        entry_vc      = replay_data[437:434];
+        entry_payload = copy_flit[431:0];
+        entry_kind    = copy_flit[433:432];
+        entry_vc      = copy_flit[437:434];
       end
       SOURCE_CONTROL: begin
         entry_payload = {416'd0, write2_tags};

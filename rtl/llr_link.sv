@@ -103,6 +103,7 @@ module llr_link (
     .core_rst           (core_rst),
     .core_pointer_clear (core_pointer_clear),
     .core_mode          (core_side_mode),
+    .scan_enable        (scan_enable),
     .write              (tx_fifo_write),
     .write_sublink      (tx_fifo_sublink),
     .write_entry        (tx_fifo_entry),

@@ -8,6 +8,7 @@ module llr_tx_fifo (
   input  logic         core_rst,
   input  logic         core_pointer_clear,
   input  logic [1:0]   core_mode,
+  input  logic         scan_enable,
   input  logic         write,
   input  logic [1:0]   write_sublink,
   input  logic [511:0] write_entry,
@@ -65,6 +66,10 @@ module llr_tx_fifo (
   logic [3:0][6:0] read_pointer;
   logic [3:0][6:0] read_gray;
   logic [3:0][6:0] read_gray_synced;
+  logic            store_clock;
+  logic            store_enable;
+  logic [5:0]      store_address;
+  logic [511:0]    store_entry;
 
   // ==========================================================================
   // Write side
@@ -133,12 +138,36 @@ module llr_tx_fifo (
   // Storage
   // ==========================================================================
 
+  // The macro write is registered once more, because the columns sit far
+  // west of the core logic. The write pointer moves a cycle ahead of the
+  // data, which is safe: the link side sees it only through its two-flop
+  // synchronizer, at least one link cycle later.
+  llr_clock_gate u_store_gate (
+    .clk         (core_clk),
+    .enable      (write_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    store_address <= write_address;
+    store_entry   <= write_entry;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      store_enable <= 1'b0;
+    end else begin
+      store_enable <= write_enable;
+    end
+  end
+
   for (genvar m = 0; m < 8; m++) begin : g_macro
     llr_ram_regfile u_ram (
       .write_clk     (core_clk),
-      .write_enable  (write_enable),
-      .write_address (write_address),
-      .write_data    (write_entry[64*m +: 64]),
+      .write_enable  (store_enable),
+      .write_address (store_address),
+      .write_data    (store_entry[64*m +: 64]),
       .read_clk      (link_clk),
       .read_enable   (read_taken),
       .read_address  (read_address),
