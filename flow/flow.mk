@@ -1,0 +1,195 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of exedra_llr
+# ============================================================================
+
+FLOW_DIR    := $(BUILD)/flow
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_CORES  ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+RTL_FILES   ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on ORFS's
+# command line, with DFFHQx4 added: it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(abspath $(FLOW_DIR)) \
+	RESULTS_DIR=$(abspath $(FLOW_DIR)) \
+	LOG_DIR=$(abspath $(FLOW_DIR))/logs \
+	REPORTS_DIR=$(abspath $(FLOW_DIR))/reports \
+	OBJECTS_DIR=$(abspath $(FLOW_DIR))/objects \
+	NUM_CORES=$(FLOW_CORES) \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	"RTL_FILES=$(RTL_FILES)" \
+	"DONT_USE_CELLS=$(DONT_USE)"
+
+.PHONY: synth floorplan place ci-flow flow-checks flow-early flow-image flow-clean
+
+synth:     $(FLOW_DIR)/1_2_yosys.v
+floorplan: $(FLOW_DIR)/2_4_pdn.odb
+place:     $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/reports/timing_func.txt $(FLOW_DIR)/reports/timing_capture.txt
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's own sources and is rewritten only
+# when one of them changes, so a stage follows content, not timestamps.
+FLOW_COMMON = flow/config.mk flow/sdc/flow.sdc flow/scripts/common.tcl
+
+define stamp
+$(FLOW_DIR)/stamps/$(1).sha: FLOW_FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FLOW_FORCE
+FLOW_FORCE:
+
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk flow/sdc/flow.sdc))
+$(foreach step,floorplan macro_place scan_swap pdn global_place_skip_io pin_place global_place scan_stitch repair detail_place,\
+  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_COMMON))))
+$(eval $(call stamp,check_constraints,flow/scripts/check_constraints.tcl flow/sdc/func.sdc flow/sdc/capture.sdc flow/sdc/shift.sdc tests/cases/unmatched_names.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,check_floorplan,scripts/check_floorplan.py tests/cases/floorplan_settings_bad.mk flow/config.mk))
+$(foreach mode,func capture,$(eval $(call stamp,timing_$(mode),flow/scripts/report_timing.tcl flow/sdc/$(mode).sdc $(FLOW_COMMON))))
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# A clock gate held open by case analysis passes no rising edge in OpenSTA,
+# because its fall arc's condition disables the default arc. The copies
+# drop that condition, as sign-off does.
+KIT_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TIMING_VIEWS = $(foreach vt,LVT SLVT,$(foreach corner,SS FF,$(FLOW_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(FLOW_DIR)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	if cmp -s $< $@; then rm -f $@; echo "no clock gate arc condition in $<"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/1_2_yosys.v: $(FLOW_DIR)/stamps/synth.sha
+	@mkdir -p $(FLOW_DIR)/reports
+	start=$$(date +%s) && \
+	$(ORFS) do-yosys-canonicalize && \
+	$(ORFS) do-yosys && \
+	echo "1_2_yosys $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/stage_times.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+# One openroad stage: the script of the stage's name reads the first
+# prerequisite and writes the target, both in $(FLOW_DIR). Its run time is
+# appended to reports/stage_times.txt.
+define stage
+	@mkdir -p $(FLOW_DIR)/reports
+	start=$$(date +%s) && \
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
+	  STAGE_INPUT=$(notdir $<) STAGE_OUTPUT=$(notdir $@) run && \
+	echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/stage_times.txt
+endef
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_2_yosys.v $(FLOW_DIR)/stamps/floorplan.sha $(TIMING_VIEWS)
+	$(call stage,floorplan)
+
+$(FLOW_DIR)/2_2_macro_place.odb: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/stamps/macro_place.sha
+	$(call stage,macro_place)
+
+$(FLOW_DIR)/2_3_scan_swap.odb: $(FLOW_DIR)/2_2_macro_place.odb $(FLOW_DIR)/stamps/scan_swap.sha
+	$(call stage,scan_swap)
+
+$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_scan_swap.odb $(FLOW_DIR)/stamps/pdn.sha
+	$(call stage,pdn)
+
+$(FLOW_DIR)/3_1_global_place_skip_io.odb: $(FLOW_DIR)/2_4_pdn.odb $(FLOW_DIR)/stamps/global_place_skip_io.sha
+	$(call stage,global_place_skip_io)
+
+$(FLOW_DIR)/3_2_pin_place.odb: $(FLOW_DIR)/3_1_global_place_skip_io.odb $(FLOW_DIR)/stamps/pin_place.sha
+	$(call stage,pin_place)
+
+$(FLOW_DIR)/3_3_global_place.odb: $(FLOW_DIR)/3_2_pin_place.odb $(FLOW_DIR)/stamps/global_place.sha
+	$(call stage,global_place)
+
+$(FLOW_DIR)/3_4_scan_stitch.odb: $(FLOW_DIR)/3_3_global_place.odb $(FLOW_DIR)/stamps/scan_stitch.sha
+	$(call stage,scan_stitch)
+
+# Pins are placed again once the port registers and the scan chains have
+# settled, so that each pin faces its own register.
+$(FLOW_DIR)/3_5_pin_place.odb: $(FLOW_DIR)/3_4_scan_stitch.odb $(FLOW_DIR)/stamps/pin_place.sha
+	$(call stage,pin_place)
+
+$(FLOW_DIR)/3_6_repair.odb: $(FLOW_DIR)/3_5_pin_place.odb $(FLOW_DIR)/stamps/repair.sha
+	$(call stage,repair)
+
+$(FLOW_DIR)/3_7_detail_place.odb: $(FLOW_DIR)/3_6_repair.odb $(FLOW_DIR)/stamps/detail_place.sha
+	$(call stage,detail_place)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_CONSTRAINTS = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl STAGE_INPUT=3_7_detail_place.odb
+
+# flow.sdc times every clock in one session, so every endpoint must be
+# constrained there. The mode SDCs are held to their names here and to the
+# specification's limits by sign-off's early run. The unmatched case must
+# fail, or the check itself is broken.
+$(FLOW_DIR)/check_constraints.ok: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/check_constraints.sha
+	rm -f $@
+	$(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=check_flow CHECK_SDC=$(CURDIR)/flow/sdc/flow.sdc CHECK_ENDPOINTS=1 run
+	for mode in func capture shift; do \
+	  $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=check_$$mode CHECK_SDC=$(CURDIR)/flow/sdc/$$mode.sdc CHECK_ENDPOINTS=0 run || exit 1; \
+	done
+	if $(CHECK_CONSTRAINTS) RUN_LOG_NAME_STEM=check_unmatched_case \
+	    CHECK_SDC=$(CURDIR)/tests/cases/unmatched_names.sdc CHECK_ENDPOINTS=0 run > /dev/null 2>&1; then \
+	  echo "check_constraints passed tests/cases/unmatched_names.sdc"; exit 1; \
+	fi
+	grep -q "FAIL.*no_such_port" $(FLOW_DIR)/logs/check_unmatched_case.log
+	touch $@
+
+CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py \
+	--floorplan $(FLOW_DIR)/2_1_floorplan.odb --placed $(FLOW_DIR)/3_7_detail_place.odb
+
+# The bad settings case must fail on its aspect and on its pin sides.
+$(FLOW_DIR)/check_floorplan.ok: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/check_floorplan.sha
+	rm -f $@
+	set -o pipefail; $(CHECK_FLOORPLAN) --settings flow/config.mk 2>&1 | tee $(FLOW_DIR)/reports/check_floorplan.txt
+	if $(CHECK_FLOORPLAN) --settings flow/config.mk tests/cases/floorplan_settings_bad.mk > $(FLOW_DIR)/reports/check_floorplan_case.txt 2>&1; then \
+	  echo "check_floorplan passed tests/cases/floorplan_settings_bad.mk"; exit 1; \
+	fi
+	grep -q "FAIL  settings aspect" $(FLOW_DIR)/reports/check_floorplan_case.txt
+	grep -q "FAIL  settings pin sides" $(FLOW_DIR)/reports/check_floorplan_case.txt
+	touch $@
+
+flow-checks: $(FLOW_DIR)/check_constraints.ok $(FLOW_DIR)/check_floorplan.ok
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/reports/timing_%.txt: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/timing_%.sha
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_$* \
+	  STAGE_INPUT=$(notdir $<) REPORT_SDC=$(CURDIR)/flow/sdc/$*.sdc REPORT_CORNER=slow run
+
+flow-early: $(FLOW_DIR)/3_7_detail_place.odb
+	signoff run signoff/exedra_llr.toml --early $< --out $(BUILD)/signoff/early
+
+flow-image: $(FLOW_DIR)/3_7_detail_place.odb
+	VIEW_DB=$< VIEW_BOXES=$(FLOW_DIR)/reports/placed_boxes.txt openroad -no_init -exit flow/scripts/image_boxes.tcl
+	klayout -zz -r flow/scripts/layout_image.py \
+	  -rd boxes=$(FLOW_DIR)/reports/placed_boxes.txt -rd image=$(FLOW_DIR)/reports/placed.png
+
+ci-flow: place flow-checks flow-early
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
