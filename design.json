@@ -5,6 +5,7 @@
     "rtl/llr_clock_gate.sv",
     "rtl/llr_ram_replay.sv",
     "rtl/llr_ram_regfile.sv",
+    "rtl/llr_increment.sv",
     "rtl/llr_ack_cross.sv",
     "rtl/llr_cfg_clock_mux.sv",
     "rtl/llr_context_bank.sv",

@@ -65,5 +65,5 @@ continuously and the cfg clock mux selects ``cfg_clk``.
 
 The capture mode is timed at the full functional frequency of both fast
 clocks. Paths between the two fast domains, and between ``scan_clk`` and
-either fast domain, are not captured by any pattern and are false in the
-capture constraints. The shift mode is timed at 100 MHz on ``scan_clk``.
+either fast domain, are not captured by any pattern. The capture
+constraints bound them by a maximum delay and release them from hold. The shift mode is timed at 100 MHz on ``scan_clk``.

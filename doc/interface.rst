@@ -111,7 +111,7 @@ them so until ``reg_ack`` rises. ``reg_rdata`` and ``reg_err`` are valid while
 lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 
 A request ends with ``reg_err`` high and no effect when the address is not
-mapped, when it writes a read-only register or an illegal value, when
+mapped or not word aligned, when it writes a read-only register or an illegal value, when
 core_clk is in reset, or when the core side does not answer within 64 cfg
 cycles. A failed read returns zero.
 

@@ -516,7 +516,10 @@ Three timing modes are signed off. Case analysis fixes the test inputs.
 In func, crossings are bounded with ``set_max_delay -ignore_clock_latency``
 and released from hold with ``set_false_path -hold``. In capture, a pattern
 pulses one fast domain only, so paths between the two fast clocks and between
-scan_clk and either fast clock are false.
+scan_clk and either fast clock are never captured. They are still bounded in
+the same way, by one fast period between the fast clocks and by one scan_clk
+period to and from scan_clk, because sign-off requires a bound on every
+crossing.
 
 6 Link mode and slot calendar
 =============================

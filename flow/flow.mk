@@ -169,6 +169,7 @@ $(FLOW_DIR)/check_floorplan.ok: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/3_7_de
 	fi
 	grep -q "FAIL  settings aspect" $(FLOW_DIR)/reports/check_floorplan_case.txt
 	grep -q "FAIL  settings pin sides" $(FLOW_DIR)/reports/check_floorplan_case.txt
+	grep -q "FAIL  vt mix" $(FLOW_DIR)/reports/check_floorplan_case.txt
 	touch $@
 
 flow-checks: $(FLOW_DIR)/check_constraints.ok $(FLOW_DIR)/check_floorplan.ok

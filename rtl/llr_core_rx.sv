@@ -122,6 +122,7 @@ module llr_core_rx (
   logic [8:0]   limit_stored;
   logic [8:0]   limit_difference;
   logic         limit_ahead;
+  logic [31:0]  delivered_next;
   logic         limit_equal;
   logic         limit_borrow;
   logic         limit_update;
@@ -332,6 +333,14 @@ module llr_core_rx (
   assign limit_update     = header_taken && limit_ahead;
 
   // rx-delivered
+
+  llr_increment #(
+    .WIDTH (32)
+  ) u_delivered_increment (
+    .value  (delivered_count),
+    .result (delivered_next)
+  );
+
   llr_context_bank #(
     .WIDTH (32)
   ) u_delivered_bank (
@@ -342,7 +351,7 @@ module llr_core_rx (
     .read_address         ({entry_sublink, rx_fifo_data[437:434]}),
     .update_enable        (deliver),
     .update_address       ({flit_sublink, flit_vc}),
-    .update_data          (delivered_count + 32'd1),
+    .update_data          (delivered_next),
     .current              (delivered_count),
     .register_request     (bank_request && bank_select == 2'd3),
     .register_address     (bank_index),

@@ -73,7 +73,12 @@ module llr_tx_bank (
   // the cycle of the read, so that update is bypassed.
   assign stored = read_entry_valid ? bank_read_data[31:0] : 32'd0;
   assign base   = bypass ? last_value : stored;
-  assign result = base + 32'd1;
+  llr_increment #(
+    .WIDTH (32)
+  ) u_increment (
+    .value  (base),
+    .result (result)
+  );
 
   always_ff @(posedge clk) begin
     last_value <= result;

@@ -27,6 +27,7 @@ CENTRE_TOLERANCE          = 0.10
 CORE_CLOCK_TOLERANCE      = 0.10
 PORT_REGISTER_REACH_UM    = 20.0
 M4_PITCH_UM               = 0.048
+SLVT_LIMIT_PCT            = 25.0
 
 PIN_EDGES = {
     "pcs_*":     "west",
@@ -400,6 +401,22 @@ def successor(net):
     return found
 
 
+def check_vt_mix(report, block, settings):
+    limit = float(settings.get("SLVT_LIMIT_PCT", SLVT_LIMIT_PCT))
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    share = 100.0 * slvt / cells if cells else 100.0
+    report.check("vt mix", cells > 0 and share <= min(limit, SLVT_LIMIT_PCT),
+                 f"{slvt} of {cells} standard cells SLVT, {share:.1f} % (at most {min(limit, SLVT_LIMIT_PCT):g})")
+
+
 def check_chains(report, block, settings):
     flops = {inst.getId() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     no_end = settings.get("SCAN_NO_END", "*.stage1*")
@@ -491,6 +508,7 @@ def main():
     check_port_registers(report, block)
     check_supplies(report, block)
     check_chains(report, block, settings)
+    check_vt_mix(report, block, settings)
 
     print(f"{'FLOORPLAN PASS' if not report.failures else 'FLOORPLAN FAIL'} ({report.failures} failed)")
     sys.exit(1 if report.failures else 0)
