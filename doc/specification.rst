@@ -488,7 +488,7 @@ Both sides therefore start again from empty FIFOs.
 While a domain is in reset, no port accepts a transfer behind it:
 ``sw_tx_ready``, ``sw_tx_credit_valid``, ``sw_tx_place_valid``,
 ``sw_rx_valid`` and ``pcs_tx_valid`` are low, and flits on ``pcs_rx`` and
-``sw_tx`` are ignored. A register request that finds core_clk in reset,
+``sw_tx`` are ignored without being counted. A register request that finds core_clk in reset,
 including the 32 cycles after ``core_rst_n`` is released, is acknowledged with
 ``reg_err`` and has no effect. Two resets that end together need no order,
 because each domain waits for the other.

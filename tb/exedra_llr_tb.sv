@@ -54,6 +54,24 @@ module exedra_llr_tb;
   localparam int TURNAROUND_LIMIT_NS = 24;
   localparam int PARTNER_LATENCY     = 8;
 
+  // refresh interval in core cycles, the window over which refresh flits
+  // are counted in link cycles, and the cycles a refresh flit may wait for
+  // its partition to empty
+  localparam int REFRESH_TEST   = 64;
+  localparam int REFRESH_WINDOW = 3000;
+  localparam int REFRESH_SLACK  = 24;
+
+  // Switch flits of one sublink that may still arrive once its retry logic
+  // is held in reset: the four core cycles that the switch takes to see
+  // sw_tx_ready fall, and up to four retiming stages each way
+  localparam int IN_FLIGHT = 16;
+
+  // core resets that meet a register write
+  localparam int RESET_TRIALS = 10;
+
+  // partner restarts of sublinks 0 and 1 under traffic
+  localparam int RESTART_ROUNDS = 12;
+
   localparam logic [1:0] MODE_ONE  = 2'd0;
   localparam logic [1:0] MODE_TWO  = 2'd1;
   localparam logic [1:0] MODE_FOUR = 2'd2;
@@ -103,9 +121,15 @@ module exedra_llr_tb;
     forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
   end
 
+  // scan_clk stops low while scan_clock_run is low
+  logic scan_clock_run = 1'b1;
+
   initial begin
     #1.1;
-    forever #(scan_period_ns / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      #(scan_period_ns / 2.0);
+      scan_clk = scan_clock_run && !scan_clk;
+    end
   end
 
   // ==========================================================================
@@ -202,6 +226,7 @@ module exedra_llr_tb;
   int             rx_buffers       = 32;
   logic           check_calendar   = 1'b0;
   logic           check_continuity = 1'b0;
+  logic           check_nack       = 1'b0;
   logic           measure          = 1'b0;
   real            turnaround_limit_ns = 0.0;
 
@@ -493,9 +518,12 @@ module exedra_llr_tb;
     return rule;
   endfunction
 
+  // A fault on the way to the block may raise its NACK, so the NACK check
+  // stays off for the rest of the run.
   task automatic arm_to_dut(input int slot, input fault_config_t rule);
     rule.tag             = to_dut_faults[slot].tag + 8'd1;
     to_dut_faults[slot]  = rule;
+    check_nack           = 1'b0;
   endtask
 
   task automatic arm_from_dut(input int slot, input fault_config_t rule);
@@ -630,6 +658,7 @@ module exedra_llr_tb;
     link_cycles(8);
     check_calendar   = 1'b1;
     check_continuity = 1'b1;
+    check_nack       = 1'b1;
     mark_restarts();
   endtask
 
@@ -712,6 +741,7 @@ module exedra_llr_tb;
   logic [7:0]  answer_echo      [4];
 
   // copies of one data flit, and the first ACK past it from the partner
+  int          watch_sublink   = 0;
   logic [11:0] watch_seq       = 12'd0;
   int          watch_copies    = 0;
   real         watch_last_ns   = 0.0;
@@ -727,6 +757,33 @@ module exedra_llr_tb;
   logic        fall_seen        [4];
 
   logic        check_free_buffers = 1'b0;
+
+  // credit fields of the last flit, and the control flits that carry new ones
+  logic [12:0] last_credit      [4];
+  logic        credit_known     [4];
+  int          fresh_controls   [4];
+  logic [15:0] refreshed_vcs    [4];
+
+  // data flits sent again, which only a rewind allows
+  logic [11:0] last_data_seq    [4];
+  logic        data_known       [4];
+  int          data_repeats     [4];
+
+  // tags that the partner has sent on each sublink
+  logic [255:0] partner_tags    [4];
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      last_credit[s]      = 13'd0;
+      credit_known[s]     = 1'b0;
+      fresh_controls[s]   = 0;
+      refreshed_vcs[s]    = 16'h0000;
+      last_data_seq[s]    = 12'd0;
+      data_known[s]       = 1'b0;
+      data_repeats[s]     = 0;
+      partner_tags[s]     = '0;
+    end
+  end
 
   initial begin
     for (int s = 0; s < 4; s++) begin
@@ -766,7 +823,7 @@ module exedra_llr_tb;
     if (armed && pcs_tx_valid && crc_good(flit)) begin
       if (flit.kind == KIND_DATA) begin
         block_data[s]++;
-        if (s == 0 && flit.seq == watch_seq) begin
+        if (s == watch_sublink && flit.seq == watch_seq) begin
           watch_copies++;
           watch_last_ns = $realtime;
         end
@@ -791,6 +848,38 @@ module exedra_llr_tb;
       if (flit.kind == KIND_CONTROL) begin
         block_controls[s]++;
         block_control_vc[s] = flit.cr_vc;
+      end
+
+      // echo of a tag that the partner never sent on the sublink
+      if ((flit.kind == KIND_INIT_ACK || flit.kind == KIND_CONTROL) && !partner_tags[s][flit.payload[15:8]]) begin
+        fail($sformatf("sublink %0d: flit of kind %0d echoes tag %02h, which the partner never sent on it",
+                       s, flit.kind, flit.payload[15:8]));
+      end
+
+      // NACK without an error on the way to the block
+      if (check_nack && (flit.kind == KIND_DATA || flit.kind == KIND_CONTROL) && flit.nack) begin
+        fail($sformatf("sublink %0d: flit of kind %0d carries the NACK flag with no error injected", s, flit.kind));
+      end
+
+      // fresh credit fields and repeated data
+      if (flit.kind == KIND_INIT || flit.kind == KIND_INIT_ACK) begin
+        credit_known[s] = 1'b0;
+        data_known[s]   = 1'b0;
+      end
+      if (flit.kind == KIND_CONTROL && (!credit_known[s] || {flit.cr_vc, flit.cr_count} != last_credit[s])) begin
+        fresh_controls[s]++;
+        refreshed_vcs[s][flit.cr_vc] = 1'b1;
+      end
+      if (flit.kind == KIND_DATA || flit.kind == KIND_CONTROL) begin
+        last_credit[s]  = {flit.cr_vc, flit.cr_count};
+        credit_known[s] = 1'b1;
+      end
+      if (flit.kind == KIND_DATA) begin
+        if (data_known[s] && !seq_ahead(last_data_seq[s], flit.seq)) begin
+          data_repeats[s]++;
+        end
+        last_data_seq[s] = flit.seq;
+        data_known[s]    = 1'b1;
       end
 
       // A count is taken as the nearest value at or above the last one sent,
@@ -834,7 +923,10 @@ module exedra_llr_tb;
   always @(posedge link_clk) begin
     link_flit_t flit;
     flit = link_flit_t'(pcs_rx_data);
-    if (armed && pcs_rx_valid && pcs_rx_sublink == 2'd0 && crc_good(flit) && watch_ack_ns < 0.0
+    if (pcs_rx_valid && crc_good(flit) && flit.kind != KIND_DATA) begin
+      partner_tags[pcs_rx_sublink][flit.payload[7:0]] = 1'b1;
+    end
+    if (armed && pcs_rx_valid && pcs_rx_sublink == 2'(watch_sublink) && crc_good(flit) && watch_ack_ns < 0.0
         && (flit.kind == KIND_DATA || flit.kind == KIND_CONTROL) && flit.ack == watch_seq + 12'd1) begin
       watch_ack_ns = $realtime;
     end
@@ -851,6 +943,16 @@ module exedra_llr_tb;
       end
     end
   end
+
+  // A rewind sends the flits from oldest on once more, so a data flit
+  // that is not ahead of the one before it on its sublink follows a rewind.
+  task automatic check_repeats(input int s, input logic [31:0] rewinds, input string where);
+    $display("  %s: sublink %0d sent data again %0d times after %0d rewinds", where, s, data_repeats[s], rewinds);
+    if (data_repeats[s] > int'(rewinds)) begin
+      fail($sformatf("%s: sublink %0d sent data again %0d times after only %0d rewinds", where, s,
+                     data_repeats[s], rewinds));
+    end
+  endtask
 
   // ==========================================================================
   // Run: workload
@@ -932,8 +1034,10 @@ module exedra_llr_tb;
   // ==========================================================================
 
   task automatic run_link_modes();
-    snapshot_t first;
-    snapshot_t last;
+    snapshot_t   first;
+    snapshot_t   last;
+    logic [31:0] nack_replays;
+    logic [31:0] timer_replays;
 
     start_block(MODE_ONE);
     switch_traffic(4'hF, 16'hFFFF);
@@ -943,6 +1047,10 @@ module exedra_llr_tb;
     link_cycles(2500);
     last  = snapshot();
     check_rates(first, last, 2500, 4'h1, SLOTS_PER_KCYCLE, "one link");
+
+    // one NACK replay under traffic
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, 0, -1, 0, 1, 1'b0, 0));
+    link_cycles(400);
     drain("one link");
 
     // two sublinks, switched to under traffic and back again
@@ -955,12 +1063,27 @@ module exedra_llr_tb;
     link_cycles(2500);
     last  = snapshot();
     check_rates(first, last, 2500, 4'h3, SLOTS_PER_KCYCLE / 2, "two sublinks");
+
+    // a NACK replay on each sublink while the other streams
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, 0, -1, 0, 1, 1'b0, 0));
+    link_cycles(400);
+    arm_from_dut(0, fault(FAULT_CORRUPT, MATCH_DATA, 1, -1, 0, 1, 1'b0, 0));
+    link_cycles(400);
+
     set_mode(MODE_ONE);
     link_cycles(500);
     set_mode(MODE_TWO);
     link_cycles(1000);
     drain("two sublinks");
     check_restarts(4'h0, "two sublinks");
+    for (int s = 0; s < 2; s++) begin
+      register_read(count_address(s, COUNT_NACK_REPLAYS), nack_replays);
+      register_read(count_address(s, COUNT_TIMER_REPLAYS), timer_replays);
+      if (nack_replays == 0) begin
+        fail($sformatf("link modes: no NACK replay on sublink %0d", s));
+      end
+      check_repeats(s, nack_replays + timer_replays, "link modes");
+    end
   endtask
 
   // ==========================================================================
@@ -969,6 +1092,7 @@ module exedra_llr_tb;
 
   task automatic run_errors();
     logic [31:0] replays;
+    logic [31:0] timer_replays;
 
     start_block(MODE_FOUR);
     switch_traffic(4'hF, 16'hFFFF);
@@ -1017,6 +1141,8 @@ module exedra_llr_tb;
       if (peer.from_dut_corrupt_hits[s] != 0 && replays == 0) begin
         fail($sformatf("sublink %0d: no NACK replay after %0d corrupted flits", s, peer.from_dut_corrupt_hits[s]));
       end
+      register_read(count_address(s, COUNT_TIMER_REPLAYS), timer_replays);
+      check_repeats(s, replays + timer_replays, "errors");
       if (peer.to_dut_corrupt_hits[s] != 0 && peer.nack_replays[s] == 0) begin
         fail($sformatf("sublink %0d: no NACK from the block after %0d corrupted flits", s, peer.to_dut_corrupt_hits[s]));
       end
@@ -1079,6 +1205,8 @@ module exedra_llr_tb;
   // One VC on the two sublinks, so that back-to-back context updates meet in
   // the banks at addresses 5 and 21.
   task automatic run_alternating();
+    int cycles;
+
     start_block(MODE_TWO);
     switch_traffic(4'h3, 16'h0020);
     peer_traffic(4'h3, 16'h0020);
@@ -1089,6 +1217,25 @@ module exedra_llr_tb;
       link_cycles(400);
       switch_settings.free_hold = '0;
       link_cycles(300);
+    end
+
+    // Then the switch buffers of sublink 0 VC 5 alone fill and are freed
+    // back to back, so that every update of the rx-freed bank follows one
+    // to its own entry. Four rounds take the count across 128 values.
+    switch_traffic(4'h0, 16'h0020);
+    peer_traffic(4'h1, 16'h0020);
+    for (int round = 0; round < 4; round++) begin
+      switch_settings.free_hold[0] = 16'h0020;
+      cycles = 0;
+      while (switch_occupancy[0][5] < rx_buffers) begin
+        link_cycles(16);
+        cycles += 16;
+        if (cycles > 3000) begin
+          fail("switch buffers of sublink 0 VC 5 do not fill");
+        end
+      end
+      switch_settings.free_hold = '0;
+      link_cycles(200);
     end
 
     drain("alternating");
@@ -1107,47 +1254,66 @@ module exedra_llr_tb;
   // ==========================================================================
 
   task automatic run_resets();
+    logic [31:0] crc_errors [4];
+    logic [31:0] data;
+    logic [31:0] missing;
+
     start_block(MODE_FOUR);
     register_write(ADDRESS_REFRESH_INTERVAL, 32'h0000_0040);
     switch_traffic(4'hF, 16'hFFFF);
     peer_traffic(4'hF, 16'hFFFF);
     link_cycles(1000);
 
-    // A core reset returns the register file to one link, so the partner
-    // follows at once and the four sublinks are written again afterwards.
-    check_calendar   = 1'b0;
-    check_continuity = 1'b0;
-    @(negedge core_clk);
-    core_rst_n              = 1'b0;
+    // A core reset returns the register file to one link, so the partner is
+    // held until the four sublinks are written again.
+    check_calendar          = 1'b0;
+    check_continuity        = 1'b0;
+    peer_settings.hold      = 1'b1;
     link_mode               = MODE_ONE;
     peer_settings.link_mode = MODE_ONE;
-    for (int s = 0; s < 4; s++) begin
-      peer_settings.restart_tag[s] = peer_settings.restart_tag[s] + 8'd1;
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      write_meets_core_reset(trial);
     end
-    register_refused(1'b0, ADDRESS_ID, 32'd0, "during core reset");
-    @(posedge cfg_clk);
-    core_rst_n = 1'b1;
-    register_refused(1'b0, ADDRESS_ID, 32'd0, "first cfg cycle after core reset");
-    core_cycles(RESET_STRETCH);
-    register_expect(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL, "REFRESH_INTERVAL after core reset");
+    register_refused(1'b1, ADDRESS_CTRL, 32'h0000_0003, "LINK_MODE 3 after core resets");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int entry = 0; entry < 64; entry++) begin
+        register_expect(bank_address(bank, entry / 16, entry % 16), 32'd0,
+                        $sformatf("BANK[%0d][%0d][%0d] after core resets", bank, entry / 16, entry % 16));
+      end
+    end
     register_write(ADDRESS_REFRESH_INTERVAL, 32'h0000_0040);
     set_mode(MODE_FOUR);
     link_cycles(1500);
 
-    // link reset, which keeps the register file
+    // link reset, which keeps the register file, with good and corrupted
+    // flits offered to the block throughout it
+    for (int s = 0; s < 4; s++) begin
+      register_read(count_address(s, COUNT_CRC_ERRORS), crc_errors[s]);
+    end
     check_calendar   = 1'b0;
     check_continuity = 1'b0;
+    arm_to_dut(0, fault(FAULT_CORRUPT, MATCH_ANY, -1, -1, 0, 65535, 1'b0, 2));
     @(negedge link_clk);
     link_rst_n = 1'b0;
     link_cycles(8);
     @(posedge cfg_clk);
     link_rst_n = 1'b1;
+    link_cycles(16);
+    disarm_to_dut(0);
     register_expect(ADDRESS_REFRESH_INTERVAL, 32'h0000_0040, "REFRESH_INTERVAL after link reset");
     wait_link_up("link reset");
     link_cycles(8);
     check_calendar   = 1'b1;
     check_continuity = 1'b1;
+    check_nack       = 1'b1;
     mark_restarts();
+    for (int s = 0; s < 4; s++) begin
+      register_expect(count_address(s, COUNT_CRC_ERRORS), crc_errors[s],
+                      $sformatf("CRC_ERRORS of sublink %0d across a link reset", s));
+    end
+    if (peer.to_dut_corrupt_hits == '0) begin
+      fail("no flit corrupted during the link reset");
+    end
     link_cycles(1500);
 
     // cfg reset, under which traffic goes on without a restart
@@ -1161,7 +1327,159 @@ module exedra_llr_tb;
     link_cycles(1000);
     check_restarts(4'h0, "cfg reset");
 
+    // Every bank entry against the counts of the switch and the partner.
+    // Switch flits that met the link reset were either discarded and
+    // counted in TX_DISCARDED or, while the retry logic was held in reset,
+    // ignored. The tx-sent entries of a sublink therefore fall short of the
+    // flits sent by TX_DISCARDED and at most the flits then in flight.
     drain("resets");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int entry = 0; entry < 64; entry++) begin
+        if (bank != BANK_TX_SENT) begin
+          check_bank(bank, entry / 16, entry % 16);
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      missing = 0;
+      for (int v = 0; v < 16; v++) begin
+        register_read(bank_address(BANK_TX_SENT, s, v), data);
+        if (data > switch_model.sent[s][v]) begin
+          fail($sformatf("BANK[1][%0d][%0d] reads %0d, with %0d flits sent", s, v, data, switch_model.sent[s][v]));
+        end
+        missing += switch_model.sent[s][v] - data;
+      end
+      register_read(count_address(s, COUNT_TX_DISCARDED), data);
+      if (missing < data || missing > data + IN_FLIGHT) begin
+        fail($sformatf("sublink %0d: BANK[1] counts %0d flits fewer than were sent, with TX_DISCARDED at %0d",
+                       s, missing, data));
+      end
+    end
+
+    capture_link_domain();
+    start_block(MODE_FOUR);
+    switch_traffic(4'hF, 16'hFFFF);
+    peer_traffic(4'hF, 16'hFFFF);
+    link_cycles(500);
+    drain("after capture");
+  endtask
+
+  // The cfg side issues a REFRESH_INTERVAL write and core_rst_n falls just
+  // before the request reaches the core side. Requests then follow at the
+  // shortest gaps until the core side answers again, with core_rst_n
+  // released at a later phase in each trial. The write must have no effect.
+  task automatic write_meets_core_reset(input int trial);
+    logic [31:0] data;
+    bit          err;
+    int          tries;
+
+    fork
+      registers.access(1'b1, ADDRESS_REFRESH_INTERVAL, 32'h0000_0100 + 32'(trial), data, err);
+      begin
+        @(posedge reg_req);
+        repeat (2) @(posedge cfg_clk);
+        #(cfg_period_ns - 3.0);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (!err) begin
+      fail($sformatf("trial %0d: REFRESH_INTERVAL write accepted across a core reset", trial));
+    end
+    register_refused(1'b0, ADDRESS_ID, 32'd0, "during core reset");
+
+    fork
+      begin
+        #(10.0 * real'(trial));
+        @(posedge cfg_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        tries = 0;
+        do begin
+          registers.access(1'b0, ADDRESS_REFRESH_INTERVAL, 32'd0, data, err);
+          tries++;
+          if (tries == 1 && !err) begin
+            fail($sformatf("trial %0d: read accepted as core_rst_n is released", trial));
+          end
+          if (err && data !== 32'd0) begin
+            fail($sformatf("trial %0d: failed read returns %08h", trial, data));
+          end
+          if (tries > 40) begin
+            fail($sformatf("trial %0d: no register access taken after a core reset", trial));
+          end
+        end while (err);
+      end
+    join
+    if (data !== RESET_REFRESH_INTERVAL) begin
+      fail($sformatf("trial %0d: REFRESH_INTERVAL reads %08h after a write that met a core reset", trial, data));
+    end
+    register_expect(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL,
+                    $sformatf("trial %0d: REFRESH_INTERVAL", trial));
+  endtask
+
+  // Test clocking, in which the link OCC alone may pulse and only after a
+  // falling scan_en, and the return to functional clocking through resets.
+  // Each pulse moves the slot calendar, which shows at pcs_tx_sublink.
+  task automatic capture_link_domain();
+    int changes;
+
+    check_calendar     = 1'b0;
+    check_continuity   = 1'b0;
+    check_nack         = 1'b0;
+    peer_settings.hold = 1'b1;
+    scan_clock_run     = 1'b0;
+    wait (!scan_clk);
+    @(negedge cfg_clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    link_cycles(8);
+
+    // capture with both OCCs disabled
+    count_link_pulses(changes);
+    if (changes != 0) begin
+      fail($sformatf("capture with occ_link_en low: pcs_tx_sublink moved %0d times", changes));
+    end
+
+    // capture of the link domain
+    occ_link_en = 1'b1;
+    link_cycles(8);
+    count_link_pulses(changes);
+    if (changes != 2) begin
+      fail($sformatf("capture with occ_link_en high: pcs_tx_sublink moved %0d times, two expected", changes));
+    end
+    $display("  capture: two link pulses with occ_link_en high, none with it low");
+
+    // back to functional clocking
+    occ_link_en = 1'b0;
+    @(negedge link_clk);
+    scan_en = 1'b0;
+    link_cycles(8);
+    @(negedge cfg_clk);
+    test_mode      = 1'b0;
+    scan_clock_run = 1'b1;
+  endtask
+
+  // Lowers scan_en and counts the slot steps of pcs_tx_sublink, which moves
+  // by one at every link pulse in four sublinks, then raises scan_en again.
+  task automatic count_link_pulses(output int changes);
+    logic [1:0] last;
+
+    @(negedge link_clk);
+    last    = pcs_tx_sublink;
+    changes = 0;
+    scan_en = 1'b0;
+    repeat (40) begin
+      @(negedge link_clk);
+      if (pcs_tx_sublink != last) begin
+        if (pcs_tx_sublink != last + 2'd1) begin
+          fail($sformatf("capture: pcs_tx_sublink moved from %0d to %0d", last, pcs_tx_sublink));
+        end
+        changes++;
+      end
+      last = pcs_tx_sublink;
+    end
+    scan_en = 1'b1;
+    link_cycles(8);
   endtask
 
   // ==========================================================================
@@ -1231,6 +1549,7 @@ module exedra_llr_tb;
                  16'h8000, 16'hFFFC};
     foreach (unmapped[i]) begin
       register_refused(1'b0, unmapped[i], 32'd0, "unmapped");
+      register_expect(bank_address(i % 4, i % 4, i), 32'd0, "bank entry read after a failed request");
     end
     register_refused(1'b1, 16'h0014, 32'h0000_0001, "unmapped");
     register_refused(1'b1, 16'h1400, 32'h0000_0001, "unmapped");
@@ -1358,12 +1677,13 @@ module exedra_llr_tb;
   // ==========================================================================
 
   task automatic run_review();
-    snapshot_t first;
-    snapshot_t last;
-    int        cycles;
-    int        tx_rate;
-    int        minimum;
-    int        nacks;
+    snapshot_t   first;
+    snapshot_t   last;
+    int          cycles;
+    int          tx_rate;
+    int          minimum;
+    int          nacks;
+    logic [31:0] discarded [4];
 
     // Phase a runs one link with traffic on VC 0 alone, at 16 and then 64
     // partner buffers. Grants rotate over every VC with a balance, so VC 0
@@ -1479,6 +1799,33 @@ module exedra_llr_tb;
     check_restarts(4'b0100, "phase c");
     check_rates(first, last, 1500, 4'b1011, SLOTS_PER_KCYCLE / 4, "c: partner restart of sublink 2");
     wait_link_up("phase c");
+    mark_restarts();
+
+    // The partner then restarts sublinks 0 and 1 over and over while every
+    // sublink streams. Switch flits of sublinks 2 and 3 that reach tx accept
+    // in the cycle of one of these restarts must be taken as usual.
+    for (int s = 2; s < 4; s++) begin
+      register_read(count_address(s, COUNT_TX_DISCARDED), discarded[s]);
+    end
+    for (int round = 0; round < RESTART_ROUNDS; round++) begin
+      peer_settings.restart_tag[0] = peer_settings.restart_tag[0] + 8'd1;
+      peer_settings.restart_tag[1] = peer_settings.restart_tag[1] + 8'd1;
+      link_cycles(40);
+      wait_link_up("phase c");
+      link_cycles(60);
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (switch_model.ready_falls[s] - falls_mark[s] != (s < 2 ? RESTART_ROUNDS : 0)
+          || peer.restarts[s] - restarts_mark[s] != (s < 2 ? RESTART_ROUNDS : 0)) begin
+        fail($sformatf("c: sublink %0d restarted %0d times at the block and %0d at the partner in %0d rounds",
+                       s, switch_model.ready_falls[s] - falls_mark[s], peer.restarts[s] - restarts_mark[s],
+                       RESTART_ROUNDS));
+      end
+    end
+    for (int s = 2; s < 4; s++) begin
+      register_expect(count_address(s, COUNT_TX_DISCARDED), discarded[s],
+                      $sformatf("c: TX_DISCARDED of sublink %0d across restarts of sublinks 0 and 1", s));
+    end
     mark_restarts();
 
     // phase d, a link reset while the switch buffers of sublink 1 VC 4 are full
@@ -1615,23 +1962,23 @@ module exedra_llr_tb;
     link_rst_n = 1'b1;
   endtask
 
-  task automatic wait_block_echo(input logic [7:0] echo, input string where);
+  task automatic wait_block_echo(input int s, input logic [7:0] echo, input string where);
     int cycles;
     cycles = 0;
-    while (block_kind[0] != KIND_INIT_ACK || block_echo[0] != echo) begin
+    while (block_kind[s] != KIND_INIT_ACK || block_echo[s] != echo) begin
       link_cycles(1);
       cycles++;
       if (cycles > 400) begin
         fail($sformatf("%s: no init acknowledge with echo %02h, last flit of kind %0d has tag %02h and echo %02h",
-                       where, echo, block_kind[0], block_tag[0], block_echo[0]));
+                       where, echo, block_kind[s], block_tag[s], block_echo[s]));
       end
     end
   endtask
 
-  task automatic wait_block_init(input logic [7:0] old_tag, input string where);
+  task automatic wait_block_init(input int s, input logic [7:0] old_tag, input string where);
     int cycles;
     cycles = 0;
-    while (block_kind[0] != KIND_INIT || block_tag[0] == old_tag) begin
+    while (block_kind[s] != KIND_INIT || block_tag[s] == old_tag) begin
       link_cycles(1);
       cycles++;
       if (cycles > 400) begin
@@ -1662,7 +2009,7 @@ module exedra_llr_tb;
     check_calendar   = 1'b0;
     check_continuity = 1'b0;
     register_write(ADDRESS_CTRL, 32'(link_mode));
-    wait_block_init(tag, where);
+    wait_block_init(0, tag, where);
     if (block_tag[0] != tag + 8'd1) begin
       fail($sformatf("%s: init tag %02h after tag %02h", where, block_tag[0], tag));
     end
@@ -1685,74 +2032,23 @@ module exedra_llr_tb;
   // ==========================================================================
 
   task automatic run_timer_and_credits();
-    logic [31:0] replays_before;
-    logic [31:0] replays_after;
     logic [31:0] status;
     logic [31:0] data;
-    logic [11:0] seq;
     logic [3:0]  vc;
     int          cycles;
     int          data_mark;
     int          controls;
     int unsigned freed_mark;
-    real         latest_ns;
+    int          fresh_mark [4];
+    int          fresh;
+    real         window;
 
     // Phase a holds the partner's ACK of one flit across timer rewinds, with
     // the ACK stepped over the 16-cycle timer period from trial to trial.
-    // A stale copy written just after the ACK is taken leaves no later than
-    // one already in the FIFO, so only copies later than one ACK turnaround
-    // are caught.
     reset_block();
     register_write(ADDRESS_REPLAY_TIMEOUT, 32'd16);
     open_link(MODE_ONE);
-    register_read(count_address(0, COUNT_TIMER_REPLAYS), replays_before);
-    latest_ns = -1000.0;
-    for (int trial = 0; trial < 15; trial++) begin
-
-      // partner silenced, one switch flit
-      seq = peer.expected[0];
-      arm_to_dut(0, fault(FAULT_DROP, MATCH_ANY, 0, -1, 0, 65535, 1'b0, 0));
-      link_cycles(12);
-      watch_seq    = seq;
-      watch_copies = 0;
-      watch_ack_ns = -1.0;
-      switch_settings.source_limit[0] = switch_model.source_id[0] + 1;
-
-      cycles = 0;
-      while (peer.expected[0] == seq) begin
-        link_cycles(1);
-        cycles++;
-        if (cycles > 300) begin
-          fail($sformatf("a: flit %0d not delivered to the partner", seq));
-        end
-      end
-
-      // ACK released after the timer has fired
-      link_cycles(24 + trial);
-      disarm_to_dut(0);
-      link_cycles(80);
-
-      if (watch_copies < 2) begin
-        fail($sformatf("a: flit %0d sent %0d times, no timer copy before its ACK", seq, watch_copies));
-      end
-      if (watch_ack_ns < 0.0) begin
-        fail($sformatf("a: no ACK of flit %0d reached the block", seq));
-      end
-      if (watch_last_ns > watch_ack_ns + real'(TURNAROUND_LIMIT_NS)) begin
-        fail($sformatf("a: copy of flit %0d sent %0.3f ns after its ACK reached the block", seq,
-                       watch_last_ns - watch_ack_ns));
-      end
-      if (watch_last_ns - watch_ack_ns > latest_ns) begin
-        latest_ns = watch_last_ns - watch_ack_ns;
-      end
-      register_expect(ADDRESS_TX_SEQ, {4'd0, seq + 12'd1, 4'd0, seq + 12'd1}, "a: TX_SEQ[0] after the ACK");
-    end
-    register_read(count_address(0, COUNT_TIMER_REPLAYS), replays_after);
-    $display("  a: %0d timer replays in 15 trials, last copy %0.3f ns after the ACK at the latest",
-             replays_after - replays_before, latest_ns);
-    if (replays_after - replays_before < 15) begin
-      fail("a: fewer timer replays than trials");
-    end
+    timer_trials(0, 15, "a");
     drain("phase a");
 
     // Phase b restarts the partner while the switch holds the only buffer of
@@ -1861,6 +2157,129 @@ module exedra_llr_tb;
     drain("phase c");
     peer_settings.free_delay   = PEER_DEFAULT.free_delay;
     switch_settings.free_delay = SWITCH_DEFAULT.free_delay;
+
+    // Phase d counts the refresh flits of four idle sublinks, which must
+    // carry every VC's count in turn, and then stops them with a zero
+    // interval while the partner sends on one sublink at a time.
+    reset_block();
+    open_link(MODE_FOUR);
+    peer_settings.vc_mask = 16'hFFFF;
+    register_write(ADDRESS_REFRESH_INTERVAL, 32'(REFRESH_TEST));
+    link_cycles(200);
+    fresh_mark = fresh_controls;
+    for (int s = 0; s < 4; s++) begin
+      refreshed_vcs[s] = 16'h0000;
+    end
+    link_cycles(REFRESH_WINDOW);
+    window = real'(REFRESH_WINDOW) * link_period_ns / core_period_ns;
+    for (int s = 0; s < 4; s++) begin
+      fresh = fresh_controls[s] - fresh_mark[s];
+      $display("  d: sublink %0d: %0d refresh flits in %0d link cycles at %0d, VCs %04h", s, fresh,
+               REFRESH_WINDOW, REFRESH_TEST, refreshed_vcs[s]);
+      if (real'(fresh) < window / real'(REFRESH_TEST + REFRESH_SLACK) - 1.0
+          || real'(fresh) > window / real'(REFRESH_TEST) + 1.0) begin
+        fail($sformatf("d: sublink %0d sends %0d refresh flits in %0d link cycles at an interval of %0d",
+                       s, fresh, REFRESH_WINDOW, REFRESH_TEST));
+      end
+      if (refreshed_vcs[s] != 16'hFFFF) begin
+        fail($sformatf("d: refresh flits of sublink %0d carry only the counts of VCs %04h", s, refreshed_vcs[s]));
+      end
+    end
+
+    // no refresh, and counts sent only where buffers are freed
+    register_write(ADDRESS_REFRESH_INTERVAL, 32'd0);
+    link_cycles(200);
+    for (int busy = 3; busy >= 0; busy -= 3) begin
+      fresh_mark = fresh_controls;
+      peer_settings.source_limit[busy] = peer.source_id[busy] + 200;
+      wait_delivered("phase d");
+      link_cycles(200);
+      for (int s = 0; s < 4; s++) begin
+        fresh = fresh_controls[s] - fresh_mark[s];
+        $display("  d: partner data on sublink %0d: %0d control flits with new counts on sublink %0d",
+                 busy, fresh, s);
+        if ((s == busy) == (fresh == 0)) begin
+          fail($sformatf("d: %0d control flits with new counts on sublink %0d, partner data on sublink %0d",
+                         fresh, s, busy));
+        end
+      end
+    end
+    register_write(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL);
+    drain("phase d");
+
+    // Phase e repeats the timer trials of phase a on each sublink of four,
+    // from four neighbouring values of oldest.
+    reset_block();
+    register_write(ADDRESS_REPLAY_TIMEOUT, 32'd16);
+    open_link(MODE_FOUR);
+    for (int s = 0; s < 4; s++) begin
+      timer_trials(s, 4, $sformatf("e, sublink %0d", s));
+    end
+    drain("phase e");
+  endtask
+
+  // One switch flit at a time on sublink s, whose ACK the partner keeps
+  // from the block until the replay timer has fired, later in each trial.
+  // A stale copy written just after the ACK is taken leaves no later than
+  // one already in the FIFO, so only copies later than one ACK turnaround
+  // are caught.
+  task automatic timer_trials(input int s, input int trials, input string where);
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [11:0] seq;
+    int          cycles;
+    real         latest_ns;
+
+    register_read(count_address(s, COUNT_TIMER_REPLAYS), replays_before);
+    latest_ns     = -1000.0;
+    watch_sublink = s;
+    for (int trial = 0; trial < trials; trial++) begin
+
+      // partner silenced, one switch flit
+      seq = peer.expected[s];
+      arm_to_dut(0, fault(FAULT_DROP, MATCH_ANY, s, -1, 0, 65535, 1'b0, 0));
+      link_cycles(12);
+      watch_seq    = seq;
+      watch_copies = 0;
+      watch_ack_ns = -1.0;
+      switch_settings.source_limit[s] = switch_model.source_id[s] + 1;
+
+      cycles = 0;
+      while (peer.expected[s] == seq) begin
+        link_cycles(1);
+        cycles++;
+        if (cycles > 300) begin
+          fail($sformatf("%s: flit %0d not delivered to the partner", where, seq));
+        end
+      end
+
+      // ACK released after the timer has fired
+      link_cycles(24 + trial);
+      disarm_to_dut(0);
+      link_cycles(80);
+
+      if (watch_copies < 2) begin
+        fail($sformatf("%s: flit %0d sent %0d times, no timer copy before its ACK", where, seq, watch_copies));
+      end
+      if (watch_ack_ns < 0.0) begin
+        fail($sformatf("%s: no ACK of flit %0d reached the block", where, seq));
+      end
+      if (watch_last_ns > watch_ack_ns + real'(TURNAROUND_LIMIT_NS)) begin
+        fail($sformatf("%s: copy of flit %0d sent %0.3f ns after its ACK reached the block", where, seq,
+                       watch_last_ns - watch_ack_ns));
+      end
+      if (watch_last_ns - watch_ack_ns > latest_ns) begin
+        latest_ns = watch_last_ns - watch_ack_ns;
+      end
+      register_expect(ADDRESS_TX_SEQ + 16'(4 * s), {4'd0, seq + 12'd1, 4'd0, seq + 12'd1},
+                      $sformatf("%s: TX_SEQ[%0d] after the ACK", where, s));
+    end
+    register_read(count_address(s, COUNT_TIMER_REPLAYS), replays_after);
+    $display("  %s: %0d timer replays in %0d trials, last copy %0.3f ns after the ACK at the latest", where,
+             replays_after - replays_before, trials, latest_ns);
+    if (replays_after - replays_before < trials) begin
+      fail($sformatf("%s: fewer timer replays than trials", where));
+    end
   endtask
 
   // ==========================================================================
@@ -1904,7 +2323,7 @@ module exedra_llr_tb;
     check_calendar   = 1'b0;
     check_continuity = 1'b0;
     link_reset();
-    wait_block_init(block_first, "a: link reset");
+    wait_block_init(0, block_first, "a: link reset");
     watch_answer(0);
     released = peer.to_dut_released;
     arm_to_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 2, 1'b0, 0));
@@ -1960,7 +2379,7 @@ module exedra_llr_tb;
     check_continuity = 1'b0;
     tag              = block_tag[0];
     register_write(ADDRESS_CTRL, 32'(MODE_ONE));
-    wait_block_init(tag, "b: fourth restart");
+    wait_block_init(0, tag, "b: fourth restart");
     watch_answer(0);
     released = peer.to_dut_released;
     arm_to_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 1, 1'b0, 0));
@@ -1991,108 +2410,136 @@ module exedra_llr_tb;
   // Run: crossed inits
   // ==========================================================================
 
+  // Both scenarios run in one link and then on each sublink of four.
   task automatic run_crossed_inits();
+    restart_in_acked(MODE_ONE, 0);
+    crossed_lives(MODE_ONE, 0);
+    for (int s = 0; s < 4; s++) begin
+      restart_in_acked(MODE_FOUR, s);
+      crossed_lives(MODE_FOUR, s);
+    end
+  endtask
+
+  // Phase a restarts the partner's sublink before it has taken a flit of
+  // the block, which is then in ACKED.
+  task automatic restart_in_acked(input logic [1:0] mode, input int s);
+    string      where;
+    logic [7:0] peer_first;
+    logic [7:0] peer_second;
+    logic [7:0] block_first;
+
+    where = $sformatf("a, sublink %0d of %0d", s, sublinks_of(mode));
+    reset_block();
+    arm_from_dut(0, fault(FAULT_DROP, MATCH_ANY, s, -1, 0, 65535, 1'b0, 0));
+    if (mode != MODE_ONE) begin
+      register_write(ADDRESS_CTRL, 32'(mode));
+    end
+    link_mode               = mode;
+    peer_settings.link_mode = mode;
+    peer_settings.hold      = 1'b0;
+    link_cycles(2);
+    peer_first = peer.tag[s];
+    wait_block_echo(s, peer_first, {where, ": first init"});
+    block_first = block_tag[s];
+
+    // partner restart
+    peer_settings.restart_tag[s] = peer_settings.restart_tag[s] + 8'd1;
+    link_cycles(2);
+    peer_second = peer.tag[s];
+    wait_block_echo(s, peer_second, {where, ": init of the partner's second life"});
+    if (block_tag[s] != block_first) begin
+      fail($sformatf("%s: block tag moved from %02h to %02h on an init in ACKED", where, block_first,
+                     block_tag[s]));
+    end
+
+    // partner hears the block
+    disarm_from_dut(0);
+    wait_link_up(where);
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    $display("  %s: block in ACKED took partner tag %02h after %02h", where, peer_second, peer_first);
+    drain(where);
+  endtask
+
+  // Phase b holds the partner's first init across two link resets of the
+  // block and the block's first init after them, so that both ends meet in
+  // ACKED holding tags of each other's earlier lives. In four sublinks the
+  // partner may send a single init before it hears the block.
+  task automatic crossed_lives(input logic [1:0] mode, input int s);
+    string      where;
     link_flit_t held;
     logic [7:0] peer_first;
     logic [7:0] peer_second;
     logic [7:0] block_first;
     logic [7:0] block_second;
     logic [7:0] block_third;
+    int         held_mark;
     int         cycles;
 
-    // Phase a restarts the partner before it has taken a flit of the block,
-    // which is then in ACKED.
+    where = $sformatf("b, sublink %0d of %0d", s, sublinks_of(mode));
     reset_block();
-    arm_from_dut(0, fault(FAULT_DROP, MATCH_ANY, 0, -1, 0, 65535, 1'b0, 0));
-    link_mode               = MODE_ONE;
-    peer_settings.link_mode = MODE_ONE;
-    peer_settings.hold      = 1'b0;
-    link_cycles(2);
-    peer_first = peer.tag[0];
-    wait_block_echo(peer_first, "a: first init");
-    block_first = block_tag[0];
-
-    // partner restart
-    peer_settings.restart_tag[0] = peer_settings.restart_tag[0] + 8'd1;
-    link_cycles(2);
-    peer_second = peer.tag[0];
-    wait_block_echo(peer_second, "a: init of the partner's second life");
-    if (block_tag[0] != block_first) begin
-      fail($sformatf("a: block tag moved from %02h to %02h on an init in ACKED", block_first, block_tag[0]));
-    end
-
-    // partner hears the block
-    disarm_from_dut(0);
-    wait_link_up("phase a");
-    link_cycles(8);
-    check_calendar   = 1'b1;
-    check_continuity = 1'b1;
-    $display("  a: block in ACKED took partner tag %02h after %02h", peer_second, peer_first);
-    drain("phase a");
-
-    // Phase b holds the partner's second init across two link resets of
-    // the block and the block's first init after them, so that both ends
-    // meet in ACKED holding tags of each other's earlier lives.
-    reset_block();
-    arm_to_dut(0, fault(FAULT_HOLD, MATCH_INIT, 0, -1, 1, 1, 1'b0, 0));
-    open_link(MODE_ONE);
+    held_mark = peer.to_dut_held;
+    arm_to_dut(0, fault(FAULT_HOLD, MATCH_INIT, s, -1, 0, 1, 1'b0, 0));
+    open_link(mode);
     disarm_to_dut(0);
     held        = newest_held_to_dut();
-    peer_first  = peer.tag[0];
-    block_first = block_tag[0];
-    if (peer.to_dut_held != 1 || held.kind != KIND_INIT || held.payload[7:0] != peer_first) begin
-      fail("b: the partner's second init was not held");
+    peer_first  = peer.tag[s];
+    block_first = block_tag[s];
+    if (peer.to_dut_held != held_mark + 1 || held.kind != KIND_INIT || held.payload[7:0] != peer_first) begin
+      fail($sformatf("%s: the partner's first init was not held", where));
     end
 
-    // two link resets, the partner hearing nothing
-    arm_from_dut(0, fault(FAULT_HOLD, MATCH_INIT, 0, -1, 0, 1, 1'b0, 0));
-    arm_from_dut(1, fault(FAULT_DROP, MATCH_ANY, 0, -1, 0, 65535, 1'b0, 0));
+    // two link resets, the partner hearing nothing on the sublink
+    held_mark = peer.from_dut_held;
+    arm_from_dut(0, fault(FAULT_HOLD, MATCH_INIT, s, -1, 0, 1, 1'b0, 0));
+    arm_from_dut(1, fault(FAULT_DROP, MATCH_ANY, s, -1, 0, 65535, 1'b0, 0));
     check_calendar   = 1'b0;
     check_continuity = 1'b0;
     link_reset();
-    wait_held(0, 1'b0, "b: first init after the first link reset");
+    wait_held(held_mark, 1'b0, {where, ": first init after the first link reset"});
     block_second = newest_held_from_dut().payload[7:0];
     link_reset();
-    wait_block_init(block_second, "b: second link reset");
-    block_third = block_tag[0];
+    wait_block_init(s, block_second, {where, ": second link reset"});
+    block_third = block_tag[s];
 
     // held init of the partner
-    arm_to_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 1, 1'b0, 0));
-    wait_block_echo(peer_first, "b: the partner's held init");
-    if (block_tag[0] != block_third || block_third == block_second) begin
-      fail($sformatf("b: block tags %02h, %02h and %02h over two link resets", block_first, block_second,
-                     block_tag[0]));
+    arm_to_dut(0, fault(FAULT_RELEASE, MATCH_ANY, s, -1, 0, 1, 1'b0, 0));
+    wait_block_echo(s, peer_first, {where, ": the partner's held init"});
+    if (block_tag[s] != block_third || block_third == block_second) begin
+      fail($sformatf("%s: block tags %02h, %02h and %02h over two link resets", where, block_first,
+                     block_second, block_tag[s]));
     end
     link_cycles(20);
 
     // held init of the block
-    arm_from_dut(0, fault(FAULT_RELEASE, MATCH_ANY, 0, -1, 0, 1, 1'b0, 0));
+    arm_from_dut(0, fault(FAULT_RELEASE, MATCH_ANY, s, -1, 0, 1, 1'b0, 0));
     cycles = 0;
-    while (peer.tag[0] == peer_first || peer.state[0] != STATE_ACKED) begin
+    while (peer.tag[s] == peer_first || peer.state[s] != STATE_ACKED) begin
       link_cycles(1);
       cycles++;
-      if (cycles > 100) begin
-        fail("b: partner did not restart on the held init");
+      if (cycles > 400) begin
+        fail($sformatf("%s: partner did not restart on the held init", where));
       end
     end
-    peer_second = peer.tag[0];
-    if (peer.peer_tag[0] != block_second) begin
-      fail($sformatf("b: partner took tag %02h, the held init has %02h", peer.peer_tag[0], block_second));
+    peer_second = peer.tag[s];
+    if (peer.peer_tag[s] != block_second) begin
+      fail($sformatf("%s: partner took tag %02h, the held init has %02h", where, peer.peer_tag[s], block_second));
     end
-    wait_block_echo(peer_second, "b: init acknowledge of the partner's second life");
+    wait_block_echo(s, peer_second, {where, ": init acknowledge of the partner's second life"});
 
     // partner hears the block again
     disarm_from_dut(1);
-    wait_link_up("phase b");
+    wait_link_up(where);
     link_cycles(8);
     check_calendar   = 1'b1;
     check_continuity = 1'b1;
-    if (peer.peer_tag[0] != block_third) begin
-      fail($sformatf("b: partner runs with block tag %02h, %02h expected", peer.peer_tag[0], block_third));
+    if (peer.peer_tag[s] != block_third) begin
+      fail($sformatf("%s: partner runs with block tag %02h, %02h expected", where, peer.peer_tag[s], block_third));
     end
-    $display("  b: block %02h took partner tag %02h in ACKED, and both ends reached RUN", block_third,
+    $display("  %s: block %02h took partner tag %02h in ACKED, and both ends reached RUN", where, block_third,
              peer_second);
-    drain("phase b");
+    drain(where);
   endtask
 
   // ==========================================================================
@@ -2111,12 +2558,12 @@ module exedra_llr_tb;
       "errors":            begin watchdog_ns = 40000.0; run_errors();            end
       "silent_peer":       begin watchdog_ns = 40000.0; run_silent_peer();       end
       "alternating":       begin watchdog_ns = 30000.0; run_alternating();       end
-      "resets":            begin watchdog_ns = 40000.0; run_resets();            end
+      "resets":            begin watchdog_ns = 120000.0; run_resets();           end
       "registers":         begin watchdog_ns = 60000.0; run_registers();         end
       "review":            begin watchdog_ns = 50000.0; run_review();            end
       "timer_and_credits": begin watchdog_ns = 30000.0; run_timer_and_credits(); end
       "stale_flits":       begin watchdog_ns = 20000.0; run_stale_flits();       end
-      "crossed_inits":     begin watchdog_ns = 20000.0; run_crossed_inits();     end
+      "crossed_inits":     begin watchdog_ns = 60000.0; run_crossed_inits();     end
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     $display("  partner: %0d restarts, %0d bad CRCs, %0d gaps, %0d NACK and %0d timer replays, %0d flits discarded",
