@@ -21,16 +21,16 @@ The test inputs are listed below.
 
 .. table:: Test inputs
 
-   ============== ===========================================================
-   Input          Use
-   ============== ===========================================================
-   ``test_mode``  high for the whole test; selects the test clocking
-   ``scan_en``    high to shift; its falling edge starts a fast capture
-   ``occ_core_en`` high for a pattern that captures the core_clk domain
-   ``occ_link_en`` high for a pattern that captures the link_clk domain
-   ``scan_in``    chain inputs, sampled on the rising edge of ``scan_clk``
-   ``scan_out``   chain outputs, valid before the next rising edge
-   ============== ===========================================================
+   ================ ===========================================================
+   Input            Use
+   ================ ===========================================================
+   ``test_mode``    high for the whole test; selects the test clocking
+   ``scan_en``      high to shift; its falling edge starts a fast capture
+   ``occ_core_en``  high for a pattern that captures the core_clk domain
+   ``occ_link_en``  high for a pattern that captures the link_clk domain
+   ``scan_in``      chain inputs, sampled on the rising edge of ``scan_clk``
+   ``scan_out``     chain outputs, valid before the next rising edge
+   ================ ===========================================================
 
 2 Pattern sequence
 ==================

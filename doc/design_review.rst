@@ -48,9 +48,9 @@ The findings are listed below.
    R8   A reset of one fast domain restarts local records while the  high     Init and init acknowledge flits; data and grants wait until   message model; ``resets``
         peer keeps its own, so flits are dropped silently and a               both directions have completed the exchange.
         NACK(0) replays from segments that are not held.
-   R9   Both OCCs pulse on every capture, so crossing flops capture  high     Per-OCC enables; a pattern pulses one fast domain.            OCC netlist simulation
-        values that depend on the PLLs' phase.
-   R10  The PCS output budget seemed to absorb the link clock        none     Budgets count from the mean clock arrival at the port         sign-off clock check; skew script
+   R9   Both OCCs pulse on every capture, so crossing flops capture  high     Per-OCC enables; a pattern pulses one fast domain.            ``resets`` (RTL capture)
+        values that depend on the PLLs' phase.                                                                                              OCC netlist simulation open
+   R10  The PCS output budget seemed to absorb the link clock        none     Budgets count from the mean clock arrival at the port         open: needs the clock tree
         insertion, leaving -165 ps.                                           registers. The link_clk pin and OCC sit at the south-west
                                                                               corner to keep their spread small.
    R11  A credit level with a reserve of 2 SWITCH_STAGES + 2 never   high     The switch gets one grant per flit and sends only on a        ``silent_peer`` (two-buffer phase)

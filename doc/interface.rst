@@ -153,26 +153,26 @@ link mode.
 
 .. table:: Register map
 
-   =============================== ============ ====== ============ ============================================
-   Address                         Name         Access Reset        Fields
-   =============================== ============ ====== ============ ============================================
-   0x0000                          ID           RO     0x4C4C5201   block identifier
-   0x0004                          CTRL         RW     0x00000000   1:0 LINK_MODE: 0 one link, 1 two sublinks,
-                                                                    2 four sublinks; 3 is illegal
-   0x0008                          RX_BUFFERS   RW     0x00000020   7:0 switch receive buffers per sublink and VC,
-                                                                    1 to 255; 0 is illegal
-   0x000C                          REPLAY_TIMEOUT RW   0x00000400   15:0 replay timer limit in core cycles;
-                                                                    0 stops the timer
-   0x0010                          REFRESH_INTERVAL RW 0x00000020   15:0 core cycles between credit refresh flits
-                                                                    on an idle sublink; 0 stops them
-   0x0020 + 4 s                    STATUS[s]    RO                  1:0 state, 2 drop flag, 3 sw_tx_ready,
-                                                                    7:4 receive epoch, 11:8 last served epoch
-   0x0030 + 4 s                    TX_SEQ[s]    RO                  11:0 next_seq, 27:16 oldest
-   0x0040 + 4 s                    RX_SEQ[s]    RO                  11:0 expected, 28:16 occupancy
-   0x0100 + 0x20 s + 4 k           COUNT[s][k]  RW     0            32-bit event counter k of sublink s
-   0x0180 + 4 s                    RESTARTS[s]  RW     0            32-bit count of restarts of sublink s
-   0x1000 + 0x100 b + 4 (16 s + v) BANK[b][s][v] RO    0            entry of context bank b for sublink s, VC v
-   =============================== ============ ====== ============ ============================================
+   =============================== ================ ====== ========== ============================================
+   Address                         Name             Access Reset      Fields
+   =============================== ================ ====== ========== ============================================
+   0x0000                          ID               RO     0x4C4C5201 block identifier
+   0x0004                          CTRL             RW     0x00000000 1:0 LINK_MODE: 0 one link, 1 two sublinks,
+                                                                      2 four sublinks; 3 is illegal
+   0x0008                          RX_BUFFERS       RW     0x00000020 7:0 switch receive buffers per sublink and VC,
+                                                                      1 to 255; 0 is illegal
+   0x000C                          REPLAY_TIMEOUT   RW     0x00000400 15:0 replay timer limit in core cycles;
+                                                                      0 stops the timer
+   0x0010                          REFRESH_INTERVAL RW     0x00000020 15:0 core cycles between credit refresh flits
+                                                                      on an idle sublink; 0 stops them
+   0x0020 + 4 s                    STATUS[s]        RO                1:0 state, 2 drop flag, 3 sw_tx_ready,
+                                                                      7:4 receive epoch, 11:8 last served epoch
+   0x0030 + 4 s                    TX_SEQ[s]        RO                11:0 next_seq, 27:16 oldest
+   0x0040 + 4 s                    RX_SEQ[s]        RO                11:0 expected, 28:16 occupancy
+   0x0100 + 0x20 s + 4 k           COUNT[s][k]      RW     0          32-bit event counter k of sublink s
+   0x0180 + 4 s                    RESTARTS[s]      RW     0          32-bit count of restarts of sublink s
+   0x1000 + 0x100 b + 4 (16 s + v) BANK[b][s][v]    RO     0          entry of context bank b for sublink s, VC v
+   =============================== ================ ====== ========== ============================================
 
 The event counters are listed below.
 

@@ -3,9 +3,9 @@
    specification.rst : Exedra-LLR design specification
    ============================================================================
 
-##############################
+###############################
 Exedra-LLR design specification
-##############################
+###############################
 
 1 Design
 ========

@@ -67,5 +67,5 @@ view.insert_layer(view.end_layers(), node)
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 1100, 1500)
+view.save_image(image, 550, 750)
 print(f"wrote {image}")
