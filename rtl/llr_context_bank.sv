@@ -32,6 +32,8 @@ module llr_context_bank #(
   logic [WIDTH-1:0] stored;
   logic             stored_valid;
   logic             bypass_hit;
+  logic             bypass_match;
+  logic             bypass_update;
   logic [WIDTH-1:0] bypass_data;
 
   // ==========================================================================
@@ -110,10 +112,15 @@ module llr_context_bank #(
 
   // A read issued in the cycle of an update to its entry returns the old
   // contents, so the update stage takes the written value instead.
+  // The address match is registered apart from the late update enable, so
+  // that the enable ends at one flop and the bank's write port.
   always_ff @(posedge clk) begin
-    bypass_hit <= update_enable && read_enable && update_address == read_address
-                  && !clear[read_address[5:4]];
+    bypass_match  <= read_enable && update_address == read_address
+                     && !clear[read_address[5:4]];
+    bypass_update <= update_enable;
   end
+
+  assign bypass_hit = bypass_match && bypass_update;
 
   // bypass_data is used only after an update, so it loads every cycle
   always_ff @(posedge clk) begin

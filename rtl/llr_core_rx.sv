@@ -164,6 +164,8 @@ module llr_core_rx (
   end
 
   // header fields
+  // Tag and echo are registered here as well as in the payload, so that
+  // their copies sit beside the state machines and not by the east edge.
   always_ff @(posedge clk) begin
     flit_good        <= rx_fifo_data[482];
     flit_sublink     <= entry_sublink;
@@ -179,6 +181,8 @@ module llr_core_rx (
     flit_epoch       <= rx_fifo_data[466:463];
     flit_cr_vc       <= rx_fifo_data[470:467];
     flit_cr_count    <= rx_fifo_data[479:471];
+    flit_tag         <= rx_fifo_data[7:0];
+    flit_echo        <= rx_fifo_data[15:8];
   end
 
   // payload
@@ -193,8 +197,6 @@ module llr_core_rx (
     flit_payload <= rx_fifo_data[431:0];
   end
 
-  assign flit_tag  = flit_payload[7:0];
-  assign flit_echo = flit_payload[15:8];
 
   // ==========================================================================
   // Rx check and sublink records
