@@ -677,6 +677,11 @@ about 8,100 um2 of standard cells at 54% utilization the core is about
 44,400 um2, or 178 um by 249 um at a height of 1.4 times the width. A column
 of eight 28 um tall register-file macros takes 224 um of that height.
 
+As built with two switch stages, synthesis gives about 58,700 cells and
+placement about 62,700 standard cells, with a core of 178.0 um by 248.4 um
+at 54.4% utilization. The cells exceed the planned count because of the two
+CRC-32 trees (about 9,000 XOR cells) and the inverting scan flops.
+
 10.2 Port budgets
 -----------------
 

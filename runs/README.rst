@@ -24,11 +24,17 @@ standard cells without taps and fill.
    p1   6cd13bc, 3 stages  global place   -232.2   -40,070.9    +142.7   +20.9    n/a      n/a   not counted
    p2   de3f1d8+, 3 stages detail place   -46.3    -88.1        +149.9   +21.1    n/a      n/a   64,170, 9,830 um2
    p3   238810d, 2 stages  detail place   +2.0     0            +152.1   +20.6    n/a      n/a   62,714
+   p4   527d77c, 2 stages  detail place   -146.8   -14,698.9    +154.5   +20.7    n/a      n/a   not taken
+   p5   76dd0a5, 2 stages  detail place   +1.6     0            +142.2   +22.2    n/a      n/a   62,726
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
-not yet committed, which landed in 238810d. p1 missed on 519 endpoints and
-p2 on 4.
+not yet committed, which landed in 238810d. p1 missed on 519 endpoints, p2
+on 4 and p4 on 638. p4 was repeated exactly in a clean clone by the CI
+script at four threads. ``p5/`` holds
+excerpts of the reports of p5: timing summaries of func and capture, the
+worst core_clk path, the floorplan check, the early sign-off run and the
+test command's sign-off summary.
 
 2 Records
 =========
@@ -44,4 +50,5 @@ The records below give cause, fix and figures of the runs above.
    ``switch_stages.rst``          the choice of ``SWITCH_STAGES`` from the cell
                                   count
    ``bench.rst``                  testbench figures and mutant scores
+   ``p5/``                        report excerpts of run p5
    ============================== =============================================

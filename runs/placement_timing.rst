@@ -84,6 +84,42 @@ figures are listed below against p2.
    hold WNS       +21.1 ps       +20.6 ps
    ============== ============== ==============
 
-Not checked in these runs: clock tree, hold repair, routing and extraction.
+5 Runs p4 and p5
+================
+
 The statistics bank increments were found at -87 ps in a unit estimate and
-were given a parallel-prefix incrementer (527d77c) after p3.
+were given a parallel-prefix incrementer (527d77c). The next placement, p4,
+missed core_clk by 146.8 ps on 638 endpoints. Its worst path started at the
+tag bits of the 432-bit payload register of rx check, which the placer had
+put near the east edge with the rest of the payload, and ran through the
+tag compare and the header decision into the bypass flag of the tx-limit
+bank::
+
+   u_core.u_rx.flit_payload[0]$_DFF_P_/QN                    63.3
+   wire13327/Y (BUFx24_ASAP7_75t_SL)                         240.5
+   ...
+   u_core.u_rx.u_limit_bank.bypass_hit$_DFF_P_/D             979.7
+   slack -146.8
+
+The tag and echo fields were given their own header registers, and the
+bypass flag became the AND of a registered address match and a registered
+update enable (76dd0a5). p5 then met core_clk by 1.6 ps and link_clk by
+142.2 ps in func and capture. Its worst path is the credit balance update
+of the transmit core (``p5/worst_path_core_clk.txt``).
+
+.. table:: Placed timing, p4 and p5
+
+   ============== ============== ==============
+   Figure         p4             p5
+   ============== ============== ==============
+   core_clk WNS   -146.8 ps      +1.6 ps
+   core_clk TNS   -14,698.9 ps   0
+   link_clk WNS   +154.5 ps      +142.2 ps
+   hold WNS       +20.7 ps       +22.2 ps
+   ============== ============== ==============
+
+The spread between p3, p4 and p5 shows that about 150 ps of core_clk slack
+depends on where the placer puts a few wide registers. With 1.6 ps left, the
+clock tree and routing can still move core_clk either way.
+
+Not checked in these runs: clock tree, hold repair, routing and extraction.

@@ -28,6 +28,7 @@ end caps and fill, from ``scripts/check_floorplan.py``.
    ============== ============ ================= ============ ============
    3              p2           59,905            64,170       9,830 um2
    2              p3           58,660            62,714       not taken
+   2              p5           not taken         62,726       not taken
    ============== ============ ================= ============ ============
 
 One stage of both directions holds about 880 flops, so the two runs differ

@@ -19,24 +19,28 @@ have landed. Clock tree, routing, GDS and the full sign-off run have not been
 run yet, so every layout, parasitic, power and deck check is open. The open
 items stand in `signoff/pending`.
 
-The figures below come from commit FIGURE_COMMIT. Timing figures are placed
+The figures below come from commit 76dd0a5 (run p5 in `runs/README.rst`; the bench and mutant figures come from `make test` on that commit in a clean clone). Timing figures are placed
 timing with ideal clocks at the slow corner (run record
 `runs/placement_timing.rst`), and rest on the typical-only SRAM views with a
-10% derate, so they are estimates.
+10% derate, so they are estimates. Placed slack has moved by up to 150 ps
+between placements of nearly equal netlists, so the 1.6 ps of core_clk
+margin is thin. The size target is missed: two switch stages are the
+minimum the requirements allow, and the design stays about 25% above the
+planned instance count (`runs/switch_stages.rst`).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| core_clk setup | 0.8888 ns, WNS within 5% at placement | FIGURE_CORE_WNS | placed timing, func and capture |
-| link_clk setup | 1.000 ns | FIGURE_LINK_WNS | placed timing, func and capture |
+| core_clk setup | 0.8888 ns, WNS within 5% at placement | +1.6 ps | placed timing, func and capture |
+| link_clk setup | 1.000 ns | +142.2 ps | placed timing, func and capture |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
-| ACK turnaround | at most 24 ns | 16 ns | bench run `ack_turnaround` |
-| Size | about 50,000 instances | FIGURE_CELLS placed standard cells | flow, `SWITCH_STAGES` 2 |
-| Utilization at floorplan | 54% | FIGURE_UTIL | `scripts/check_floorplan.py` |
-| Outline | height 1.4 times width | FIGURE_OUTLINE | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | FIGURE_SLVT | `scripts/check_floorplan.py` |
-| Scan | 16 chains within 5% | FIGURE_SCAN | `scripts/check_floorplan.py` |
-| Mutants | 26 of 30, 14 of 20 in control | FIGURE_MUTANTS | `make test` |
+| ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
+| Size | about 50,000 instances | 62,726 placed standard cells | flow, `SWITCH_STAGES` 2 |
+| Utilization at floorplan | 54% | 54.4% | `scripts/check_floorplan.py` |
+| Outline | height 1.4 times width | 1.396 (178.0 by 248.4 um core) | `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 3.5% | `scripts/check_floorplan.py` |
+| Scan | 16 chains within 5% | 759 to 760 flops a chain | `scripts/check_floorplan.py` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
 | Clock skew and insertion | 80 ps, 350 ps | not built | open |
 | Static IR drop | 3% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
@@ -64,7 +68,8 @@ The test command is `make test`. It runs
 | `make ci-flow` | `place` plus the flow checks and `signoff run --early` |
 
 `build/` holds every result and may be a link to a cache folder. CI runs
-`.ci/run`, which calls `make test` and `make ci-flow`.
+`.ci/run`, which calls `make test` (about 3 minutes) and `make ci-flow`
+(about 37 minutes at four threads).
 
 ## Layout of the repository
 
