@@ -629,6 +629,45 @@ Values that two units need in one cycle are registers: the 64 VC credit
 balances beside the grant logic, the 64 cumulative return counts beside the
 header build, and the sequence and ACK records of each sublink.
 
+7.5 Pipeline stages
+-------------------
+
+The stages of each path are listed below. Each line is one register stage
+of the unit's clock.
+
+.. table:: Pipeline stages
+
+   ================ ===== =====================================================
+   Path             Stage Work
+   ================ ===== =====================================================
+   PCS receive      1     port registers of ``pcs_rx_*``
+   (link_clk)       2     CRC stage 1: four partial CRCs of 120 bits each
+                    3     CRC stage 2 and compare, rx FIFO write; the Gray
+                          write pointer moves
+   Rx check         1     write pointer through a two-flop synchronizer, FIFO
+   (core_clk)             read issued
+                    2     macro read data into the header, tag and payload
+                          registers; tx-limit and rx-delivered reads issued
+                    3     state machines, sequence check, bank updates,
+                          delivery register
+                    4     first switch retiming stage towards ``sw_rx_*``
+   Tx accept        1     last switch retiming stage; accept and choice of
+   (core_clk)             the FIFO write (accepted flit, replay copy or
+                          control flit)
+                    2     sequence number and header build
+                    3     replay buffer write and tx FIFO write port
+                    4     tx FIFO macro write from its store register
+   PCS transmit     1     slot owner, partition read issued
+   (link_clk)       2     macro read data, ACK, NACK and epoch fields from
+                          the ACK crossing
+                    3     CRC stage 1
+                    4     CRC stage 2 into the port registers of ``pcs_tx_*``
+   ================ ===== =====================================================
+
+The tx FIFO's write pointer moves one cycle ahead of its macro write. This is
+safe, because the link side sees the pointer only through its two-flop
+synchronizer, at least one link cycle later.
+
 8 Register map
 ==============
 
