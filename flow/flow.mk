@@ -194,3 +194,41 @@ ci-flow: place flow-checks flow-early
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock tree and global route
+# ----------------------------------------------------------------------------
+
+.PHONY: cts groute
+
+cts:    $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/check_clocks.ok
+groute: $(FLOW_DIR)/5_1_global_route.odb
+
+$(foreach step,cts cts_repair global_route,\
+  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl flow/scripts/clock_slack.tcl $(FLOW_COMMON))))
+$(eval $(call stamp,check_clocks,scripts/check_clocks.tcl tests/cases/clock_limits_tight.txt flow/sdc/func.sdc flow/sdc/capture.sdc $(FLOW_COMMON)))
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/cts.sha
+	$(call stage,cts)
+
+$(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/stamps/cts_repair.sha
+	$(call stage,cts_repair)
+
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/global_route.sha
+	$(call stage,global_route)
+
+# The tree is judged one mode and the slow corner at a time. The tight
+# limits case must fail on skew, or the check itself is broken.
+CHECK_CLOCKS = $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl STAGE_INPUT=4_2_cts_repair.odb CORNERS=slow
+
+$(FLOW_DIR)/check_clocks.ok: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/check_clocks.sha
+	rm -f $@
+	for mode in func capture; do \
+	  $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_$$mode CHECK_SDC=$(CURDIR)/flow/sdc/$$mode.sdc CLOCK_LIMITS= run || exit 1; \
+	done
+	if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_case CHECK_SDC=$(CURDIR)/flow/sdc/func.sdc \
+	    CLOCK_LIMITS=$(CURDIR)/tests/cases/clock_limits_tight.txt run > /dev/null 2>&1; then \
+	  echo "check_clocks passed tests/cases/clock_limits_tight.txt"; exit 1; \
+	fi
+	grep -q "FAIL skew over 1.0" $(FLOW_DIR)/logs/check_clocks_case.log
+	touch $@

@@ -26,11 +26,13 @@ standard cells without taps and fill.
    p3   238810d, 2 stages  detail place   +2.0     0            +152.1   +20.6    n/a      n/a   62,714
    p4   527d77c, 2 stages  detail place   -146.8   -14,698.9    +154.5   +20.7    n/a      n/a   not taken
    p5   76dd0a5, 2 stages  detail place   +1.6     0            +142.2   +22.2    n/a      n/a   62,726
+   c1   527d77c, 2 stages  global route   -168.8   -27,797      +112.8   -121.0   581      n/a   7,211 hold buffers
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
 not yet committed, which landed in 238810d. p1 missed on 519 endpoints, p2
-on 4 and p4 on 638. p4 was repeated exactly in a clean clone by the CI
+on 4 and p4 on 638. c1 continues p4 through the clock tree, repair and
+global route with propagated clocks; its hold figure is the fast corner. p4 was repeated exactly in a clean clone by the CI
 script at four threads. ``p5/`` holds
 excerpts of the reports of p5: timing summaries of func and capture, the
 worst core_clk path, the floorplan check, the early sign-off run and the
@@ -50,5 +52,6 @@ The records below give cause, fix and figures of the runs above.
    ``switch_stages.rst``          the choice of ``SWITCH_STAGES`` from the cell
                                   count
    ``bench.rst``                  testbench figures and mutant scores
+   ``clock_tree.rst``             clock tree, repair and global route, run c1
    ``p5/``                        report excerpts of run p5
    ============================== =============================================

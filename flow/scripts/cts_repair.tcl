@@ -1,0 +1,54 @@
+# ============================================================================
+# cts_repair.tcl : setup and hold repair on the built tree
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_slack.tcl]
+load_stage
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# SDC is read again once the tree is in the database.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Setup repair is held to the worst endpoints and one pass. Across all
+# failing endpoints a single pass ran over ten minutes on this netlist.
+report_worst_slack -max
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 1 -skip_last_gasp
+report_worst_slack -max
+report_tns
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Hold keeps 10 ps back for routed parasitics. flow.sdc times scan_clk
+# from the cfg registers, 110 ps into the tree, to the core and link
+# registers, 540 ps in, so the repair can run out of buffers (RSZ-0060).
+# The stage then goes on with the buffers placed so far.
+report_worst_slack -min
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+  puts "hold repair stopped: $message"
+}
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+clock_slack repaired
+report_design_area
+save_stage

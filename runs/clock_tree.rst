@@ -1,0 +1,212 @@
+..
+   ============================================================================
+   clock_tree.rst : clock tree, repair and global route
+   ============================================================================
+
+##############################
+Clock tree and global route
+##############################
+
+1 Stages
+========
+
+Three stages follow detailed placement. They are listed below with their
+scripts and run times on four threads.
+
+.. table:: Stages after placement
+
+   ================= ================================= ======
+   Stage             Script                            Time
+   ================= ================================= ======
+   4_1_cts           ``flow/scripts/cts.tcl``          117 s
+   4_2_cts_repair    ``flow/scripts/cts_repair.tcl``   263 s
+   5_1_global_route  ``flow/scripts/global_route.tcl`` 16 min
+   ================= ================================= ======
+
+``make cts`` builds the first two and runs ``scripts/check_clocks.tcl`` on
+4_2_cts_repair.odb in func and capture at the slow corner. ``make groute``
+adds the global route. Neither is part of ci-flow.
+
+2 Run c1
+========
+
+Run c1 starts from the placement of run p4 (commit 527d77c, core_clk at
+-146.8 ps with ideal clocks), which was the database in the flow folder at
+the time. The placement of run p5, which met core_clk, has not been taken
+through the tree yet.
+
+2.1 Tree builder left to itself
+-------------------------------
+
+A first tree was built on a scratch copy of the placement before repair
+(3_5_pin_place.odb), with the tree
+builder finding its own clock nets, BUFx12 buffers and clock wires
+estimated on M5. Insertion delay at the core_clk registers reached 785 ps
+and skew 161 ps. Three causes were found in the clock paths:
+
+* The builder treated the raw clock pins as trees of their own and
+  balanced the five OCC controller registers on each against the whole
+  domain, delaying them by about 600 ps. These registers drive their own
+  clock gate's enable, which sits at 57 ps.
+* The OCC's OR2x2 drove the long wire to the tree root with a slew of
+  178 to 226 ps, so that the root buffer alone took 100 to 124 ps. The
+  functional ICGx1 gates were as weak, at 137 ps each into their gated
+  trees.
+* An SRAM clock pin hung on a leaf net loaded that leaf to 277 fF, and the
+  registers behind it were clocked 124 ps late::
+
+     32  276.8  316.1   88.4  456.6 ^ clkbuf_leaf_206_core_clock_regs/Y (BUFx12_ASAP7_75t_L)
+                481.9  124.0  580.6 ^ u_core.u_tx.u_freed_bank.last_value[10]$_DFF_P_/CLK
+
+2.2 Fixes
+---------
+
+The changes in ``cts.tcl`` are listed below.
+
+.. table:: Clock tree changes
+
+   ====================================== ==========================================
+   Change                                 Reason
+   ====================================== ==========================================
+   Trees only on the OCC outputs, the     The raw clock pins feed their OCC alone,
+   cfg clock mux and the functional       and no delay is added to the OCC
+   clock gates (``-clk_nets``)            controllers
+   OCC OR gates sized to OR2x6, the ten   Root slew and gate delay, sized by hand
+   functional gates to ICGx4              since ICG cells are dont_use
+   SRAM clock pins taken off before the   Keeps the SRAMs off a macro tree of
+   tree, each given its own BUFx12 on     their own and off the leaf nets' load
+   the parent of the nearest leaf
+   Clusters of 24 within 40 um, BUFx16f   Fewer and shorter leaf nets
+   at the roots
+   ====================================== ==========================================
+
+After the tree, the flow SDC is read again with ``::clock_tree_built`` set,
+so that the port delays count from the mean register arrival, and setup and
+hold are repaired. Hold is repaired against both corners with a margin of
+10 ps, and setup repair is bounded to the worst 20% of the failing
+endpoints and five passes.
+
+3 Figures
+=========
+
+3.1 Timing
+----------
+
+Timing in the flow SDC, setup at the slow corner and hold at the fast one,
+is compared below. Clocks are ideal after placement and propagated after
+the tree.
+
+.. table:: Slack by clock (ps)
+
+   ======== ====== ================== ================== ==================
+   Clock    Check  After place        After tree         After repair
+   ======== ====== ================== ================== ==================
+   core_clk setup  -146.8 / -14,699   -169.6 / -38,677   -168.8 / -27,797
+   core_clk hold   -10.2 / -404       -147.9 / -151,324  -121.0 / -72,880
+   link_clk setup  +154.5 / 0         +137.4 / 0         +112.8 / 0
+   link_clk hold   -14.1 / -2,953     -129.4 / -31,133   -97.7 / -18,487
+   cfg_clk  setup  +4,536.3 / 0       +4,530.4 / 0       +4,532.8 / 0
+   cfg_clk  hold   -0.1 / -0.1        -15.0 / -426       -13.4 / -367
+   scan_clk setup  +2,293.6 / 0       +2,298.1 / 0       +2,039.3 / 0
+   scan_clk hold   -14.1 / -3,357     -197.4 / -175,850  -177.1 / -85,613
+   ======== ====== ================== ================== ==================
+
+Each cell gives WNS / TNS. The repair inserted 7,211 hold buffers, 2% of
+the cell area, and resized 343 cells for setup.
+
+3.2 Clock tree
+--------------
+
+Insertion delay and skew at the slow corner are given below, from
+``reports/check_clocks_func.txt`` and ``check_clocks_capture.txt``. The
+registers of the OCC controllers, at 11 ps ahead of their OCC, are left out
+of the domain figures.
+
+.. table:: Clock tree at the slow corner (ps)
+
+   ======== ========= ====== ========= ========= ======== ============
+   Mode     Clock     Sinks  Min       Max       Skew     Result
+   ======== ========= ====== ========= ========= ======== ============
+   func     core_clk  8,834  362.3     541.4     179.0    fail
+   func     link_clk  3,184  486.4     545.0     58.6     fail
+   func     cfg_clk   127    107.2     113.7     6.5      pass
+   capture  core_clk  8,834  362.3     541.4     179.0    fail
+   capture  link_clk  3,184  486.4     545.0     58.6     fail
+   capture  scan_clk  127    149.3     157.3     8.0      pass
+   ======== ========= ====== ========= ========= ======== ============
+
+The limits are 350 ps of insertion delay and 80 ps of skew. With
+``tests/cases/clock_limits_tight.txt``, which allows 1 ps of skew, the check
+also fails cfg_clk (6.5 ps), which passes at the real limits. The port
+registers lie within 21.2 ps (PCS, 1,030 registers), 41.9 ps (switch, 899)
+and 2.6 ps (register port, 68) of the mean arrival of their clock. The
+SRAM clock pins that time a register in the macro model arrive between
+421.8 and 547.3 ps on core_clk and 504.2 and 524.1 ps on link_clk, inside
+the spread of their registers.
+
+The core_clk skew is the ten functional clock gates. Their gated trees
+start at a leaf of the domain tree and add the gate and three more
+levels, so the gated registers arrive at 541 ps against 362 ps for the
+ungated ones. The OCC and the long wire to the tree root take about
+200 ps of every insertion delay, as in this path of the trial tree::
+
+     6    6.0   32.5   13.9   13.9 ^ core_clk (in)
+     1    4.1   53.2   37.9   51.8 ^ u_core_occ.u_fast_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+     2   36.4   80.7   49.3  101.1 ^ u_core_occ.u_clock_or/Y (OR2x6_ASAP7_75t_L)
+     1    2.5   17.2   99.6  200.7 ^ clkbuf_regs_0_/Y (BUFx16f_ASAP7_75t_L)
+
+3.3 Global route
+----------------
+
+Global routing on M2 to M7 from 4_2_cts_repair.odb ended with overflow
+after 20 congestion iterations, so the stage failed and wrote
+``5_1_global_route_overflow.odb`` in place of its database. The final
+report is given below::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              765822        285835           37.32%             4 /  0 / 46
+   M3             1042049        484972           46.54%             0 /  2 / 53
+   M4              800989        296937           37.07%             4 /  0 / 122
+   M5              919340        351621           38.25%             0 /  4 / 101
+   M6              750583        238844           31.82%             4 /  0 / 203
+   M7              757268        116003           15.32%             0 /  3 / 56
+   Total          5036051       1774212           35.23%            12 /  9 / 581
+
+Usage is 35% overall, so the overflow is local. Of the 581, 571 lie in
+the south-west of the core, 40 to 80 um from the west edge and below
+60 um, where the south ends of the two FIFO columns meet the link band
+and the south strip. The nets there are the FIFOs' read data, the PCS
+transmit flit and repair buffers. A trial on the tree before repair
+(4_1_cts.odb) was still iterating on overflow at its 30th iteration when
+it was stopped. This is a placement
+matter: more room at the foot of the FIFO columns, or the FIFO read data
+pins facing the logic, before any router setting.
+
+4 Not met and not checked
+=========================
+
+Global route ends with 581 overflow, so 5_1_global_route.odb does not
+exist and routed timing was not measured.
+
+The clock tree misses both of its limits. core_clk and link_clk are
+190 ps over the 350 ps insertion limit, and core_clk is 99 ps over the
+80 ps skew limit, so ``make cts`` ends in a failed ``check_clocks``. The
+next steps are a repeater at each OCC output toward its root, and the
+functional clock gates driven from the upper levels of the domain tree
+rather than from its leaves.
+
+Timing is not closed after repair. core_clk setup stays at -168.8 ps, most
+of it already present after placement (-146.8 ps with ideal clocks).
+Hold stays at -121.0 ps on core_clk, which follows the 179 ps skew, and at
+-177.1 ps on scan_clk. In flow.sdc, scan_clk reaches the cfg registers at
+about 110 ps and the core and link registers at about 540 ps, and hold
+repair spent its buffers on those paths until it stopped at 10% of the
+cells (RSZ-0060). Setup repair was held to one pass on the worst
+endpoints, because one pass over all 881 failing endpoints had not ended
+after ten minutes.
+
+Not checked: the hold of the SRAM inputs after the new clock buffers,
+the sign-off modes' own hold (only flow.sdc was repaired), clock slew at
+the typical corner, and the 20 SRAM clock pins that the macro models do
+not use as a register clock. Figures come from placement parasitics with
+clock wires on M5, not from extraction.

@@ -15,8 +15,11 @@ is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 
 The design is **not signed off**. The RTL, the testbench, the protocol
 models, the constraints of the three modes and the flow through placement
-have landed. Clock tree, routing, GDS and the full sign-off run have not been
-run yet, so every layout, parasitic, power and deck check is open. The open
+have landed. A first clock tree and global route were run (`runs/clock_tree.rst`):
+the tree misses its insertion and skew limits, timing is not closed after it,
+and global route ends with 581 overflow. Detailed routing, GDS and the full
+sign-off run have not been run, so every layout, parasitic, power and deck
+check is open. The open
 items stand in `signoff/pending`.
 
 The figures below come from commit 76dd0a5 (run p5 in `runs/README.rst`; the bench and mutant figures come from `make test` on that commit in a clean clone). Timing figures are placed
@@ -41,7 +44,7 @@ planned instance count (`runs/switch_stages.rst`).
 | SLVT share | at most 25% of cells | 3.5% | `scripts/check_floorplan.py` |
 | Scan | 16 chains within 5% | 759 to 760 flops a chain | `scripts/check_floorplan.py` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| Clock skew and insertion | 80 ps, 350 ps | not built | open |
+| Clock skew and insertion | 80 ps, 350 ps | core 179 ps, 541 ps; link 59 ps, 545 ps | run c1, `scripts/check_clocks.tcl` (fails) |
 | Static IR drop | 3% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -66,6 +69,8 @@ The test command is `make test`. It runs
 | `make synth` | ORFS synthesis |
 | `make place` | floorplan, power grid, scan, placement and timing reports |
 | `make ci-flow` | `place` plus the flow checks and `signoff run --early` |
+| `make cts` | clock tree, repair and the clock check (does not pass yet) |
+| `make groute` | global route (ends with overflow yet) |
 
 `build/` holds every result and may be a link to a cache folder. CI runs
 `.ci/run`, which calls `make test` (about 3 minutes) and `make ci-flow`
