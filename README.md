@@ -74,7 +74,7 @@ The test command is `make test`. It runs
 
 `build/` holds every result and may be a link to a cache folder. CI runs
 `.ci/run`, which calls `make test` (about 3 minutes) and `make ci-flow`
-(about 37 minutes at four threads).
+(19 to 37 minutes at four threads, depending on the machine's load).
 
 ## Layout of the repository
 
