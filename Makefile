@@ -23,3 +23,4 @@ help:
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk

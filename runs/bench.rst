@@ -69,3 +69,62 @@ and none changes a port within the specification:
 
 Not checked: a cfg reset in the middle of a register request, and that the
 NACK flag rises only after an error on its own sublink.
+
+4 Coverage
+==========
+
+Line and branch coverage of the RTL over the twelve runs comes from
+``signoff run signoff/exedra_llr.toml --only coverage``. The bar is 90% of
+each. The figures on commit 291cc62 and with the new phases and exclusions
+are listed below.
+
+.. table:: Coverage of the RTL
+
+   ================= ======================= ======================= ==========
+   Figure            Before                  After                   Bar
+   ================= ======================= ======================= ==========
+   lines             908 of 927, 97.95%      917 of 921, 99.57%      90%
+   branches          378 of 386, 97.93%      381 of 383, 99.48%      90%
+   ================= ======================= ======================= ==========
+
+The bar was already met. Every point that was missed lay in the register
+handshake or in a default arm. Three phases were added to reach the
+handshake paths from the Exedra-LLR interface, sections 1.4 and 4, and the
+Exedra-LLR specification, section 5.3:
+
+* ``registers`` fills every switch buffer of four sublinks and then frees
+  them back to back. A read of the rx-freed bank during the frees must fail
+  with zero data after at least 64 cfg cycles (it failed after 682 ns).
+  The values are compared with the switch's counts once the frees end.
+* ``registers`` then cuts such a read, and REFRESH_INTERVAL writes at four
+  phases, with a cfg reset. The port must not answer the cut read, the
+  next requests must be answered, a cut write must leave the old or the
+  new value, and no sublink may restart. Every cut write took effect.
+* ``resets`` drops ``core_rst_n`` from 6 ns before to 3 ns after ``reg_req``
+  rises, in four trials of an ID read. Each read must fail with zero data,
+  and the port must answer once the reset has ended.
+
+The default arms of three state machines are excluded in the sign-off
+configuration, because no code outside the named states is ever assigned.
+Two points stay uncovered. They are listed below.
+
+.. table:: Points left uncovered
+
+   ======================= ====================================================
+   Point                   Condition
+   ======================= ====================================================
+   ``llr_regs.sv`` 149     the request falls in the one core cycle of DECODE
+   ``llr_regs.sv`` 157     the request falls in the one core cycle of EXECUTE
+   ======================= ====================================================
+
+The request is a cfg flop and stays high for at least one cfg_clk period,
+which is over eleven core cycles, so neither point can be reached in
+functional clocking. They are not excluded, because an exclusion names the
+text of a line, and other lines of ``llr_regs`` with the same text are
+covered.
+
+The twelve runs take 9.9 s of simulation in the bench check, and 13.8 s
+run one by one with ``make bench`` (12.2 s before). The mutant scores stay
+at 27 of 30 and 20 of 20, with the same three survivors. The coverage check
+still fails on its row in the pending list, which no longer covers a
+failure. The row must be removed before the check joins CI.

@@ -9,10 +9,10 @@ design  = "design.json"
 # Flow results
 # ----------------------------------------------------------------------------
 
-# odb is the placed database until the routed one exists.
 [files]
 synth = "build/flow/1_2_yosys.v"
-odb   = "build/flow/3_7_detail_place.odb"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Timing modes
@@ -94,3 +94,22 @@ scheme = "other"
 from   = ["core_rst_n", "link_rst_n", "cfg_rst_n"]
 modes  = ["capture", "shift"]
 reason = "the tester holds every reset pin high through a pattern (capture procedure, section 2)"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "llr_regs"
+text   = ["default: begin"]
+reason = "access_state is reset to IDLE and is only assigned the five named states, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "llr_regs_cfg"
+text   = ["default: begin"]
+reason = "port_state is reset to PORT_IDLE and is only assigned the three named states, so code 3 never occurs"
+
+[[coverage.exclude]]
+module = "llr_sublink_state"
+text   = ["default: begin"]
+reason = "state is reset to INIT and is only assigned INIT, ACKED and RUN (codes 0, 1 and 3), so code 2 never occurs"

@@ -14,7 +14,7 @@ BENCH_PERIOD = $(shell python3 -c 'import json; d = json.load(open("design.json"
 .PHONY: test bench
 
 test:
-	signoff run signoff/exedra_llr.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/exedra_llr.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # The RTL instantiates a few low-Vt kit cells, for which the kit ships only
 # regular-Vt models, so those are renamed into the build folder.

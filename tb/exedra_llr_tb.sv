@@ -1274,6 +1274,9 @@ module exedra_llr_tb;
     for (int trial = 0; trial < RESET_TRIALS; trial++) begin
       write_meets_core_reset(trial);
     end
+    for (int trial = 0; trial < 4; trial++) begin
+      read_meets_core_reset(6.0 - 3.0 * real'(trial));
+    end
     register_refused(1'b1, ADDRESS_CTRL, 32'h0000_0003, "LINK_MODE 3 after core resets");
     for (int bank = 0; bank < 4; bank++) begin
       for (int entry = 0; entry < 64; entry++) begin
@@ -1415,6 +1418,44 @@ module exedra_llr_tb;
     end
     register_expect(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL,
                     $sformatf("trial %0d: REFRESH_INTERVAL", trial));
+  endtask
+
+  // core_rst_n falls lead_ns before reg_req rises (after it, if negative),
+  // so that the core side goes into reset as the cfg side takes the read
+  // or passes it on. The read must fail with zero data, and the port must
+  // answer again once the reset has ended. The driver raises reg_req on
+  // the falling edge that follows the start of an access.
+  task automatic read_meets_core_reset(input real lead_ns);
+    logic [31:0] data;
+    bit          err;
+    int          tries;
+
+    @(negedge cfg_clk);
+    fork
+      registers.access(1'b0, ADDRESS_ID, 32'd0, data, err);
+      begin
+        #(cfg_period_ns - lead_ns);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (!err || data !== 32'd0) begin
+      fail($sformatf("ID read with core_rst_n low %0.1f ns before reg_req: error %0b, data %08h", lead_ns,
+                     err, data));
+    end
+
+    @(posedge cfg_clk);
+    core_rst_n = 1'b1;
+    tries = 0;
+    do begin
+      registers.access(1'b0, ADDRESS_ID, 32'd0, data, err);
+      tries++;
+      if (tries > 40) begin
+        fail($sformatf("no register access taken after a core reset %0.1f ns before a read", lead_ns));
+      end
+    end while (err);
+    if (data !== RESET_ID) begin
+      fail($sformatf("ID reads %08h after a core reset that met a read", data));
+    end
   endtask
 
   // Test clocking, in which the link OCC alone may pulse and only after a
@@ -1670,6 +1711,142 @@ module exedra_llr_tb;
         end
       end
     end
+
+    // register port against a busy bank owner and cfg resets
+    set_mode(MODE_FOUR);
+    bank_read_timeout();
+    bank_read_cut();
+    for (int phase = 0; phase < 4; phase++) begin
+      write_cut(1 + 2 * phase);
+    end
+    check_restarts(4'h0, "cfg resets");
+  endtask
+
+  // The partner spends every credit while the switch frees nothing, so that
+  // the release frees one buffer in every core cycle for about 1.8 us.
+  task automatic fill_switch_buffers(input string where);
+    int cycles;
+    int held;
+
+    for (int s = 0; s < 4; s++) begin
+      switch_settings.free_hold[s] = 16'hFFFF;
+    end
+    peer_traffic(4'hF, 16'hFFFF);
+    cycles = 0;
+    do begin
+      link_cycles(16);
+      cycles += 16;
+      held = 0;
+      for (int s = 0; s < 4; s++) begin
+        for (int v = 0; v < 16; v++) begin
+          held += switch_occupancy[s][v];
+        end
+      end
+      if (cycles > 6000) begin
+        fail($sformatf("%s: %0d switch buffers full of %0d", where, held, 64 * rx_buffers));
+      end
+    end while (held < 64 * rx_buffers);
+    peer_traffic(4'h0, 16'hFFFF);
+  endtask
+
+  task automatic release_switch_buffers();
+    switch_settings.free_hold = '0;
+    do begin
+      core_cycles(1);
+    end while (!sw_rx_credit_valid);
+  endtask
+
+  // A read of the rx-freed bank waits while the switch frees buffers, and
+  // fails after 64 cfg cycles with zero data.
+  task automatic bank_read_timeout();
+    logic [31:0] data;
+    bit          err;
+    real         start_ns;
+    real         waited_ns;
+
+    fill_switch_buffers("bank read timeout");
+    release_switch_buffers();
+    start_ns = $realtime;
+    registers.access(1'b0, bank_address(BANK_RX_FREED, 1, 7), 32'd0, data, err);
+    waited_ns = $realtime - start_ns;
+    $display("  bank read during back-to-back frees: error %0b, data %08h after %0.0f ns", err, data,
+             waited_ns);
+    if (!err || data !== 32'd0) begin
+      fail($sformatf("bank read during back-to-back frees answered with error %0b and data %08h", err, data));
+    end
+    if (waited_ns < 64.0 * cfg_period_ns) begin
+      fail($sformatf("bank read during back-to-back frees failed after only %0.0f ns", waited_ns));
+    end
+
+    drain("bank read timeout");
+    check_bank(BANK_RX_FREED, 1, 7);
+    check_bank(BANK_RX_FREED, 3, 0);
+    check_bank(BANK_RX_DELIVERED, 1, 7);
+  endtask
+
+  // A cfg reset cuts a bank read that waits on back-to-back frees. The
+  // port returns to idle and the next requests are answered as usual.
+  task automatic bank_read_cut();
+    bit answered;
+
+    fill_switch_buffers("bank read cut");
+    release_switch_buffers();
+    fork
+      registers.cut(1'b0, bank_address(BANK_RX_FREED, 2, 9), 32'd0, 12, answered);
+      begin
+        @(posedge reg_req);
+        cfg_cycles(6);
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        cfg_cycles(8);
+        @(posedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (answered) begin
+      fail("bank read answered across a cfg reset");
+    end
+    register_expect(ADDRESS_CTRL, 32'(MODE_FOUR), "CTRL after a cfg reset cut a bank read");
+    register_expect(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL,
+                    "REFRESH_INTERVAL after a cfg reset cut a bank read");
+
+    drain("bank read cut");
+    for (int v = 8; v < 11; v++) begin
+      check_bank(BANK_RX_FREED, 2, v);
+      check_bank(BANK_RX_DELIVERED, 2, v);
+    end
+  endtask
+
+  // A cfg reset falls a few cycles after a REFRESH_INTERVAL write is
+  // raised. The write may or may not have taken effect, and nothing else
+  // may change.
+  task automatic write_cut(input int cycles);
+    logic [31:0] written;
+    logic [31:0] data;
+    bit          answered;
+
+    written = 32'h0000_0200 + 32'(cycles);
+    fork
+      registers.cut(1'b1, ADDRESS_REFRESH_INTERVAL, written, cycles + 6, answered);
+      begin
+        @(posedge reg_req);
+        cfg_cycles(cycles);
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        cfg_cycles(5);
+        @(posedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    register_read(ADDRESS_REFRESH_INTERVAL, data);
+    $display("  write cut by a cfg reset after %0d cycles: REFRESH_INTERVAL %08h, answered %0b", cycles, data,
+             answered);
+    if (data !== written && data !== RESET_REFRESH_INTERVAL) begin
+      fail($sformatf("REFRESH_INTERVAL reads %08h after a write of %08h cut by a cfg reset", data, written));
+    end
+    register_expect(ADDRESS_CTRL, 32'(MODE_FOUR), "CTRL after a cfg reset cut a write");
+    register_expect(ADDRESS_RX_BUFFERS, RESET_RX_BUFFERS, "RX_BUFFERS after a cfg reset cut a write");
+    register_write(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL);
   endtask
 
   // ==========================================================================

@@ -66,4 +66,22 @@ module llr_register_driver (
     accesses++;
   endtask
 
+  // A request that a cfg reset cuts short. reg_req falls after the given
+  // cycles whether or not reg_ack has risen, and answered tells if it did.
+  task automatic cut(input bit write, input logic [15:0] address, input logic [31:0] data,
+                     input int cycles, output bit answered);
+    @(negedge clk);
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    answered  = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk);
+      answered |= reg_ack;
+    end
+    reg_req = 1'b0;
+    accesses++;
+  endtask
+
 endmodule
