@@ -406,9 +406,13 @@ module llr_core_rx (
   assign limit_sublink  = result_sublink;
 
   // delivered payload
+  // The gate opens for every flit in the check stage, not only for
+  // delivered ones, so that its enable comes straight from a register.
+  // Taken from the sublink decisions, it missed the gate's setup by 300 ps
+  // once the gate was clocked early enough to balance its registers.
   llr_clock_gate u_out_payload_gate (
     .clk         (clk),
-    .enable      (deliver),
+    .enable      (|flit_here),
     .test_enable (scan_enable),
     .gated_clk   (out_payload_clk)
   );
