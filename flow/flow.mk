@@ -214,6 +214,10 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/cts
 $(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/stamps/cts_repair.sha
 	$(call stage,cts_repair)
 
+# A few overflowing edges are left to the detailed router, which reports
+# any that it cannot clear.
+export GLOBAL_ROUTE_OVERFLOW ?= 10
+
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/global_route.sha
 	$(call stage,global_route)
 
@@ -232,3 +236,34 @@ $(FLOW_DIR)/check_clocks.ok: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/c
 	fi
 	grep -q "FAIL skew over 1.0" $(FLOW_DIR)/logs/check_clocks_case.log
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Detailed route, fill, final database and GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: route final gds
+
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds:   $(FLOW_DIR)/6_final.gds
+
+$(foreach step,detail_route fill final,\
+  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_COMMON))))
+
+# Route settings live here, not in config.mk, whose hash every stage follows.
+export ROUTE_END_ITERATION ?= 64
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.sha
+	$(call stage,detail_route)
+
+$(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/fill.sha
+	$(call stage,fill)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/stamps/final.sha
+	$(call stage,final)
+
+# The platform's merge streams 6_final.def with the cell GDS. The SRAMs
+# have no GDS and stay as empty cells.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	rm -f $@ $(FLOW_DIR)/6_1_merged.gds
+	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds
