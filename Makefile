@@ -24,3 +24,23 @@ help:
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# The whole flow to GDS, the sign-off command with its record, and the
+# project's own checks on the final netlist. Every step runs, and the
+# target fails if any of them failed.
+signoff: gds
+	status=0; \
+	signoff run signoff/exedra_llr.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-occ NETLIST=$(BUILD)/flow/6_final.v || status=1; \
+	$(MAKE) check-scan NETLIST=$(BUILD)/flow/6_final.v || status=1; \
+	openroad -python -exit scripts/check_floorplan.py --floorplan $(BUILD)/flow/2_1_floorplan.odb \
+	  --placed $(BUILD)/flow/6_final.odb --settings flow/config.mk || status=1; \
+	$(MAKE) $(BUILD)/flow/check_clocks.ok || status=1; \
+	exit $$status

@@ -32,6 +32,10 @@ The block is one flat hardened level, ``exedra_llr``, in ASAP7. It holds about
 size parameter is ``SWITCH_STAGES``, the number of retiming stages on each
 direction of the switch side (2 to 4).
 
+The RTL is frozen at commit a7e7e75. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and its commit
+names that reason.
+
 2 Flit format
 =============
 
@@ -704,6 +708,17 @@ The core_clk pin and its OCC sit near the middle of the south edge, and the
 link_clk pin and its OCC at the south-west corner next to the link band. Port
 budgets count from the mean clock arrival at the port registers, which must
 lie within 5% of the period or 30 ps of their mean.
+
+Each OCC output drives a BUFx16f beside the OCC, which drives the wire to
+the root of its domain's tree. The ten functional clock gates hang on an
+upper level of their domain's tree, chosen so that the mean arrival at
+their registers equals the mean arrival at the ungated registers. Each SRAM
+clock pin has its own buffer beside the nearest leaf buffer. A chain of
+buffers at the cfg clock mux output delays the cfg tree, so that scan_clk
+reaches the cfg registers within 30 ps of the core and link registers and
+the shift paths between domains need little hold repair. Insertion delay,
+from a clock pin through its OCC to the registers, must be at most 350 ps,
+and the skew of each domain at most 80 ps.
 
 10 Sizes and margins
 ====================

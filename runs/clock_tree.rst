@@ -210,3 +210,109 @@ the sign-off modes' own hold (only flow.sdc was repaired), clock slew at
 the typical corner, and the 20 SRAM clock pins that the macro models do
 not use as a register clock. Figures come from placement parasitics with
 clock wires on M5, not from extraction.
+
+5 Runs c2 to c4
+===============
+
+5.1 Trials on the placement of run p5
+-------------------------------------
+
+Run c2 built trials of the tree on the placement of run p5 with the
+changes of section 4. Three causes of delay were found in their reports.
+
+* The tree builder moved the new OCC driver to the tree root, so the OR
+  gate drove 170 um of wire again (42 to 48 ps). The driver is now moved
+  back beside the OR gate after the tree is built, and the wire buffers
+  that the builder put on that net are removed. This took 70 ps off the
+  link_clk insertion.
+* Hung high in the tree to balance its registers, the delivered payload
+  gate missed its enable setup by 206 ps, and by about 300 ps once the
+  gate sat where it balanced. Its enable came from the sublink decisions
+  through the domain-stopped logic::
+
+     413.1  u_core_domain_reset.stopped_cycles[0]$_DFF_P_/CLK
+    1243.4  u_core.u_rx.u_out_payload_gate.u_icg/ENA  arrival
+    1037.1  required, -206.3 slack
+
+  The gate now opens for every flit in the check stage (commit a7e7e75),
+  so its enable comes from a register.
+* An SRAM clock buffer placed at the SRAM loaded a long stub on its
+  parent net and clocked an rx FIFO macro 146 ps late, so the rx check
+  missed setup by 116 ps. The buffer now sits beside the nearest leaf
+  buffer.
+
+5.2 Run c3
+----------
+
+Run c3 is the tree of ``cts.tcl`` at commit 07d661d on the placement of
+a7e7e75 (run p6, core_clk +0.6 ps and link_clk +166.1 ps with ideal
+clocks), followed by ``cts_repair.tcl``. Slack in the flow SDC is compared
+below, setup at the slow corner and hold at the fast one.
+
+.. table:: Slack of run c3 (ps)
+
+   ======== ====== ================== ==================
+   Clock    Check  After tree         After repair
+   ======== ====== ================== ==================
+   core_clk setup  -76.4 / -13,821    -59.2 / -8,404
+   core_clk hold   -108.4 / -90,748   -94.5 / -40,406
+   link_clk setup  +142.3 / 0         +145.1 / 0
+   link_clk hold   -50.8 / -24,884    -38.7 / -8,588
+   cfg_clk  hold   -25.5 / -670       -6.6 / -64
+   scan_clk hold   -122.2 / -99,581   -105.7 / -48,249
+   ======== ====== ================== ==================
+
+Each cell gives WNS / TNS. Hold repair found 6,886 failing endpoints,
+inserted 7,244 buffers and stopped at its limit of 10% of the cells
+(RSZ-0060). The clock check on 4_2_cts_repair.odb gave the figures below
+(``reports/check_clocks_func.txt``, slow corner; capture is the same).
+
+.. table:: Clock tree of run c3 at the slow corner (ps)
+
+   ======== ====== ======= ======= ====== ======
+   Clock    Sinks  Min     Max     Skew   Result
+   ======== ====== ======= ======= ====== ======
+   core_clk 8,852  301.8   413.7   112.0  fail
+   link_clk 3,184  261.1   315.2   54.1   pass
+   cfg_clk  127    272.5   308.6   36.0   pass
+   ======== ====== ======= ======= ====== ======
+
+The port registers lie within 14.6 ps (PCS), 32.4 ps (switch) and 2.2 ps
+(register port) of their clock's mean. core_clk misses both limits
+because of its late leaves by the FIFO columns and the replay block, where
+leaf buffers hang far from their taps.
+
+5.3 Run c4
+----------
+
+Run c4 repeated c3 with two more rules: an SRAM clock buffer more than
+30 ps behind its domain, and a leaf buffer whose registers were more than
+40 ps behind, moved up one level of the tree. Moved buffers drove longer
+wires and the domain mean rose with them, so the tree came out worse
+(core_clk setup -92.3 ps and hold -134.3 ps against -76.4 and -108.4 in
+c3). The rules were not kept.
+
+6 Global route, runs r1 and r2
+==============================
+
+Run r1 routed run c3 with the platform's 25% reserve on every layer. It
+held 4 overflow after 20 rounds, each one track over capacity on M6 at
+x 54.7 to 58.1 um and y 11.4 to 14.8 um, over the foot of the context
+column. Run r2 keeps 20% on M4 and M6, which carry the buses across the
+macro columns, and allows 30 rounds. It ended with no overflow in 744 s::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              765766        262237           34.25%             0 /  0 /  0
+   M3             1042049        412959           39.63%             0 /  0 /  0
+   M4              808414        234051           28.95%             0 /  0 /  0
+   M5              919340        255146           27.75%             0 /  0 /  0
+   M6              852735        266138           31.21%             0 /  0 /  0
+   M7              757268         91230           12.05%             0 /  0 /  0
+   Total          5145572       1521761           29.57%             0 /  0 /  0
+
+With global route parasitics, core_clk setup reads -110.2 ps and hold
+-199.4 ps at the fast corner, on 2,627 endpoints. The worst hold paths end
+at gated registers (``rx_out_payload``, ``flit_payload``, ``store_entry``,
+``skid_flit``), whose leaf wires average 125 um and come out later with
+routed wires than the placement estimate on M5 gave when the gates were
+balanced.
