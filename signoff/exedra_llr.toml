@@ -2,8 +2,12 @@
 # exedra_llr.toml : sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/exedra_llr.limits.toml"
-design  = "design.json"
+include  = "signoff/exedra_llr.limits.toml"
+design   = "design.json"
+
+# A flat block of 70,000 cells: every tool's time-out is four times the
+# default.
+patience = 4
 
 # ----------------------------------------------------------------------------
 # Flow results
