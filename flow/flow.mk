@@ -241,7 +241,7 @@ $(FLOW_DIR)/check_clocks.ok: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/c
 # Detailed route, fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-.PHONY: route final gds
+.PHONY: route final gds flow-image-final
 
 route: $(FLOW_DIR)/5_2_route.odb
 final: $(FLOW_DIR)/6_final.odb
@@ -267,3 +267,19 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/stamps/final.sha
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	rm -f $@ $(FLOW_DIR)/6_1_merged.gds
 	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds
+
+# The same check on the final database, extracted with the platform's rules.
+CHECK_CLOCKS_ROUTED = $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl STAGE_INPUT=6_final.odb \
+	CORNERS=slow CHECK_ROUTED=1
+
+$(FLOW_DIR)/check_clocks_routed.ok: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/stamps/check_clocks.sha
+	rm -f $@
+	for mode in func capture; do \
+	  $(CHECK_CLOCKS_ROUTED) RUN_LOG_NAME_STEM=check_clocks_routed_$$mode CHECK_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
+	    CLOCK_LIMITS= run || exit 1; \
+	done
+	touch $@
+
+flow-image-final: $(FLOW_DIR)/6_final.gds
+	klayout -zz -r flow/scripts/gds_image.py -rd gds=$< \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(FLOW_DIR)/reports/routed.png

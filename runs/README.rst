@@ -27,6 +27,11 @@ standard cells without taps and fill.
    p4   527d77c, 2 stages  detail place   -146.8   -14,698.9    +154.5   +20.7    n/a      n/a   not taken
    p5   76dd0a5, 2 stages  detail place   +1.6     0            +142.2   +22.2    n/a      n/a   62,726
    c1   527d77c, 2 stages  global route   -168.8   -27,797      +112.8   -121.0   581      n/a   7,211 hold buffers
+   p6   a7e7e75, 2 stages  detail place   +0.6     0            +166.1   +23.4    n/a      n/a   62,700
+   c3   a7e7e75, 07d661d   tree, repair   -59.2    -8,404       +145.1   -94.5    n/a      n/a   7,244 hold buffers
+   c4   a7e7e75, trial     tree           -92.3    -30,617      +142.3   -134.3   n/a      n/a   not kept
+   r1   a7e7e75, 07d661d-  global route   n/a      n/a          n/a      n/a      4        n/a   from c3
+   r2   a7e7e75, 07d661d   global route   -110.2   -30,651      +136.6   -199.4   0        n/a   from c3
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -36,7 +41,12 @@ global route with propagated clocks; its hold figure is the fast corner. p4 was 
 script at four threads. ``p5/`` holds
 excerpts of the reports of p5: timing summaries of func and capture, the
 worst core_clk path, the floorplan check, the early sign-off run and the
-test command's sign-off summary.
+test command's sign-off summary. c3 builds the tree on the placement of p6
+and repairs it, c4 is a trial tree that was not kept, and r1 and r2 route
+c3 globally, r1 with the platform's reserve on every layer and r2 with the
+global route settings of commit 07d661d. From c3 on, timing is read with
+propagated clocks, setup at the slow corner and hold at the fast one, from
+the flow SDC; r2 reads global route parasitics.
 
 2 Records
 =========
@@ -52,6 +62,7 @@ The records below give cause, fix and figures of the runs above.
    ``switch_stages.rst``          the choice of ``SWITCH_STAGES`` from the cell
                                   count
    ``bench.rst``                  testbench figures and mutant scores
-   ``clock_tree.rst``             clock tree, repair and global route, run c1
+   ``clock_tree.rst``             clock tree, repair and global route, runs c1
+                                  to c4, r1 and r2
    ``p5/``                        report excerpts of run p5
    ============================== =============================================

@@ -36,13 +36,26 @@ if {$::env(CORNERS) ne "slow"} {
 }
 set ::env(SDC_FILE) $::env(CHECK_SDC)
 load_stage 0
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A routed database is extracted with the platform's rules, a placed one
+# is estimated with clock wires on M5.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+if {!$routed} {
+  estimate_parasitics -placement
+}
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
 set report_name check_clocks_$mode
+if {$routed} {
+  set report_name check_clocks_routed_$mode
+}
 if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
   append report_name _[file rootname [file tail $::env(CLOCK_LIMITS)]]
 }

@@ -13,68 +13,83 @@ is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol
-models, the constraints of the three modes and the flow through placement
-have landed. A first clock tree and global route were run (`runs/clock_tree.rst`):
-the tree misses its insertion and skew limits, timing is not closed after it,
-and global route ends with 581 overflow. Detailed routing, GDS and the full
-sign-off run have not been run, so every layout, parasitic, power and deck
-check is open. The open
-items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit a7e7e75
+(specification, section 1). The testbench, the protocol models, coverage,
+the constraints of the three modes and the flow to GDS have landed. The
+first full pass (runs p6, c3 and r2 in `runs/README.rst`) has taken the
+frozen RTL through placement, clock tree, repair and global routing with
+no overflow. Its detailed route had come down to 2 violations at its 21st
+iteration when this commit was made; the GDS and the whole sign-off run
+follow it. The misses known so far stand in `signoff/pending` and below.
 
-The figures below come from commit 76dd0a5 (run p5 in `runs/README.rst`; the bench and mutant figures come from `make test` on that commit in a clean clone). Timing figures are placed
-timing with ideal clocks at the slow corner (run record
-`runs/placement_timing.rst`), and rest on the typical-only SRAM views with a
-10% derate, so they are estimates. Placed slack has moved by up to 150 ps
-between placements of nearly equal netlists, so the 1.6 ps of core_clk
-margin is thin. The size target is missed: two switch stages are the
-minimum the requirements allow, and the design stays about 25% above the
-planned instance count (`runs/switch_stages.rst`).
+The figures below come from commit a7e7e75 and the flow scripts of commit
+07d661d. Timing rests on the typical-only SRAM views with a 10% derate, so
+it is an estimate. The clock tree misses its core_clk limits and leaves
+hold failures that repair could not clear, and the size target is missed:
+two switch stages are the minimum the requirements allow, and the design
+stays about 25% above the planned instance count (`runs/switch_stages.rst`).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| core_clk setup | 0.8888 ns, WNS within 5% at placement | +1.6 ps | placed timing, func and capture |
-| link_clk setup | 1.000 ns | +142.2 ps | placed timing, func and capture |
+| core_clk setup | 0.8888 ns | +0.6 ps placed (ideal clocks); -59.2 ps after tree and repair; -110.2 ps at global route | runs p6, c3, r2 |
+| link_clk setup | 1.000 ns | +166.1 ps placed; +145.1 ps after repair | runs p6, c3 |
+| Hold, fast corner | met | core_clk -94.5 ps after repair, -199.4 ps at global route | runs c3, r2 |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 413.7 ps, 112.0 ps (fail); link_clk 315.2 ps, 54.1 ps; cfg_clk 308.6 ps, 36.0 ps | run c3, `scripts/check_clocks.tcl` |
+| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.6 ps, switch 32.4 ps, register port 2.2 ps | run c3 (placement parasitics) |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
-| Size | about 50,000 instances | 62,726 placed standard cells | flow, `SWITCH_STAGES` 2 |
+| Coverage | 90% of lines and branches | 99.57% of lines, 99.48% of branches | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
+| Size | about 50,000 instances | 62,700 placed standard cells, 7,244 hold buffers more after the tree | run p6, c3 |
 | Utilization at floorplan | 54% | 54.4% | `scripts/check_floorplan.py` |
 | Outline | height 1.4 times width | 1.396 (178.0 by 248.4 um core) | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 3.5% | `scripts/check_floorplan.py` |
-| Scan | 16 chains within 5% | 759 to 760 flops a chain | `scripts/check_floorplan.py` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| Clock skew and insertion | 80 ps, 350 ps | core 179 ps, 541 ps; link 59 ps, 545 ps | run c1, `scripts/check_clocks.tcl` (fails) |
-| Static IR drop | 3% per rail | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| SLVT share | at most 25% of cells | 3.5% placed | `scripts/check_floorplan.py` |
+| Scan | 16 chains within 5% | 759 to 760 flops a chain, every bit shifted through | `make check-scan`, placed netlist |
+| Global route | no overflow | none | run r2 |
+
+The project's own checks run as follows: `make check-reset-x` (four-state
+simulation, every control output known after reset), `make check-occ`
+(OCC pulses in shift, capture and functional clocking), `make check-scan`
+(every chain traced and shifted), `scripts/check_floorplan.py` and
+`scripts/check_clocks.tcl`. The reset check loads the four `local_tag`
+registers, which the specification leaves unreset on purpose (section
+3.1), with fixed values at power-up and holds them until reset has
+acted; every other register starts unknown. Icarus cannot compile this
+RTL, so the reset check simulates Yosys's elaboration of it.
 
 ## Tools
 
 The project needs these installed tools: the sign-off command `signoff`,
 OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (with `read_slang`),
-Verilator, KLayout, Python 3 and, for `make model` only, rumur (Debian
-package `rumur`). Only `signoff` gives a sign-off verdict, and only SIGNOFF
+Verilator, KLayout, Python 3, Icarus Verilog for `make check-reset-x`
+and, for `make model` only, rumur (Debian package `rumur`). Only `signoff` gives a sign-off verdict, and only SIGNOFF
 PASS is signed off.
 
 ## Use
 
 The test command is `make test`. It runs
-`signoff run signoff/exedra_llr.toml --only lock,design,bench,mutants`.
+`signoff run signoff/exedra_llr.toml --only lock,design,bench,coverage,mutants`.
 
 | Target | What it does |
 |---|---|
-| `make test` | lock, design, bench and mutant checks |
+| `make test` | lock, design, bench, coverage and mutant checks |
 | `make bench TEST=workload` | one bench run, for debugging |
 | `make model` | the Murphi protocol models (outside CI, about 10 minutes) |
 | `make synth` | ORFS synthesis |
 | `make place` | floorplan, power grid, scan, placement and timing reports |
 | `make ci-flow` | `place` plus the flow checks and `signoff run --early` |
-| `make cts` | clock tree, repair and the clock check (does not pass yet) |
-| `make groute` | global route (ends with overflow yet) |
+| `make cts` | clock tree, repair and the clock check (fails on the core_clk limits) |
+| `make groute` | global route |
+| `make route`, `make final`, `make gds` | detailed route, fill, final database and netlist, GDS |
+| `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI) |
+| `make check-reset-x`, `check-occ`, `check-scan` | the project's simulation checks; the last two take `NETLIST=` |
 
 `build/` holds every result and may be a link to a cache folder. CI runs
-`.ci/run`, which calls `make test` (about 3 minutes) and `make ci-flow`
-(19 to 37 minutes at four threads, depending on the machine's load).
+`.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
+(19 to 37 minutes at four threads, depending on the machine's load). A
+clean clone of commit d324fa1 passed `.ci/run` with an empty HOME in 38
+minutes.
 
 ## Layout of the repository
 
@@ -89,3 +104,4 @@ The test command is `make test`. It runs
 | `doc/` | specification, interface, design review, protocol models, capture procedure |
 | `runs/` | run table, run records, layout picture and report excerpts |
 | `tests/cases/` | bad inputs that the project's checks must reject |
+| `tests/benches/` | testbenches of the project's simulation checks |
