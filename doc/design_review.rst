@@ -13,7 +13,10 @@ Exedra-LLR design review
 The plan was reviewed twice before design work by reviewers who had only the
 requirements and the plan. Each finding below is a failing case worked
 through the plan, with its severity, the change made, and the test or run
-that covers it. Findings R1 to R11 come from the first review and R12 to R17
+that covers it with what that run showed. Every test and run named here
+passed at commit a7e7e75 or later: the bench runs in ``make test``, the
+protocol models in ``make model``, and the clock and OCC checks in the runs
+of ``runs/README.rst``. Findings R1 to R11 come from the first review and R12 to R17
 from the second. Test names refer to the runs of the top-level testbench
 (``+test=NAME``) and to the protocol models of ``make model``.
 
@@ -24,51 +27,53 @@ The findings are listed below.
 
 .. table:: Review findings
 
-   ==== ============================================================ ======== ============================================================ ==========================================
-   ID   Failing case                                                 Severity Fix                                                          Covered by
-   ==== ============================================================ ======== ============================================================ ==========================================
-   R1   A context bank written two cycles after its read loses an    high     The update stage drives the bank write port directly, so the  pipeline model; ``alternating``
-        update: flits (s0,v3), (s1,v3), (s0,v3) lose one tx-sent              write lands at the end of the update cycle and only the
+   ==== ============================================================ ======== ============================================================ ============================================
+   ID   Failing case                                                 Severity Fix                                                          Covered by, result
+   ==== ============================================================ ======== ============================================================ ============================================
+   R1   A context bank written two cycles after its read loses an    high     The update stage drives the bank write port directly, so the pipeline model: passes; ``alternating``:
+        update: flits (s0,v3), (s1,v3), (s0,v3) lose one tx-sent              write lands at the end of the update cycle and only the      passes, no increment or credit lost
         increment, and alternating credit returns lose credits.               previous update needs a bypass.
-   R2   Two units read one bank in one cycle: 1.78 reads per core    high     Each bank has one owner. Credit balances and return counts    pipeline model; ``workload``
-        cycle on one read port at full rate.                                  are registers. Banks are tx-limit, tx-sent, rx-freed and
+   R2   Two units read one bank in one cycle: 1.78 reads per core    high     Each bank has one owner. Credit balances and return counts   pipeline model: passes; ``workload``: passes
+        cycle on one read port at full rate.                                  are registers. Banks are tx-limit, tx-sent, rx-freed and     at 1,000 flits per 1,000 cycles
                                                                               rx-delivered.
-   R3   An ACK handshake needs a round trip before it carries a new  high     The cumulative ACK crosses Gray-coded through a two-flop      ``ack_turnaround``
+   R3   An ACK handshake needs a round trip before it carries a new  high     The cumulative ACK crosses Gray-coded through a two-flop     ``ack_turnaround``: 15 ns against 24 ns
         value, giving 25.1 ns turnaround under steady traffic.                synchronizer, with NACK and epoch beside it.
-   R4   An rx FIFO entry of 515 bits does not fit 8 x 64 bits.       medium   The CRC is not carried; the entry holds header, payload,      ``workload`` (sw_rx_data check)
-                                                                              sublink and CRC result (483 bits). Switch bytes 54 to 63 are
+   R4   An rx FIFO entry of 515 bits does not fit 8 x 64 bits.       medium   The CRC is not carried; the entry holds header, payload,     ``workload``: passes, every sw_rx_data word
+                                                                              sublink and CRC result (483 bits). Switch bytes 54 to 63 are checked
                                                                               zero on rx and ignored on tx.
-   R5   A replayed flit carrying the credit count of when it was     high     Credit fields are written as a flit enters the tx FIFO, for   message model; ``errors``
+   R5   A replayed flit carrying the credit count of when it was     high     Credit fields are written as a flit enters the tx FIFO, for  message model: passes; ``errors``: passes
         built set the peer's limit back and overstated its credit.            new and replayed flits. A limit is taken only when ahead, an
                                                                               ACK only inside the outstanding range.
-   R6   A one-bit epoch hides an even number of errors, so a burst   medium   The epoch is 4 bits, every bad CRC in RUN advances it, and    message model; ``errors``
+   R6   A one-bit epoch hides an even number of errors, so a burst   medium   The epoch is 4 bits, every bad CRC in RUN advances it, and   message model: passes; ``errors``: passes
         hitting replayed flits leaves the sublink on its timer.               the transmitter replays on any change.
-   R7   A sublink whose peer stops acknowledging takes every         medium   Each of N sublinks holds at most 16/N segments of its own     ``silent_peer``
-        segment, and the healthy sublinks stop.                               pair, and its window is 32 (16/N - 1) flits.
-   R8   A reset of one fast domain restarts local records while the  high     Init and init acknowledge flits; data and grants wait until   message model; ``resets``
-        peer keeps its own, so flits are dropped silently and a               both directions have completed the exchange.
+   R7   A sublink whose peer stops acknowledging takes every         medium   Each of N sublinks holds at most 16/N segments of its own    ``silent_peer``: passes, healthy sublinks
+        segment, and the healthy sublinks stop.                               pair, and its window is 32 (16/N - 1) flits.                 keep running
+   R8   A reset of one fast domain restarts local records while the  high     Init and init acknowledge flits; data and grants wait until  message model with a reset: passes;
+        peer keeps its own, so flits are dropped silently and a               both directions have completed the exchange.                 ``resets``: passes
         NACK(0) replays from segments that are not held.
-   R9   Both OCCs pulse on every capture, so crossing flops capture  high     Per-OCC enables; a pattern pulses one fast domain.            ``resets`` (RTL capture)
-        values that depend on the PLLs' phase.                                                                                              OCC netlist simulation open
-   R10  The PCS output budget seemed to absorb the link clock        none     Budgets count from the mean clock arrival at the port         open: needs the clock tree
-        insertion, leaving -165 ps.                                           registers. The link_clk pin and OCC sit at the south-west
-                                                                              corner to keep their spread small.
-   R11  A credit level with a reserve of 2 SWITCH_STAGES + 2 never   high     The switch gets one grant per flit and sends only on a        ``silent_peer`` (two-buffer phase)
+   R9   Both OCCs pulse on every capture, so crossing flops capture  high     Per-OCC enables; a pattern pulses one fast domain.           ``resets``: passes in RTL; ``make
+        values that depend on the PLLs' phase.                                                                                             check-occ`` on the synthesized and the final
+                                                                                                                                           netlist (run s1): two pulses on the enabled
+                                                                                                                                           OCC, none on the other, none in shift
+   R10  The PCS output budget seemed to absorb the link clock        none     Budgets count from the mean clock arrival at the port        clock check of run c3: PCS port registers
+        insertion, leaving -165 ps.                                           registers. The link_clk pin and OCC sit at the south-west    within 14.6 ps of the link_clk mean; run s1:
+                                                                              corner to keep their spread small.                           the port skew items of the clocks check pass
+   R11  A credit level with a reserve of 2 SWITCH_STAGES + 2 never   high     The switch gets one grant per flit and sends only on a       ``silent_peer`` two-buffer phase: passes
         rises for a VC whose peer has 8 buffers or fewer.                     granted credit.
-   R12  With one link and traffic on VC 0 only, grants to idle VCs   high     VC credits come from the peer's balance alone. Window and     ``review`` phase a
+   R12  With one link and traffic on VC 0 only, grants to idle VCs   high     VC credits come from the peer's balance alone. Window and    ``review`` phase a: passes
         reserve every tx FIFO place and VC 0 hangs.                           segment places are a second, per-sublink credit that any VC
                                                                               can use, and the FIFO takes no part in the grants.
-   R13  Inits still in flight after the exchange restart a sublink   high     A block leaves ACKED only on init acknowledge or control,     message model; ``review`` phase b
-        that already carries data, and data is lost silently.                 which the peer sends only after leaving INIT. Init in ACKED
+   R13  Inits still in flight after the exchange restart a sublink   high     A block leaves ACKED only on init acknowledge or control,    message model: passes; ``review`` phase b:
+        that already carries data, and data is lost silently.                 which the peer sends only after leaving INIT. Init in ACKED  passes
                                                                               causes no restart.
-   R14  One ready bit stops every sublink when one peer restarts or  medium   ``sw_tx_ready`` has one bit per sublink, and a low bit        ``review`` phase c
+   R14  One ready bit stops every sublink when one peer restarts or  medium   ``sw_tx_ready`` has one bit per sublink, and a low bit       ``review`` phase c: passes
         is unplugged, and loses their credits.                                cancels only that sublink's credits.
-   R15  A restart gives the peer full credit while the switch's      high     INIT waits until delivered minus freed reaches zero, and the  message model; ``review`` phase d
-        receive buffers are still full, so they overrun.                      counts survive the restart.
-   R16  A credit return lost on an idle sublink is never sent        high     Every count is sent again in rotation, idle sublinks send     message model; ``review`` phase e
-        again, and the VC hangs.                                              refresh control flits, and idle link-side flits repeat the
+   R15  A restart gives the peer full credit while the switch's      high     INIT waits until delivered minus freed reaches zero, and the message model: passes; ``review`` phase d:
+        receive buffers are still full, so they overrun.                      counts survive the restart.                                  passes
+   R16  A credit return lost on an idle sublink is never sent again, high     Every count is sent again in rotation, idle sublinks send    message model: passes; ``review`` phase e:
+        and the VC hangs.                                                     refresh control flits, and idle link-side flits repeat the   passes
                                                                               last credit field.
-   R17  Replay and outstanding grants claim the same tx FIFO         high     The FIFO write is always conditional on a free place. A flit  ``review`` phase f
-        places, and a late flit overwrites an entry being sent.               that finds none goes to the replay buffer alone and the
+   R17  Replay and outstanding grants claim the same tx FIFO places, high     The FIFO write is always conditional on a free place. A flit ``review`` phase f: passes
+        and a late flit overwrites an entry being sent.                       that finds none goes to the replay buffer alone and the
                                                                               reader copies it in order.
-   ==== ============================================================ ======== ============================================================ ==========================================
+   ==== ============================================================ ======== ============================================================ ============================================

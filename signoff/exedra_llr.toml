@@ -61,6 +61,17 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches hold the last bit of a clock domain where a scan chain enters another"
 
+# Switch flit bytes 54 to 63 carry nothing (specification, section 2.2).
+[[allow]]
+what   = "constant_output"
+names  = ["sw_rx_data[432]", "sw_rx_data[433]", "sw_rx_data[434]", "sw_rx_data[435]", "sw_rx_data[436]", "sw_rx_data[437]", "sw_rx_data[438]", "sw_rx_data[439]", "sw_rx_data[440]", "sw_rx_data[441]", "sw_rx_data[442]", "sw_rx_data[443]", "sw_rx_data[444]", "sw_rx_data[445]", "sw_rx_data[446]", "sw_rx_data[447]", "sw_rx_data[448]", "sw_rx_data[449]", "sw_rx_data[450]", "sw_rx_data[451]", "sw_rx_data[452]", "sw_rx_data[453]", "sw_rx_data[454]", "sw_rx_data[455]", "sw_rx_data[456]", "sw_rx_data[457]", "sw_rx_data[458]", "sw_rx_data[459]", "sw_rx_data[460]", "sw_rx_data[461]", "sw_rx_data[462]", "sw_rx_data[463]", "sw_rx_data[464]", "sw_rx_data[465]", "sw_rx_data[466]", "sw_rx_data[467]", "sw_rx_data[468]", "sw_rx_data[469]", "sw_rx_data[470]", "sw_rx_data[471]", "sw_rx_data[472]", "sw_rx_data[473]", "sw_rx_data[474]", "sw_rx_data[475]", "sw_rx_data[476]", "sw_rx_data[477]", "sw_rx_data[478]", "sw_rx_data[479]", "sw_rx_data[480]", "sw_rx_data[481]", "sw_rx_data[482]", "sw_rx_data[483]", "sw_rx_data[484]", "sw_rx_data[485]", "sw_rx_data[486]", "sw_rx_data[487]", "sw_rx_data[488]", "sw_rx_data[489]", "sw_rx_data[490]", "sw_rx_data[491]", "sw_rx_data[492]", "sw_rx_data[493]", "sw_rx_data[494]", "sw_rx_data[495]", "sw_rx_data[496]", "sw_rx_data[497]", "sw_rx_data[498]", "sw_rx_data[499]", "sw_rx_data[500]", "sw_rx_data[501]", "sw_rx_data[502]", "sw_rx_data[503]", "sw_rx_data[504]", "sw_rx_data[505]", "sw_rx_data[506]", "sw_rx_data[507]", "sw_rx_data[508]", "sw_rx_data[509]", "sw_rx_data[510]", "sw_rx_data[511]"]
+reason = "bytes 54 to 63 of the switch flit are driven as zero on receive"
+
+[[allow]]
+what   = "unread_input"
+names  = ["sw_tx_data[432]", "sw_tx_data[433]", "sw_tx_data[434]", "sw_tx_data[435]", "sw_tx_data[436]", "sw_tx_data[437]", "sw_tx_data[438]", "sw_tx_data[439]", "sw_tx_data[440]", "sw_tx_data[441]", "sw_tx_data[442]", "sw_tx_data[443]", "sw_tx_data[444]", "sw_tx_data[445]", "sw_tx_data[446]", "sw_tx_data[447]", "sw_tx_data[448]", "sw_tx_data[449]", "sw_tx_data[450]", "sw_tx_data[451]", "sw_tx_data[452]", "sw_tx_data[453]", "sw_tx_data[454]", "sw_tx_data[455]", "sw_tx_data[456]", "sw_tx_data[457]", "sw_tx_data[458]", "sw_tx_data[459]", "sw_tx_data[460]", "sw_tx_data[461]", "sw_tx_data[462]", "sw_tx_data[463]", "sw_tx_data[464]", "sw_tx_data[465]", "sw_tx_data[466]", "sw_tx_data[467]", "sw_tx_data[468]", "sw_tx_data[469]", "sw_tx_data[470]", "sw_tx_data[471]", "sw_tx_data[472]", "sw_tx_data[473]", "sw_tx_data[474]", "sw_tx_data[475]", "sw_tx_data[476]", "sw_tx_data[477]", "sw_tx_data[478]", "sw_tx_data[479]", "sw_tx_data[480]", "sw_tx_data[481]", "sw_tx_data[482]", "sw_tx_data[483]", "sw_tx_data[484]", "sw_tx_data[485]", "sw_tx_data[486]", "sw_tx_data[487]", "sw_tx_data[488]", "sw_tx_data[489]", "sw_tx_data[490]", "sw_tx_data[491]", "sw_tx_data[492]", "sw_tx_data[493]", "sw_tx_data[494]", "sw_tx_data[495]", "sw_tx_data[496]", "sw_tx_data[497]", "sw_tx_data[498]", "sw_tx_data[499]", "sw_tx_data[500]", "sw_tx_data[501]", "sw_tx_data[502]", "sw_tx_data[503]", "sw_tx_data[504]", "sw_tx_data[505]", "sw_tx_data[506]", "sw_tx_data[507]", "sw_tx_data[508]", "sw_tx_data[509]", "sw_tx_data[510]", "sw_tx_data[511]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bytes 54 to 63 of the switch flit are ignored on transmit, and no register is wider than 16 bits"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -11,12 +11,17 @@ view.set_config("background-color", "#ffffff")
 view.max_hier()
 
 # The supply straps on M8 and M9 would hide the routing below them.
-shown = {"M2", "M3", "M4", "M5", "M6", "M7"}
+colours = {"M2": 0x3060c0, "M3": 0xc03030, "M4": 0x30a040, "M5": 0xd08020, "M6": 0x8040b0, "M7": 0x404040}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     words = [word for word in properties.name.split() if word[0].isalpha()]
-    properties.visible = len(words) == 2 and words[0] in shown and words[1] == "drawing"
+    shown = len(words) == 2 and words[0] in colours and words[1] == "drawing"
+    properties.visible = shown
+    if shown:
+        properties.fill_color = colours[words[0]]
+        properties.frame_color = colours[words[0]]
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 

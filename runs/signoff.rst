@@ -1,0 +1,121 @@
+..
+   ============================================================================
+   signoff.rst : first routed design and its sign-off run
+   ============================================================================
+
+##############################
+Routed design and sign-off
+##############################
+
+1 Run r2 to GDS
+===============
+
+Run r2 continues the global route of section 6 of the clock tree record
+through ``detail_route.tcl``, ``fill.tcl``, ``final.tcl`` and the GDS merge,
+from commit 07d661d with the RTL of a7e7e75, at eight threads. Detailed
+routing took 9,615 s and 30 GB. It fell from 16,885 markers after the
+first pass to 2,444, 1,610 and 2 by the fourth, and the last 2 stayed
+through all 64 iterations. Both are M4 spacing markers where the two
+macros of a replay pair are stacked: the top data pin of the lower macro
+lies against the obstruction of the upper one::
+
+   violation type: Metal Spacing
+     srcs: inst:u_core.u_tx.u_replay.g_pair\[0\].u_high.u_macro net:u_core.u_tx.u_replay.g_pair\[0\].u_low.read_data\[0\]
+     bbox = (65.2320, 126.3840) - (65.2560, 126.4320) on Layer M4
+
+The pairs need a gap between their macros. Antenna checking found no
+fault (the kit has no antenna rules), fill placed filler cells in every
+row, and the GDS holds the SRAMs as empty cells. ``runs/routed.png`` shows
+M2 to M7 of the GDS, drawn by ``make flow-image-final``.
+
+2 Run s1
+========
+
+Run s1 is ``signoff run signoff/exedra_llr.toml -j 12 --record`` on the
+final database, netlist and GDS of run r2, with the pending list of
+commit 9f7d717. It took about 45 minutes. Its lines are in
+``s1/signoff_summary.txt``. The checks are summarized below.
+
+.. table:: Sign-off checks of run s1
+
+   ============ ============ ======================================================
+   Check        Result       Figure or cause
+   ============ ============ ======================================================
+   lock         pass
+   design       pass
+   bench        pass         18 of 18
+   coverage     pass         99.57% of lines, 99.48% of branches
+   mutants      pass         27 of 30, 20 of 20
+   gatesim      pass         every run on the synthesized and the final netlist
+   size         pass
+   structure    fail         80 constant and 96 unread switch flit bits not listed
+   equiv        pass         final netlist against synthesis, scan_en at 0
+   crossings    pass
+   placement    pass
+   macros       pass
+   grid         pass
+   antenna      pass         the kit has no antenna rules
+   routing      fail         2 M4 spacing markers at the replay pairs
+   power        pass
+   ir           fail         VDD 3.94%, VSS 3.65% against 3%, at tx FIFO macro 1
+   drc          pass         99 of 494 windows, markers of stock blocks not judged
+   lvs          pass         metal traced to every pin, SRAMs as black boxes
+   parasitics   pass
+   corners      pass         slow, typical and fast
+   slack        fail         setup -170.9 ps, hold -203.9 ps
+   clocks       fail         core_clk and link_clk drive the OCC controllers direct
+   electrical   fail         slew over 320 ps on 111 to 251 pins, clock ports
+                             without input buffer
+   sdc          pass
+   constrained  pass
+   exceptions   pass
+   ============ ============ ======================================================
+
+Checks that passed failed the run only where a pending row still stood
+for them. Those rows were removed afterwards. The structure items are
+the switch flit bytes 54 to 63, which the specification drives as zero
+and ignores (section 2.2). They are listed under ``[[allow]]`` since, and
+a run of the structure check alone then passed (7 of 7).
+
+3 Timing
+========
+
+Setup misses by 170.9 ps at the slow corner in func and capture, on 731
+endpoints (TNS -36.65 ns), and by 14.1 ps on one endpoint at the typical
+corner. The worst path (``s1/worst_setup_func_SS.txt``) starts at a replay
+SRAM whose clock buffer drives 28.8 fF of wire to the macro's clock pin
+(157 ps) and ends at a tx FIFO store register, 240 ps of wire away from a
+BUFx3::
+
+     1   28.8235    0.0510    0.1574    0.4693 ^ clock_sram_6/Y (BUFx12_ASAP7_75t_SL)
+     1   59.3009    0.2509    0.0530    1.0805 ^ place7918/Y (BUFx3_ASAP7_75t_L)
+                    0.7231    0.2406    1.3212 ^ u_link.u_tx_fifo.store_entry[394]$_DFF_P_/D
+                                       -0.1709   slack (VIOLATED)
+
+Hold misses by 203.9 ps at the fast corner on 3,426 endpoints in func
+and capture, and by 197 ps in shift. The worst paths end at the scan
+inputs of gated registers (``s1/worst_hold_func_FF.txt``): with routed
+wires the gated trees come out later than the placement estimate on
+which the gates were balanced, as global route had shown. Hold repair
+after the tree had stopped at its buffer limit (run c3).
+
+4 Own checks on the final netlist
+=================================
+
+``make check-occ NETLIST=build/flow/6_final.v`` passed: 16 windows, two
+fast pulses on the enabled OCC in each capture, none on the other, none
+in shift, and every functional edge passed (113 core, 100 link).
+``make check-scan NETLIST=build/flow/6_final.v`` passed: 16 chains of 759
+or 760 flops, 12,158 in all, every bit shifted out as expected.
+
+5 Not met and next
+==================
+
+The run misses setup, hold, the clock tree rule for the OCC controller
+registers, slew, the clock port buffers, IR drop and two routing markers.
+The next pass needs gated trees balanced on routed parasitics or built
+with shorter leaf wires, SRAM clock buffers placed by the macros' clock
+pins, a buffer at each clock port and a small tree for each OCC
+controller, setup and slew repair on the long FIFO and replay wires, a
+gap between the macros of each replay pair, and supply pins spread more
+densely on M9 or a denser M9 grid for IR drop.

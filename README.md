@@ -9,43 +9,48 @@ sequence number, and ACKs and credit returns ride in the headers. The block
 is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 1,125 MHz and link_clk at 1 GHz.
 
-![Placed exedra_llr](runs/placed.png)
+![Routed exedra_llr, M2 to M7](runs/routed.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit a7e7e75
 (specification, section 1). The testbench, the protocol models, coverage,
 the constraints of the three modes and the flow to GDS have landed. The
-first full pass (runs p6, c3 and r2 in `runs/README.rst`) has taken the
-frozen RTL through placement, clock tree, repair and global routing with
-no overflow. Its detailed route had come down to 2 violations at its 21st
-iteration when this commit was made; the GDS and the whole sign-off run
-follow it. The misses known so far stand in `signoff/pending` and below.
+first full pass (runs p6, c3, r2 and s1 in `runs/README.rst`) took the
+frozen RTL through placement, clock tree, repair, global and detailed
+routing, fill and GDS, and ran the whole sign-off command on it in func,
+capture and shift at the slow, typical and fast corners
+(`runs/signoff.rst`, excerpts in `runs/s1/`). That run passed 20 of its
+checks and missed slack, the clock tree rule at the OCC controllers,
+slew and clock port buffers, IR drop, and two routing markers. Every
+miss stands in `signoff/pending` with its figure.
 
 The figures below come from commit a7e7e75 and the flow scripts of commit
 07d661d. Timing rests on the typical-only SRAM views with a 10% derate, so
-it is an estimate. The clock tree misses its core_clk limits and leaves
-hold failures that repair could not clear, and the size target is missed:
-two switch stages are the minimum the requirements allow, and the design
-stays about 25% above the planned instance count (`runs/switch_stages.rst`).
+it is an estimate. The size target is missed: two switch stages are the
+minimum the requirements allow, and the design stays about 25% above the
+planned instance count (`runs/switch_stages.rst`).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| core_clk setup | 0.8888 ns | +0.6 ps placed (ideal clocks); -59.2 ps after tree and repair; -110.2 ps at global route | runs p6, c3, r2 |
-| link_clk setup | 1.000 ns | +166.1 ps placed; +145.1 ps after repair | runs p6, c3 |
-| Hold, fast corner | met | core_clk -94.5 ps after repair, -199.4 ps at global route | runs c3, r2 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: slack, clocks, electrical, ir, routing open | run s1 |
+| Setup, slowest corner | met | -170.9 ps, 731 endpoints | run s1, func and capture |
+| Hold, fastest corner | met | -203.9 ps, 3,426 endpoints | run s1 |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 413.7 ps, 112.0 ps (fail); link_clk 315.2 ps, 54.1 ps; cfg_clk 308.6 ps, 36.0 ps | run c3, `scripts/check_clocks.tcl` |
-| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.6 ps, switch 32.4 ps, register port 2.2 ps | run c3 (placement parasitics) |
+| Port registers against their clock's mean | 5% of the period or 30 ps | met | run s1, clocks check |
+| Static IR drop | 3% per rail | VDD 3.94%, VSS 3.65% | run s1 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; 2 router markers at the replay pairs; the kit has no antenna rules | runs r2, s1 |
+| Gate simulation, equivalence | pass | pass on the synthesized and the final netlist | run s1 |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
 | Coverage | 90% of lines and branches | 99.57% of lines, 99.48% of branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| Size | about 50,000 instances | 62,700 placed standard cells, 7,244 hold buffers more after the tree | run p6, c3 |
+| Size | about 50,000 instances | 62,700 placed standard cells, 7,244 hold buffers more after the tree | runs p6, c3 |
 | Utilization at floorplan | 54% | 54.4% | `scripts/check_floorplan.py` |
 | Outline | height 1.4 times width | 1.396 (178.0 by 248.4 um core) | `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 3.5% placed | `scripts/check_floorplan.py` |
-| Scan | 16 chains within 5% | 759 to 760 flops a chain, every bit shifted through | `make check-scan`, placed netlist |
+| Scan | 16 chains within 5% | 759 to 760 flops a chain, every bit shifted through | `make check-scan`, final netlist of run r2 |
 | Global route | no overflow | none | run r2 |
 
 The project's own checks run as follows: `make check-reset-x` (four-state
