@@ -268,9 +268,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	rm -f $@ $(FLOW_DIR)/6_1_merged.gds
 	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds
 
-# The same check on the final database, extracted with the platform's rules.
+# The same check on the final database, with the slow corner's parasitics
+# from the sign-off run, which make signoff runs first.
 CHECK_CLOCKS_ROUTED = $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl STAGE_INPUT=6_final.odb \
-	CORNERS=slow CHECK_ROUTED=1
+	CORNERS=slow CHECK_ROUTED=1 CHECK_SPEF=$(abspath $(BUILD))/signoff/exedra_llr/parasitics/SS.spef
 
 $(FLOW_DIR)/check_clocks_routed.ok: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/stamps/check_clocks.sha
 	rm -f $@

@@ -31,7 +31,8 @@ standard cells without taps and fill.
    c3   a7e7e75, 07d661d   tree, repair   -59.2    -8,404       +145.1   -94.5    n/a      n/a   7,244 hold buffers
    c4   a7e7e75, trial     tree           -92.3    -30,617      +142.3   -134.3   n/a      n/a   not kept
    r1   a7e7e75, 07d661d-  global route   n/a      n/a          n/a      n/a      4        n/a   from c3
-   r2   a7e7e75, 07d661d   global route   -110.2   -30,651      +136.6   -199.4   0        n/a   from c3
+   r2   a7e7e75, 07d661d   GDS            n/a      n/a          n/a      n/a      0        2     72,922
+   s1   r2                 sign-off       -170.9   -36,650      met      -203.9   0        2     10,313 um2
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -44,9 +45,13 @@ worst core_clk path, the floorplan check, the early sign-off run and the
 test command's sign-off summary. c3 builds the tree on the placement of p6
 and repairs it, c4 is a trial tree that was not kept, and r1 and r2 route
 c3 globally, r1 with the platform's reserve on every layer and r2 with the
-global route settings of commit 07d661d. From c3 on, timing is read with
-propagated clocks, setup at the slow corner and hold at the fast one, from
-the flow SDC; r2 reads global route parasitics.
+global route settings of commit 07d661d; r2 goes on to detailed route,
+fill and GDS. From c3 on, timing is read with propagated clocks, setup at
+the slow corner and hold at the fast one, from the flow SDC. s1 is the
+whole sign-off run on the GDS of r2, with extracted parasitics and the
+mode SDCs; its DRC column gives the router's markers. At global route, r2
+read -110.2 ps of core_clk setup (TNS -30,651 ps), +136.6 ps of link_clk
+setup and -199.4 ps of hold. ``s1/`` holds excerpts of its reports.
 
 2 Records
 =========
@@ -64,5 +69,8 @@ The records below give cause, fix and figures of the runs above.
    ``bench.rst``                  testbench figures and mutant scores
    ``clock_tree.rst``             clock tree, repair and global route, runs c1
                                   to c4, r1 and r2
+   ``signoff.rst``                detailed route and GDS of run r2, sign-off
+                                  run s1
    ``p5/``                        report excerpts of run p5
+   ``s1/``                        report excerpts of runs r2 and s1
    ============================== =============================================

@@ -33,8 +33,11 @@ M2 to M7 of the GDS, drawn by ``make flow-image-final``.
 
 Run s1 is ``signoff run signoff/exedra_llr.toml -j 12 --record`` on the
 final database, netlist and GDS of run r2, with the pending list of
-commit 9f7d717. It took about 45 minutes. Its lines are in
-``s1/signoff_summary.txt``. The checks are summarized below.
+commit 9f7d717. It took 50 minutes and ended in SIGNOFF FAIL. Its lines
+are in ``s1/signoff_summary.txt``, and ``runs/signoff.csv`` holds the
+figures that it recorded. The final layout holds 72,922 standard cells
+(10,313 um2, 59.6% of the core with the macros), and the workload draws
+258.2 mW. The checks are summarized below.
 
 .. table:: Sign-off checks of run s1
 
@@ -50,6 +53,7 @@ commit 9f7d717. It took about 45 minutes. Its lines are in
    size         pass
    structure    fail         80 constant and 96 unread switch flit bits not listed
    equiv        pass         final netlist against synthesis, scan_en at 0
+   rtl          fail         5,753 of 12,031 register next states differ
    crossings    pass
    placement    pass
    macros       pass
@@ -69,10 +73,12 @@ commit 9f7d717. It took about 45 minutes. Its lines are in
    sdc          pass
    constrained  pass
    exceptions   pass
+   goals        pass
+   record       pass         16 figures written to ``runs/signoff.csv``
    ============ ============ ======================================================
 
-Checks that passed failed the run only where a pending row still stood
-for them. Those rows were removed afterwards. The structure items are
+Checks marked pass here failed the run only where a pending row still
+stood for them. Those rows were removed afterwards. The structure items are
 the switch flit bytes 54 to 63, which the specification drives as zero
 and ignores (section 2.2). They are listed under ``[[allow]]`` since, and
 a run of the structure check alone then passed (7 of 7).
@@ -99,6 +105,14 @@ wires the gated trees come out later than the placement estimate on
 which the gates were balanced, as global route had shown. Hold repair
 after the tree had stopped at its buffer limit (run c3).
 
+The rtl check compares the final netlist with the RTL register by
+register. 110 flops of the final netlist lost their names in synthesis
+(``_97666_`` and others), so 126 registers of the RTL have no partner,
+and the next states that depend on them compare against free inputs.
+Every bench run passes on the final netlist (gatesim), and the final
+netlist equals the synthesized one (equiv), so the misses come from the
+lost names. Synthesis must keep the flops' names in the next pass.
+
 4 Own checks on the final netlist
 =================================
 
@@ -108,14 +122,29 @@ in shift, and every functional edge passed (113 core, 100 link).
 ``make check-scan NETLIST=build/flow/6_final.v`` passed: 16 chains of 759
 or 760 flops, 12,158 in all, every bit shifted out as expected.
 
+``scripts/check_clocks.tcl`` on the final database, with the slow
+corner's parasitics of run s1 (``s1/check_clocks_routed_func.txt``), fails
+core_clk::
+
+   func       core_clk     8852    299.6    548.1    248.6  FAIL insertion over 350.0, FAIL skew over 80.0
+   func       link_clk     3184    239.2    298.7     59.4  PASS
+
+The gated registers come out 150 to 250 ps later than the ungated ones
+once routed, against the placement estimate of run c3 (301.8 to
+413.7 ps), on which the gates were balanced. A first version of the
+routed check extracted the layout itself without via resistance and read
+the tree 100 ps short, so it now reads the sign-off run's parasitics.
+
 5 Not met and next
 ==================
 
 The run misses setup, hold, the clock tree rule for the OCC controller
-registers, slew, the clock port buffers, IR drop and two routing markers.
+registers, slew, the clock port buffers, IR drop, the RTL comparison and
+two routing markers.
 The next pass needs gated trees balanced on routed parasitics or built
 with shorter leaf wires, SRAM clock buffers placed by the macros' clock
 pins, a buffer at each clock port and a small tree for each OCC
 controller, setup and slew repair on the long FIFO and replay wires, a
-gap between the macros of each replay pair, and supply pins spread more
-densely on M9 or a denser M9 grid for IR drop.
+gap between the macros of each replay pair, supply pins spread more
+densely on M9 or a denser M9 grid for IR drop, and flop names kept
+through synthesis.

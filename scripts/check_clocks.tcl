@@ -36,12 +36,15 @@ if {$::env(CORNERS) ne "slow"} {
 }
 set ::env(SDC_FILE) $::env(CHECK_SDC)
 load_stage 0
-# A routed database is extracted with the platform's rules, a placed one
-# is estimated with clock wires on M5.
+# A routed database takes the slow corner's parasitics of the sign-off
+# run, a placed one is estimated with clock wires on M5. Extracted here
+# without via resistance, the routed tree read 100 ps short.
 set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  if {![file exists $::env(CHECK_SPEF)]} {
+    error "check_clocks: no parasitics in $::env(CHECK_SPEF)"
+  }
+  read_spef $::env(CHECK_SPEF)
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

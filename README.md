@@ -20,10 +20,13 @@ first full pass (runs p6, c3, r2 and s1 in `runs/README.rst`) took the
 frozen RTL through placement, clock tree, repair, global and detailed
 routing, fill and GDS, and ran the whole sign-off command on it in func,
 capture and shift at the slow, typical and fast corners
-(`runs/signoff.rst`, excerpts in `runs/s1/`). That run passed 20 of its
-checks and missed slack, the clock tree rule at the OCC controllers,
-slew and clock port buffers, IR drop, and two routing markers. Every
-miss stands in `signoff/pending` with its figure.
+(`runs/signoff.rst`, excerpts in `runs/s1/`). That run ended in SIGNOFF
+FAIL. It missed slack, the clock tree rule at the OCC controllers, slew
+and clock port buffers, IR drop, the RTL comparison (flops that lost
+their names in synthesis) and two routing markers. Its other checks
+passed, some only after their stale pending rows were removed. Every
+miss stands in `signoff/pending` with its figure, and `runs/signoff.csv`
+holds the figures that `signoff run --record` wrote.
 
 The figures below come from commit a7e7e75 and the flow scripts of commit
 07d661d. Timing rests on the typical-only SRAM views with a 10% derate, so
@@ -33,20 +36,21 @@ planned instance count (`runs/switch_stages.rst`).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: slack, clocks, electrical, ir, routing open | run s1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, ir, rtl, routing open | run s1 |
 | Setup, slowest corner | met | -170.9 ps, 731 endpoints | run s1, func and capture |
 | Hold, fastest corner | met | -203.9 ps, 3,426 endpoints | run s1 |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 413.7 ps, 112.0 ps (fail); link_clk 315.2 ps, 54.1 ps; cfg_clk 308.6 ps, 36.0 ps | run c3, `scripts/check_clocks.tcl` |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 548.1 ps, 248.6 ps (fail); link_clk 298.7 ps, 59.4 ps; cfg_clk 305.4 ps, 37.5 ps | run s1 parasitics, `scripts/check_clocks.tcl` |
 | Port registers against their clock's mean | 5% of the period or 30 ps | met | run s1, clocks check |
 | Static IR drop | 3% per rail | VDD 3.94%, VSS 3.65% | run s1 |
+| Power on the workload | no limit | 258.2 mW (estimate, typical-only SRAM views) | run s1 |
 | DRC, LVS, antennas | clean | DRC and LVS pass; 2 router markers at the replay pairs; the kit has no antenna rules | runs r2, s1 |
-| Gate simulation, equivalence | pass | pass on the synthesized and the final netlist | run s1 |
+| Gate simulation, equivalence | pass | gatesim and equiv pass; rtl fails on 110 unnamed flops | run s1 |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
 | Coverage | 90% of lines and branches | 99.57% of lines, 99.48% of branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| Size | about 50,000 instances | 62,700 placed standard cells, 7,244 hold buffers more after the tree | runs p6, c3 |
+| Size | about 50,000 instances | 55,815 logic cells in synthesis, 72,922 cells in the final layout | run s1 |
 | Utilization at floorplan | 54% | 54.4% | `scripts/check_floorplan.py` |
 | Outline | height 1.4 times width | 1.396 (178.0 by 248.4 um core) | `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 3.5% placed | `scripts/check_floorplan.py` |
@@ -90,7 +94,8 @@ The test command is `make test`. It runs
 | `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI) |
 | `make check-reset-x`, `check-occ`, `check-scan` | the project's simulation checks; the last two take `NETLIST=` |
 
-`build/` holds every result and may be a link to a cache folder. CI runs
+`build/` holds every result and may be a link to a cache folder.
+`runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
 `.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
 (19 to 37 minutes at four threads, depending on the machine's load). A
 clean clone of commit d324fa1 passed `.ci/run` with an empty HOME in 38
