@@ -116,7 +116,8 @@ lost names. Synthesis must keep the flops' names in the next pass.
 4 Own checks on the final netlist
 =================================
 
-``make check-occ NETLIST=build/flow/6_final.v`` passed: 16 windows, two
+``make check-reset-x`` passed on the frozen RTL: all 13 control outputs
+known after reset. ``make check-occ NETLIST=build/flow/6_final.v`` passed: 16 windows, two
 fast pulses on the enabled OCC in each capture, none on the other, none
 in shift, and every functional edge passed (113 core, 100 link).
 ``make check-scan NETLIST=build/flow/6_final.v`` passed: 16 chains of 759
@@ -135,13 +136,22 @@ once routed, against the placement estimate of run c3 (301.8 to
 routed check extracted the layout itself without via resistance and read
 the tree 100 ps short, so it now reads the sign-off run's parasitics.
 
+``scripts/check_floorplan.py`` passed every item on the final database
+(``s1/check_floorplan_final.txt``): utilization, outline, macros,
+keep-outs, pins, port registers within 17.8 um of their pins, 16 chains
+of 759 or 760 flops, and 4,411 SLVT cells of 71,177 (6.2%).
+
+The pass was run stage by stage (``make gds``, the sign-off command and
+each check in turn) rather than by one ``make signoff`` from a clean
+checkout, which has not been run yet.
+
 5 Not met and next
 ==================
 
 The run misses setup, hold, the clock tree rule for the OCC controller
 registers, slew, the clock port buffers, IR drop, the RTL comparison and
-two routing markers.
-The next pass needs gated trees balanced on routed parasitics or built
+two routing markers, and the clock tree misses its own limits. The next
+pass needs gated trees balanced on routed parasitics or built
 with shorter leaf wires, SRAM clock buffers placed by the macros' clock
 pins, a buffer at each clock port and a small tree for each OCC
 controller, setup and slew repair on the long FIFO and replay wires, a

@@ -26,7 +26,9 @@ and clock port buffers, IR drop, the RTL comparison (flops that lost
 their names in synthesis) and two routing markers. Its other checks
 passed, some only after their stale pending rows were removed. Every
 miss stands in `signoff/pending` with its figure, and `runs/signoff.csv`
-holds the figures that `signoff run --record` wrote.
+holds the figures that `signoff run --record` wrote. The pass was run
+stage by stage; `make signoff` has not yet been run in one go from a
+clean checkout.
 
 The figures below come from commit a7e7e75 and the flow scripts of commit
 07d661d. Timing rests on the typical-only SRAM views with a 10% derate, so
@@ -53,7 +55,7 @@ planned instance count (`runs/switch_stages.rst`).
 | Size | about 50,000 instances | 55,815 logic cells in synthesis, 72,922 cells in the final layout | run s1 |
 | Utilization at floorplan | 54% | 54.4% | `scripts/check_floorplan.py` |
 | Outline | height 1.4 times width | 1.396 (178.0 by 248.4 um core) | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 3.5% placed | `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 6.2% (4,411 of 71,177 cells) | `scripts/check_floorplan.py`, final layout of run r2 |
 | Scan | 16 chains within 5% | 759 to 760 flops a chain, every bit shifted through | `make check-scan`, final netlist of run r2 |
 | Global route | no overflow | none | run r2 |
 
