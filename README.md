@@ -100,7 +100,7 @@ The test command is `make test`. It runs
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
 `.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
 (19 to 37 minutes at four threads, depending on the machine's load). A
-clean clone of commit d324fa1 passed `.ci/run` with an empty HOME in 38
+clean clone of commit 0f8f644 passed `.ci/run` with an empty HOME in 34
 minutes.
 
 ## Layout of the repository
