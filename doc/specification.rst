@@ -32,9 +32,12 @@ The block is one flat hardened level, ``exedra_llr``, in ASAP7. It holds about
 size parameter is ``SWITCH_STAGES``, the number of retiming stages on each
 direction of the switch side (2 to 4).
 
-The RTL is frozen at commit a7e7e75. A later change to ``rtl/`` needs a
-reason from a report, a review finding or a failing test, and its commit
-names that reason.
+The RTL was first frozen at commit a7e7e75 and is frozen again at the commit
+that adds the replay read register (section 3.5). That register was added
+because the replay read path crossed the block in the cycle of the SRAM read
+and set the worst setup slack of sign-off run s1 (Exedra-LLR architecture,
+section 7). A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
 
 2 Flit format
 =============
@@ -201,11 +204,14 @@ partition of the tx crossing FIFO, and ``send_seq`` advances with
 the partition has a free place, and the sublink has been in RUN for at least
 eight core cycles. Otherwise the replay reader copies it later. The reader
 copies flits from ``send_seq`` up to ``next_seq - 1`` in order. A read needs
-only a cycle in which its macro pair is not written. A copy that cannot take
-the FIFO write port in the cycle its data arrives waits in a one-flit skid
-register and enters at the next free port cycle. Until then its sublink
-takes no direct flit and no other read, and a rewind or restart drops it.
-Reads go to the sublink that the reader served least recently.
+only a cycle in which its macro pair is not written. Its copy can take the
+FIFO write port in the next cycle at the earliest, and then reaches the port
+three core cycles after the read (section 7.5). A copy that cannot take the
+port in that cycle waits in a one-flit skid register and enters at the next
+free port cycle. Until its copy has taken the port, a sublink takes no direct
+flit, and no other read except in the cycle in which the copy takes the port.
+A rewind or restart drops a waiting copy. Reads go to the sublink that the
+reader served least recently.
 
 The core side also writes every init, init acknowledge and control flit into
 the partition, with the kind that the state gives, the own tag and the peer
@@ -309,6 +315,16 @@ One link alternates pairs from block to block, so that a replay read and a
 new write meet on one pair only half the time. Writes of accepted flits have
 priority on a pair, and the replay reader uses the cycles in which its pair is
 not written.
+
+Each pair has its own 438-bit read register, placed beside the pair's macro
+pins. It takes the read data of both macros of the pair in the cycle after
+the macro read, and the register of the pair last read drives the replay data
+west to the tx FIFO store registers a full core cycle later. Without it, the
+read data of pair 1 would cross about 100 um of the block in the cycle of the
+SRAM read. The register has no enable and no reset, because the macro
+outputs hold between reads. It adds one core cycle to a replay, which takes
+three core cycles from the read to the tx FIFO write port, and none to new
+flits.
 
 3.6 Window
 ----------
@@ -661,6 +677,14 @@ of the unit's clock.
                     2     sequence number and header build
                     3     replay buffer write and tx FIFO write port
                     4     tx FIFO macro write from its store register
+   Replay copy      1     replay read chosen, macro address registered
+   (core_clk)       2     macro read; earliest choice of the copy's FIFO
+                          write
+                    3     macro read data into the pair's read register;
+                          sequence number and header build
+                    4     read register through the pair select to the tx
+                          FIFO write port
+                    5     tx FIFO macro write from its store register
    PCS transmit     1     slot owner, partition read issued
    (link_clk)       2     macro read data, ACK, NACK and epoch fields from
                           the ACK crossing

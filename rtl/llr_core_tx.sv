@@ -110,6 +110,7 @@ module llr_core_tx #(
 
   // write choice
   logic [3:0]   place_free;
+  logic [3:0]   place_second;
   logic [3:0]   partition_empty;
   logic         accept;
   logic [3:0]   discard;
@@ -122,12 +123,13 @@ module llr_core_tx #(
   logic         read_any;
   logic         read;
   logic [1:0]   read_sublink;
-  logic         read_parks;
   logic [3:0]   parked;
+  logic         parked_fresh;
   logic         parked_any;
   logic         parked_drop;
   logic         parked_goes;
   logic [11:0]  parked_seq;
+  logic         copy_parks;
   logic         copy;
   logic [1:0]   copy_sublink;
   logic [3:0]   control_request;
@@ -379,7 +381,8 @@ module llr_core_tx #(
   // ==========================================================================
 
   // tx_fifo_free counts a write from the cycle after it, so the writes of
-  // both pipeline stages are still to be taken off.
+  // both pipeline stages are still to be taken off. A second place lets a
+  // sublink read again in the cycle in which its parked copy leaves.
   for (genvar s = 0; s < 4; s++) begin : g_places
     logic [6:0] free;
     logic       queued_first;
@@ -391,9 +394,18 @@ module llr_core_tx #(
 
     always_comb begin
       case ({queued_first, queued_second})
-        2'b00:   place_free[s] = free != 7'd0;
-        2'b11:   place_free[s] = free > 7'd2;
-        default: place_free[s] = free > 7'd1;
+        2'b00: begin
+          place_free[s]   = free != 7'd0;
+          place_second[s] = free > 7'd1;
+        end
+        2'b11: begin
+          place_free[s]   = free > 7'd2;
+          place_second[s] = free > 7'd3;
+        end
+        default: begin
+          place_free[s]   = free > 7'd1;
+          place_second[s] = free > 7'd2;
+        end
       endcase
     end
 
@@ -425,8 +437,9 @@ module llr_core_tx #(
   // A read reaches its pair in the next cycle, when the accepted flit now in
   // the first stage writes its own pair.
   for (genvar s = 0; s < 4; s++) begin : g_read_request
-    assign read_request[s] = !rst && backlog[s] && !parked[s] && place_free[s] && data_open[s]
-                             && !rewind[s] && !restart[s] && !(accept1_valid && write_pair == read_pair[s]);
+    assign read_request[s] = !rst && backlog[s] && (!parked[s] || place_second[s]) && place_free[s]
+                             && data_open[s] && !rewind[s] && !restart[s]
+                             && !(accept1_valid && write_pair == read_pair[s]);
   end
 
   // Replay reads go to the sublink served least recently. A rotating
@@ -464,29 +477,35 @@ module llr_core_tx #(
   assign read_any     = |read_request;
   assign read_sublink = encode4(read_grant);
 
-  // A copy that cannot take the port in its read cycle is parked, one at a
-  // time. Its sublink takes no direct flit and no further read until it
-  // leaves, to keep the sublink's flits in order, and a rewind or restart
-  // drops it.
+  // Every read is parked, one at a time. Its data leaves the replay read
+  // register three cycles after the read, so the copy can take the port in
+  // the next cycle at the earliest, and a copy that misses that cycle waits
+  // in the skid register. The sublink takes no direct flit until the copy
+  // leaves, and no further read except in the cycle in which it leaves, to
+  // keep its flits in order. A rewind or restart drops the copy.
   assign parked_any  = |parked;
   assign parked_drop = |(parked & (rewind | restart));
   assign parked_goes = |(parked & place_free & data_open) && !parked_drop && !direct;
   assign read        = read_any && (!parked_any || parked_goes);
-  assign read_parks  = read && (parked_any || direct);
+  assign copy_parks  = parked_fresh && !parked_goes && !parked_drop;
 
   // replay copy at the FIFO port
-  assign copy         = parked_goes || (read && !read_parks);
-  assign copy_sublink = parked_any ? encode4(parked) : read_sublink;
+  assign copy         = parked_goes;
+  assign copy_sublink = encode4(parked);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      parked <= '0;
-    end else if (read_parks) begin
-      parked <= read_grant;
-    end else if (parked_goes || parked_drop) begin
-      parked <= '0;
+      parked       <= '0;
+      parked_fresh <= 1'b0;
+    end else begin
+      if (read) begin
+        parked <= read_grant;
+      end else if (parked_goes || parked_drop) begin
+        parked <= '0;
+      end
+      parked_fresh <= read;
     end
-    if (read_parks) begin
+    if (read) begin
       parked_seq <= send_seq[12*read_sublink +: 12];
     end
   end
@@ -564,7 +583,7 @@ module llr_core_tx #(
     end else begin
       write1_valid  <= direct || copy || control;
       accept1_valid <= accept;
-      park1_valid   <= read_parks;
+      park1_valid   <= copy_parks;
     end
 
     // source of the write
@@ -575,8 +594,8 @@ module llr_core_tx #(
     end else if (copy) begin
       write1_source  <= SOURCE_COPY;
       write1_sublink <= copy_sublink;
-      write1_seq     <= parked_any ? parked_seq : send_seq[12*read_sublink +: 12];
-      write1_parked  <= parked_any;
+      write1_seq     <= parked_seq;
+      write1_parked  <= !parked_fresh;
     end else begin
       write1_source  <= SOURCE_CONTROL;
       write1_sublink <= control_sublink;
@@ -639,7 +658,7 @@ module llr_core_tx #(
     held_flit <= accept1_flit;
   end
 
-  // skid register of the parked copy
+  // skid register of a copy that missed the cycle after its read
   llr_clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (park2_valid),
@@ -680,9 +699,10 @@ module llr_core_tx #(
   // Tx FIFO entry
   // ==========================================================================
 
-  // Replay copies go from the macro outputs to the FIFO write port without
-  // a register, unless they were parked. All three sources then share one
-  // write latency, so the choice of a cycle owns the port two cycles later.
+  // A copy chosen in the cycle after its read takes its data from the replay
+  // read register, and a later one from the skid register. All three
+  // sources share one write latency, so the choice of a cycle owns the port
+  // two cycles later.
   assign copy_flit = write2_parked ? skid_flit : replay_data;
 
   always_comb begin

@@ -13,7 +13,7 @@ module llr_replay_buffer (
   input  logic [8:0]   write_position,
   input  logic [437:0] write_data,
   output logic         write_pair,
-  // replay copy, data two cycles after the request
+  // replay copy, data three cycles after the request
   input  logic [35:0]  copy_position,
   input  logic         read_valid,
   input  logic [1:0]   read_sublink,
@@ -53,7 +53,9 @@ module llr_replay_buffer (
   logic [1:0]       macro_write;
   logic [1:0][7:0]  macro_address;
   logic [1:0][511:0] macro_read_data;
+  logic [1:0][437:0] pair_data;
   logic             data_pair;
+  logic             output_pair;
 
   // one link alternates pairs from block to block
   function automatic logic pair_of(input logic [1:0] link_mode, input logic [1:0] sublink,
@@ -201,21 +203,26 @@ module llr_replay_buffer (
     end
   end
 
-  // pair of the last read
+  // pair of the last read, at the macro outputs and at the read registers
   always_ff @(posedge clk) begin
     if (macro_enable[1] && !macro_write[1]) begin
       data_pair <= 1'b1;
     end else if (macro_enable[0] && !macro_write[0]) begin
       data_pair <= 1'b0;
     end
+    output_pair <= data_pair;
   end
 
   // ==========================================================================
   // Macros
   // ==========================================================================
 
-  // low and high halves of each flit
+  // Each pair has its own read register, so that its flops can be placed at
+  // that pair's pins. Pair 1 is too far east to reach the tx FIFO store
+  // registers in the cycle of the macro read.
   for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic [437:0] pair_read_data;
+
     llr_ram_replay u_low (
       .clk        (clk),
       .enable     (macro_enable[p]),
@@ -233,8 +240,15 @@ module llr_replay_buffer (
       .write_data ({74'd0, write_data[437:256]}),
       .read_data  (macro_read_data[p][511:256])
     );
+
+    // The macro outputs hold between reads, so the register needs no enable.
+    always_ff @(posedge clk) begin
+      pair_read_data <= macro_read_data[p][437:0];
+    end
+
+    assign pair_data[p] = pair_read_data;
   end
 
-  assign read_data = macro_read_data[data_pair][437:0];
+  assign read_data = pair_data[output_pair];
 
 endmodule
