@@ -23,6 +23,7 @@ help:
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/images.mk
 -include scripts/checks.mk
 
 # ----------------------------------------------------------------------------

@@ -51,7 +51,7 @@ endef
 .PHONY: FLOW_FORCE
 FLOW_FORCE:
 
-$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk flow/sdc/flow.sdc))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk flow/sdc/flow.sdc flow/scripts/synth_keep_registers.tcl))
 $(foreach step,floorplan macro_place scan_swap pdn global_place_skip_io pin_place global_place scan_stitch repair detail_place,\
   $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_COMMON))))
 $(eval $(call stamp,check_constraints,flow/scripts/check_constraints.tcl flow/sdc/func.sdc flow/sdc/capture.sdc flow/sdc/shift.sdc tests/cases/unmatched_names.sdc $(FLOW_COMMON)))
@@ -185,10 +185,7 @@ $(FLOW_DIR)/reports/timing_%.txt: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/s
 flow-early: $(FLOW_DIR)/3_7_detail_place.odb
 	signoff run signoff/exedra_llr.toml --early $< --out $(BUILD)/signoff/early
 
-flow-image: $(FLOW_DIR)/3_7_detail_place.odb
-	VIEW_DB=$< VIEW_BOXES=$(FLOW_DIR)/reports/placed_boxes.txt openroad -no_init -exit flow/scripts/image_boxes.tcl
-	klayout -zz -r flow/scripts/layout_image.py \
-	  -rd boxes=$(FLOW_DIR)/reports/placed_boxes.txt -rd image=$(FLOW_DIR)/reports/placed.png
+flow-image: flow-image-place
 
 ci-flow: place flow-checks flow-early
 
