@@ -48,16 +48,24 @@ export FAST_LIB_FILES         = $(subst $(LIB_DIR)/$(SEQ_PREFIX),$(TIMING_LIB_DI
 export CORNER                 = WC
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
-export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# Every RTL register bit keeps a flop of its own under one of its RTL
+# names, because the equivalence proofs pair registers by name. So no state
+# machine is recoded (-nofsm), no register is moved into a memory read
+# port (-nordff), and the hook stops Yosys from merging equal registers.
+export SYNTH_ARGS             = -noabc -nofsm -nordff
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_keep_registers.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_UTILIZATION       = 54
-export CORE_ASPECT_RATIO      = 1.4
+# The outline is fixed from RTL freeze on. These sizes came from 54%
+# utilization at a height of 1.4 times the width, snapped to the row grid.
+export CORE_WIDTH             = 177.984
+export CORE_HEIGHT            = 248.400
 export CORE_MARGIN            = 2.16
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7

@@ -76,13 +76,9 @@ reason = "bytes 54 to 63 of the switch flit are ignored on transmit, and no regi
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Synthesis merges the top bit of a binary pointer with the same bit of its
-# Gray code, so some pointers cross under their binary names.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link.u_rx_fifo.write_gray", "u_link.u_rx_fifo.write_pointer[6]",
-          "u_link.u_tx_fifo.write_gray", "u_link.u_tx_fifo.write_pointer",
-          "u_link.u_tx_fifo.read_gray", "u_link.u_tx_fifo.read_pointer",
+from   = ["u_link.u_rx_fifo.write_gray", "u_link.u_tx_fifo.write_gray", "u_link.u_tx_fifo.read_gray",
           "u_link.u_ack_cross.ack_gray", "u_link.u_ack_cross.epoch_gray", "u_link.u_ack_cross.nack_register",
           "u_core_domain_reset.down", "u_link_domain_reset.down", "u_regs.cfg_link_mode",
           "u_regs.ready", "u_regs.acknowledge", "u_regs_cfg.request", "u_regs_cfg.request_cancel"]
