@@ -92,24 +92,12 @@ set_output_delay {*}$scan_edge -min    0.0 $reg_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# The scan ports carry data only in shift, where they are timed against
-# scan_clk. In capture they are only bounded, to half a scan_clk period as
-# the tester's budget, and released from hold.
-set_max_delay 5000.0 -ignore_clock_latency -from $scan_inputs
-set_max_delay 5000.0 -ignore_clock_latency -to   $scan_outputs
-set_false_path -hold -from $scan_inputs
-set_false_path -hold -to   $scan_outputs
-
-# ----------------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------------
-
-# Reset pins are asynchronous and enter through two-flop synchronizers.
-# They are bounded to one cycle of their domain and released from hold.
-set_max_delay   888.8 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay  1000.0 -ignore_clock_latency -from [get_ports link_rst_n]
-set_max_delay 10000.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports {core_rst_n link_rst_n cfg_rst_n}]
+# The tester drives and strobes the scan ports on scan_clk, as in shift.
+# Their paths to and from the fast domains are crossings, bounded below.
+set_input_delay  {*}$scan_edge -max 5000.0 $scan_inputs
+set_input_delay  {*}$scan_edge -min    0.0 $scan_inputs
+set_output_delay {*}$scan_edge -max 5000.0 $scan_outputs
+set_output_delay {*}$scan_edge -min    0.0 $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -127,3 +115,10 @@ set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks {core_clk link_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {link_clk scan_clk}]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks {core_clk scan_clk}]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {core_clk link_clk}]
+
+# The reset pins are asynchronous crossings into each domain's two-flop
+# synchronizer, bounded to one cycle of that domain and released from hold.
+set_max_delay   888.8 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay  1000.0 -ignore_clock_latency -from [get_ports link_rst_n]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n link_rst_n cfg_rst_n}]

@@ -102,17 +102,6 @@ set_false_path -hold -from $scan_inputs
 set_false_path -hold -to   $scan_outputs
 
 # ----------------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------------
-
-# Reset pins are asynchronous and enter through two-flop synchronizers.
-# They are bounded to one cycle of their domain and released from hold.
-set_max_delay   888.8 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay  1000.0 -ignore_clock_latency -from [get_ports link_rst_n]
-set_max_delay 10000.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports {core_rst_n link_rst_n cfg_rst_n}]
-
-# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -125,3 +114,10 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {link_clk cfg_clk}]
 set_false_path -hold -from [get_clocks {link_clk cfg_clk}] -to [get_clocks core_clk]
+
+# The reset pins are asynchronous crossings into each domain's two-flop
+# synchronizer, bounded to one cycle of that domain and released from hold.
+set_max_delay   888.8 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay  1000.0 -ignore_clock_latency -from [get_ports link_rst_n]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n link_rst_n cfg_rst_n}]
