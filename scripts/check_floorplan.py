@@ -14,10 +14,14 @@ import odb
 # Targets
 # ----------------------------------------------------------------------------
 
+CORE_WIDTH_UM             = 177.984
+CORE_HEIGHT_UM            = 248.400
+CORE_MARGIN_UM            = 2.16
+DIE_AREA_LIMIT_UM2        = 46100.0
 UTILIZATION_PCT           = 54.0
 UTILIZATION_TOLERANCE_PCT = 1.0
-ASPECT                    = 1.4
-ASPECT_TOLERANCE          = 0.02
+REPLAY_GAP_MIN_UM         = 1.0
+ROW_GRID_UM               = 2.16
 LINK_BAND_UM              = 25.0
 SWITCH_BAND_UM            = 20.0
 SCAN_CHAINS               = 16
@@ -82,10 +86,15 @@ def check_settings(report, settings):
         except ValueError:
             return float("nan")
 
-    report.check("settings utilization", number("CORE_UTILIZATION") == UTILIZATION_PCT,
-                 f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')} (target {UTILIZATION_PCT:g})")
-    report.check("settings aspect", number("CORE_ASPECT_RATIO") == ASPECT,
-                 f"CORE_ASPECT_RATIO {settings.get('CORE_ASPECT_RATIO')} (target {ASPECT:g})")
+    outline = [number("CORE_WIDTH"), number("CORE_HEIGHT"), number("CORE_MARGIN")]
+    report.check("settings outline", outline == [CORE_WIDTH_UM, CORE_HEIGHT_UM, CORE_MARGIN_UM],
+                 f"CORE_WIDTH {settings.get('CORE_WIDTH')}, CORE_HEIGHT {settings.get('CORE_HEIGHT')}, "
+                 f"CORE_MARGIN {settings.get('CORE_MARGIN')} (target {CORE_WIDTH_UM:.3f}, {CORE_HEIGHT_UM:.3f}, {CORE_MARGIN_UM:g})")
+    gap = number("MACRO_REPLAY_GAP")
+    steps = gap / ROW_GRID_UM
+    report.check("settings replay gap", gap >= REPLAY_GAP_MIN_UM and abs(steps - round(steps)) < 1e-6,
+                 f"MACRO_REPLAY_GAP {settings.get('MACRO_REPLAY_GAP')} (at least {REPLAY_GAP_MIN_UM:g}, "
+                 f"a multiple of {ROW_GRID_UM:g})")
     report.check("settings link band", number("LINK_BAND_WIDTH") == LINK_BAND_UM,
                  f"LINK_BAND_WIDTH {settings.get('LINK_BAND_WIDTH')} (target {LINK_BAND_UM:g})")
     report.check("settings switch band", number("SWITCH_BAND_WIDTH") == SWITCH_BAND_UM,
@@ -170,13 +179,18 @@ def check_floorplan(report, block):
     dbu = block.getDbUnitsPerMicron()
     core = box(block.getCoreArea(), dbu)
     width, height = core[2] - core[0], core[3] - core[1]
+    die = box(block.getDieArea(), dbu)
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    exact = (abs(width - CORE_WIDTH_UM) < 0.5 / dbu and abs(height - CORE_HEIGHT_UM) < 0.5 / dbu
+             and all(abs(margin - CORE_MARGIN_UM) < 0.5 / dbu for margin in margins))
+    report.check("floorplan outline", exact and die_area <= DIE_AREA_LIMIT_UM2,
+                 f"core {width:.3f} x {height:.3f} um, die {die_area:.0f} um2 "
+                 f"(target {CORE_WIDTH_UM:.3f} x {CORE_HEIGHT_UM:.3f}, margin {CORE_MARGIN_UM:g}, die at most {DIE_AREA_LIMIT_UM2:.0f})")
     used = sum(area(inst.getMaster(), dbu) for inst in block.getInsts())
     utilization = 100.0 * used / (width * height)
     report.check("floorplan utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                 f"{utilization:.2f} % of {width:.3f} x {height:.3f} um (target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g})")
-    aspect = height / width
-    report.check("floorplan aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-                 f"{aspect:.3f} (target {ASPECT:g} +- {ASPECT_TOLERANCE:g})")
+                 f"{utilization:.2f} % (target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g})")
 
 
 # ----------------------------------------------------------------------------
@@ -262,6 +276,11 @@ def check_macros(report, block, settings):
         wrong.append(f"replay block centred at ({centre[0]:.1f}, {centre[1]:.1f}), off the core centre")
     if max(outline(inst)[2] for inst in west) > min(outline(inst)[0] for inst in east) + 0.06:
         wrong.append("pair 0 is not west of pair 1")
+    gap = float(settings.get("MACRO_REPLAY_GAP", "nan"))
+    for name, (lower, upper) in (("pair 0", west), ("pair 1", east)):
+        apart = outline(upper)[1] - outline(lower)[3]
+        if not abs(apart - gap) < M4_PITCH_UM:
+            wrong.append(f"{name} macros {apart:.3f} um apart (target {gap:g})")
     if max(s[2] for s in replay) > core[2] - SWITCH_BAND_UM:
         wrong.append("replay block reaches into the switch band")
     report.check("macro regions", not wrong, "; ".join(wrong[:4]) or "FIFO columns, context banks and replay block in place")

@@ -6,11 +6,29 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 
 # ----------------------------------------------------------------------------
-# Core size from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
 
+# The outline is fixed from RTL freeze on, so it is set, not derived from the
+# netlist. Widths must be whole multiples of 0.432 um (8 sites, 9 M4 pitches)
+# and heights of 2.16 um (8 rows, 45 M4 pitches), so that macros on the core
+# edge sit on tracks.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set margin      $::env(CORE_MARGIN)
+
+foreach {name size step} [list CORE_WIDTH $core_width 0.432 CORE_HEIGHT $core_height 2.16] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "$name $size um is not a multiple of $step um"
+  }
+}
+
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -24,24 +42,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-# Widths snap to 0.432 um (8 sites, 9 M4 pitches) and heights to 2.16 um
-# (8 rows, 45 M4 pitches), so that macros on the core edge sit on tracks.
-set width_step  0.432
-set height_step 2.16
-set core_width  [expr {$width_step * round(sqrt($core_area / $aspect) / $width_step)}]
-set core_height [expr {$height_step * round($core_width * $aspect / $height_step)}]
-
-set margin $::env(CORE_MARGIN)
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
 puts [format "cell area     %10.1f um2" $cell_area]
 puts [format "macro area    %10.1f um2" $macro_area]
 puts [format "core          %10.3f x %.3f um" $core_width $core_height]
+puts [format "die area      %10.1f um2" [expr {$die_width * $die_height}]]
 puts [format "utilization   %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "aspect        %10.3f" [expr {$core_height / $core_width}]]
 

@@ -96,12 +96,17 @@ set tx_x      [snap_x [expr {$rx_x + $regfile_width}]]
 set fifo_east [expr {$tx_x + $regfile_width}]
 
 # Replay block at the centre, moved east only as far as the context column
-# and its two channels need.
+# and its two channels need. The two macros of a pair are stacked a routing
+# gap apart, because pins at the top and bottom edges of the fakeram lie
+# closer to the macro outline than the M4 spacing to the other macro's
+# obstruction allows.
+set replay_gap $::env(MACRO_REPLAY_GAP)
 set replay_x [expr {$core_x0 + $core_width / 2 - $ram_width}]
 set replay_x [expr {max($replay_x, $fifo_east + 2 * $channel + $regfile_width)}]
 set replay_x [snap_x $replay_x]
-set replay_y [expr {$core_y0 + $core_height / 2 - $ram_height}]
+set replay_y [expr {$core_y0 + ($core_height - $replay_gap) / 2 - $ram_height}]
 set replay_east_x [snap_x [expr {$replay_x + $ram_width}]]
+set replay_pitch  [expr {$ram_height + $replay_gap}]
 
 set switch_edge [expr {$core_x1 - $::env(SWITCH_BAND_WIDTH) - $channel}]
 if {$replay_east_x + $ram_width > $switch_edge} {
@@ -116,8 +121,8 @@ set context_y [expr {$core_y0 + max(0.0, ($core_height / 2 - 4 * $regfile_height
 place_column $rx_fifo     $rx_x          $core_y0   R0 $regfile_height
 place_column $tx_fifo     $tx_x          $core_y0   MY $regfile_height
 place_column $context     $context_x     $context_y R0 $regfile_height
-place_column $replay_west $replay_x      $replay_y  R0 $ram_height
-place_column $replay_east $replay_east_x $replay_y  MY $ram_height
+place_column $replay_west $replay_x      $replay_y  R0 $replay_pitch
+place_column $replay_east $replay_east_x $replay_y  MY $replay_pitch
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -31,13 +31,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# M8 and M9 carry no signals, so they are dense. Every M9 strap is a supply
+# pin. Pairs on M8 and M9 stand 1.0 um apart, the deck's spacing for wide
+# metal.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch  0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch  0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.80 -offset 1.080
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.60 -offset 2.160
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.60 -offset 2.160
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch  5.40 -offset 2.160
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 2.160
 
 # Cut pitches keep the V6 and V8 arrays inside the deck's spacing, which is
 # wider than the technology LEF states.
@@ -49,20 +52,33 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ----------------------------------------------------------------------------
 
 # The SRAM supply pins are M4 rails across each macro. M5 straps over the
-# macro join them and reach the M6 straps of the core grid.
-set halo $::env(MACRO_HALO)
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells $::env(MACRO_NAMES) \
-  -halo  [list $halo $halo $halo $halo] \
-  -grid_over_boundary
+# macro join them and reach the M6 straps of the core grid. A register file
+# draws about eight times the current density of a replay macro, so it also
+# gets dense M7 straps in place of the core ones, which tie the core M6
+# straps over it to every M8 strap. M6 stays as the core grid has it,
+# because signals cross the FIFO columns on M6.
+set halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
 
-add_pdn_stripe  -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+define_pdn_grid -name regfiles -voltage_domains CORE -macro \
+  -cells fakeregfile_64x64 -halo $halo -grid_over_boundary
+
+add_pdn_stripe  -grid regfiles -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_stripe  -grid regfiles -layer M7 -width 0.544 -spacing 0.224 -pitch 2.70 -offset 0.540
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch 0.078
+
+define_pdn_grid -name rams -voltage_domains CORE -macro \
+  -cells fakeram7_256x256 -halo $halo -grid_over_boundary
+
+add_pdn_stripe  -grid rams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
 

@@ -1,8 +1,10 @@
 # ============================================================================
-# floorplan_settings_bad.mk : wrong aspect, swapped pins, no SLVT
+# floorplan_settings_bad.mk : wrong outline and gap, swapped pins, no SLVT
 # ============================================================================
 
-export CORE_ASPECT_RATIO   = 1.0
+export CORE_WIDTH          = 178.416
+export CORE_HEIGHT         = 246.240
+export MACRO_REPLAY_GAP    = 0.048
 export PINS_WEST           = sw_*
 export PINS_EAST           = pcs_*
 export SLVT_LIMIT_PCT      = 0
