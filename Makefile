@@ -24,6 +24,7 @@ help:
 -include model/model.mk
 -include flow/flow.mk
 -include flow/images.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # ----------------------------------------------------------------------------

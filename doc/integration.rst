@@ -1,0 +1,424 @@
+..
+   ============================================================================
+   integration.rst : hand-off views and chip integration notes
+   ============================================================================
+
+##############################
+Exedra-LLR integration notes
+##############################
+
+1 Hand-off views
+================
+
+1.1 Contents
+------------
+
+Exedra-LLR is handed to the chip as one hard block, ``exedra_llr``, with the
+views below. ``make handoff HANDOFF_RUN=<run>`` builds them from the final
+database, netlist and GDS of the flow and from the parasitics of the
+sign-off run. The manifest gives each file's size and SHA-256, the commit
+and the sign-off run. Every figure in these notes is from run s1 and will
+change with the next layout.
+
+.. table:: Hand-off files
+
+   ==================================== ===============================================
+   File                                 Contents
+   ==================================== ===============================================
+   ``exedra_llr.gds``                   layout, with the 24 SRAM macros as empty cells
+   ``exedra_llr.v``                     final netlist, without tap and filler cells
+   ``exedra_llr_SS.spef``               extracted parasitics, slow corner
+   ``exedra_llr_FF.spef``               extracted parasitics, fast corner
+   ``exedra_llr.lef``                   abstract with outline, pins and obstructions
+   ``exedra_llr_<mode>_<corner>.lib``   timing model of func, shift or capture at SS
+                                        or FF, six in all
+   ``exedra_llr_<mode>.sdc``            constraints of each mode as sign-off reads
+                                        them, with every port budget resolved to its
+                                        reference register
+   ``manifest.txt``                     sizes, SHA-256, commit and sign-off run
+   ==================================== ===============================================
+
+The kit has one set of extraction rules, so the two SPEF files are the same
+in run s1. The LEF, Liberty and SDC views are generated, and each names its
+generator in its first lines. They are committed in ``handoff/`` by ``make
+handoff-update``, and sign-off compares the committed copies with the ones
+just built.
+
+1.2 Timing models
+-----------------
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session that
+holds one corner only, with that corner's parasitics. With both corners in
+one session the fast model would get the slow clock-to-output. The mode SDC
+is read with its port driving cell replaced by an input transition of 30 ps
+at SS and 15 ps at FF, which is what that driver gives at the block's clock
+pins in run s1. A driving cell would be counted into every arc of its port,
+and the top would then count its own driver a second time.
+
+The parasitics are read a second time after the SDC. Once the SDC has
+asked for an arrival, OpenSTA keeps each net's reduced model, and the output
+loads that the SDC sets after that are lost until the parasitics are read
+again.
+
+The models carry no timing derate. ``write_timing_model`` drops the SDC's
+5% early and late derates, so every arc holds the block's nominal delays,
+and each clock-to-output arc holds the late path only. The figures of
+section 3.2, used as section 3.3 describes, restore the derates of the
+block's own clock tree at the top.
+
+1.3 Check of the abstract
+-------------------------
+
+``make check-abstract`` reads the LEF beside the kit's technology LEF in
+OpenROAD and checks the outline, the pin edges and layers, the supply pins
+and the obstructions. It then times a small top in OpenSTA, in which the
+block is a cell of each timing model, with the port budgets of section 3.1
+and the figures of section 3.2. The port slacks at the top are compared with
+those of the flat layout, timed in OpenROAD on the final database with the
+same SDC and parasitics, one mode and corner a session as sign-off does.
+Only paths that start and end on the port's own clock are compared. The
+check first runs on damaged copies of the views (one setup arc moved by
+20 ps, one pin moved to another edge), and must fail there.
+
+A port's slack at the top may differ from the flat one by 8 ps plus 0.25% of
+its clock period. This covers 5% of the port's own data path and 5% of the
+distance from its register to the mean clock arrival, which sign-off bounds
+at 5% of the period. The results of run s1 are listed below (top minus
+flat, in ps).
+
+.. table:: Port slack at the top against flat timing, run s1
+
+   ======= ====== ============== ============= =============
+   Mode    Corner Clock          Setup         Hold
+   ======= ====== ============== ============= =============
+   func    SS     core_clk       +0.3 to +6.5  +2.4 to +7.1
+   func    SS     link_clk       0.0 to +6.7   +1.6 to +6.2
+   func    SS     cfg_clk        -1.3 to +0.6  +5.2 to +9.3
+   func    FF     core_clk       +0.2 to +2.1  +0.4 to +3.2
+   func    FF     link_clk       0.0 to +2.7   -0.2 to +3.4
+   func    FF     cfg_clk        -0.4 to +1.1  +2.5 to +4.8
+   shift   SS     scan_clk       -5.0 to +5.6  -4.3 to +15.8
+   shift   FF     scan_clk       -4.1 to +4.7  -6.3 to +14.1
+   capture SS     scan_clk       -1.8 to +1.8  +3.7 to +7.8
+   capture FF     scan_clk       -2.2 to +3.0  +0.4 to +6.5
+   ======= ====== ============== ============= =============
+
+Capture gives the same figures as func for core_clk and link_clk. The top
+is mostly optimistic at hold, by up to 7.1 ps on the fast clocks and up to
+15.8 ps at ``scan_out[4]`` in shift, whose register lies 114 ps after the
+mean clock arrival (run s1). The top should keep that much hold margin at
+the block's ports. The check covers setup and hold of the port paths only. It
+does not cover clock gating checks, pulse widths, slews and capacitances at
+the pins, or paths that cross from one clock to another (section 3.4).
+
+2 Outline, pins and keep-outs
+=============================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 182.304 by 252.720 um with its origin at the
+lower left corner. The core is 177.984 by 248.400 um and lies 2.16 um inside
+the outline on every side. The LEF names no symmetry, so the top places the
+block unrotated and unmirrored.
+
+2.2 Signal pins
+---------------
+
+Every signal pin is a 0.024 by 0.084 um rectangle on the outline, with its
+long side across the edge, on M4 on the west and east edges and on M5 on the
+south edge. The north edge has no pin.
+The pins of each port are listed below, with the span of their centres along
+the edge, measured from the south end of the west and east edges and from
+the west end of the south edge. The pins of a bus are not in bit order:
+each pin faces its own port register.
+
+.. Generated by scripts/check_abstract.py from run s1.
+
+.. table:: Signal pins, run s1
+
+   ===== ===== ======================== ==== ========= =======
+   Edge  Layer Port                     Pins From (um) To (um)
+   ===== ===== ======================== ==== ========= =======
+   West  M4    ``pcs_rx_data``          512  29.868    229.164
+   West  M4    ``pcs_rx_sublink``       2    211.500   212.364
+   West  M4    ``pcs_rx_valid``         1    195.660   195.660
+   West  M4    ``pcs_tx_data``          512  11.052    222.828
+   West  M4    ``pcs_tx_sublink``       2    212.844   226.956
+   West  M4    ``pcs_tx_valid``         1    223.500   223.500
+   East  M4    ``sw_rx_credit_sublink`` 2    89.772    90.156
+   East  M4    ``sw_rx_credit_valid``   1    55.308    55.308
+   East  M4    ``sw_rx_credit_vc``      4    122.316   123.756
+   East  M4    ``sw_rx_data``           512  5.676     183.468
+   East  M4    ``sw_rx_sublink``        2    120.588   125.484
+   East  M4    ``sw_rx_valid``          1    116.364   116.364
+   East  M4    ``sw_rx_vc``             4    116.652   117.324
+   East  M4    ``sw_tx_credit_sublink`` 2    133.260   134.412
+   East  M4    ``sw_tx_credit_valid``   1    135.180   135.180
+   East  M4    ``sw_tx_credit_vc``      4    132.396   137.100
+   East  M4    ``sw_tx_data``           512  0.780     210.252
+   East  M4    ``sw_tx_place_sublink``  2    131.628   133.548
+   East  M4    ``sw_tx_place_valid``    1    132.684   132.684
+   East  M4    ``sw_tx_ready``          4    122.700   125.292
+   East  M4    ``sw_tx_sublink``        2    132.876   134.892
+   East  M4    ``sw_tx_valid``          1    119.244   119.244
+   East  M4    ``sw_tx_vc``             4    107.820   109.740
+   South M5    ``cfg_clk``              1    77.964    77.964
+   South M5    ``cfg_rst_n``            1    90.732    90.732
+   South M5    ``core_clk``             1    91.164    91.164
+   South M5    ``core_rst_n``           1    88.716    88.716
+   South M5    ``link_clk``             1    7.596     7.596
+   South M5    ``link_rst_n``           1    61.644    61.644
+   South M5    ``occ_core_en``          1    85.644    85.644
+   South M5    ``occ_link_en``          1    13.356    13.356
+   South M5    ``reg_ack``              1    91.212    91.212
+   South M5    ``reg_addr``             16   78.732    112.428
+   South M5    ``reg_err``              1    92.844    92.844
+   South M5    ``reg_rdata``            32   79.212    89.676
+   South M5    ``reg_req``              1    90.156    90.156
+   South M5    ``reg_wdata``            32   0.780     120.012
+   South M5    ``reg_we``               1    94.956    94.956
+   South M5    ``scan_clk``             1    19.980    19.980
+   South M5    ``scan_en``              1    5.868     5.868
+   South M5    ``scan_in``              16   9.900     171.084
+   South M5    ``scan_out``             16   9.996     171.180
+   South M5    ``test_mode``            1    20.076    20.076
+   ===== ===== ======================== ==== ========= =======
+
+2.3 Supply pins
+---------------
+
+VDD and VSS are the block's M9 straps. Each net has nine vertical straps,
+1.6 um wide at a pitch of 21.6 um, from y = 2.151 to 250.569 um. The straps
+are listed below by the x coordinate of their left edge.
+
+.. table:: Supply pins, run s1
+
+   ===== ===== ================================================================
+   Net   Layer Straps, left edge x (um)
+   ===== ===== ================================================================
+   VSS   M9    3.52, 25.12, 46.72, 68.32, 89.92, 111.52, 133.12, 154.72, 176.32
+   VDD   M9    5.52, 27.12, 48.72, 70.32, 91.92, 113.52, 135.12, 156.72, 178.32
+   ===== ===== ================================================================
+
+In run s1 the block's grid has rails on M1 and M2 and straps on M5 to M9,
+and it needs no connection below M9. The top must feed every strap of both
+nets, because the static drop of section 7 assumes a source along each of
+them.
+
+2.4 Keep-outs and routing blockages
+-----------------------------------
+
+The LEF obstructs M1 to M8 over the whole outline, so the top neither
+places nor routes inside it on those layers. On M9 the only shapes are the
+supply straps, and the top may route between them at the kit's M9 spacing.
+Signal pins are reached from outside the outline on their own layer, M4 on
+the west and east edges and M5 on the south edge. The west edge carries
+1,030 pins, the east edge 1,059 and the south edge 127. The block keeps its
+own cells 2.16 um inside the outline.
+
+3 Timing at the ports
+=====================
+
+3.1 Port budgets
+----------------
+
+The port budgets count from the mean clock arrival at the port registers
+(interface, section 2). In the block's SDC each budget is set against one
+reference register, the one nearest the mean at that corner. The budgets of
+each mode are listed below. Every minimum input and output delay is 0 ps.
+
+.. table:: Port budgets (maximum delay, ps)
+
+   ================================== ==================== ==================== ===============
+   Ports                              func                 capture              shift
+   ================================== ==================== ==================== ===============
+   ``pcs_*``                          link_clk, 650        link_clk, 650        scan_clk, 5,000
+   ``sw_*``                           core_clk, 400        core_clk, 400        scan_clk, 5,000
+   ``reg_*``                          cfg_clk, 5,000       scan_clk, 5,000      scan_clk, 5,000
+   ``scan_in``, ``scan_out``          no clock, 5,000      scan_clk, 5,000      scan_clk, 5,000
+   ``*_rst_n``                        no clock, one cycle  no clock, one cycle  scan_clk, 5,000
+                                      of the domain        of the domain
+   ``occ_core_en``, ``occ_link_en``   held at 0            held at 1            scan_clk, 5,000
+   ``test_mode``                      held at 0            held at 1            held at 1
+   ``scan_en``                        held at 0            held at 0            held at 1
+   ``core_clk``, ``link_clk``         clock                clock                held at 0
+   ``cfg_clk``                        clock                held at 0            held at 0
+   ``scan_clk``                       held at 0            clock                clock
+   ================================== ==================== ==================== ===============
+
+Inputs are driven by a BUFx4_ASAP7_75t_R and outputs see 4 fF in every
+mode. Clock uncertainty is 26.7 ps for setup on core_clk, 30 ps on
+link_clk, 300 ps on cfg_clk and scan_clk, and 8 ps for hold on every clock.
+
+3.2 Clock insertion
+-------------------
+
+The top balances its clock tree to the arrival at the block's reference
+registers. The table below gives that arrival from the block's clock pin,
+late and early, with the block's derates, and the four figures that the top
+adds to the budgets (section 3.3). The columns "In setup" and "In hold" hold
+the input budgets' arrival, and "Out setup" and "Out hold" the output
+budgets'.
+
+.. Generated by scripts/check_abstract.py from run s1.
+
+.. table:: Clock arrival for the port budgets, run s1 (ps)
+
+   ======= ====== ======== ===== ===== ======== ======= ========= ========
+   Mode    Corner Clock    Late  Early In setup In hold Out setup Out hold
+   ======= ====== ======== ===== ===== ======== ======= ========= ========
+   func    SS     cfg_clk  274.1 239.4 287.4    225.7   274.1     248.1
+   func    SS     core_clk 358.6 309.1 375.4    291.3   358.6     326.9
+   func    SS     link_clk 272.5 232.4 285.1    218.9   272.5     249.0
+   func    FF     cfg_clk  162.2 142.6 170.0    134.5   162.2     146.8
+   func    FF     core_clk 252.5 219.2 264.3    206.8   252.5     229.5
+   func    FF     link_clk 187.8 161.4 196.5    152.2   187.8     171.0
+   shift   SS     scan_clk 351.0 304.5 368.7    286.0   351.0     319.7
+   shift   FF     scan_clk 246.7 214.3 258.6    201.9   246.7     224.1
+   capture SS     core_clk 358.6 309.1 375.4    291.3   358.6     326.9
+   capture SS     link_clk 272.5 232.4 285.1    218.9   272.5     249.0
+   capture SS     scan_clk 293.8 256.3 308.9    240.5   293.8     268.0
+   capture FF     core_clk 252.5 219.2 264.3    206.8   252.5     229.5
+   capture FF     link_clk 187.8 161.4 196.5    152.2   187.8     171.0
+   capture FF     scan_clk 177.3 155.7 186.2    146.6   177.3     161.4
+   ======= ====== ======== ===== ===== ======== ======= ========= ========
+
+Note that the models' own clock tree figures are no guide for balancing.
+Their minimum for core_clk and link_clk is under 1 ps, because the OCC
+controllers' flops are clocked straight from those pins.
+
+3.3 Timing the top with the models
+----------------------------------
+
+The top is timed with propagated clocks. With ideal clocks, OpenSTA takes
+the model's clock tree figures off the block's checks, and the hold checks
+at the block's inputs move by hundreds of picoseconds. The top applies the
+block's derates, 0.95 early and 1.05 late, to the model's arcs as to any
+cell's. Each port delay at the top is then set as listed below, where T is
+the top's own clock arrival at the block's clock pin (late for a maximum
+delay, early for a minimum delay).
+
+.. table:: Port delays at the top
+
+   =============== =================================
+   Delay           Value
+   =============== =================================
+   input maximum   budget + T + "In setup"
+   input minimum   budget + T + "In hold"
+   output maximum  budget - T - "Out setup"
+   output minimum  budget - T - "Out hold"
+   =============== =================================
+
+"In setup" and "In hold" are the late and early arrival widened by the
+derate of the block's capture clock, which the model leaves out. "Out hold"
+adds the spread between the late and the early launch clock, because the
+model's one clock-to-output arc holds the late path. The capacitance of a
+model's output pin stands for the block's own wire. OpenSTA adds it to the
+top's load before it reads the arc's table, which is indexed by the whole
+load.
+
+3.4 Ports without a budget
+--------------------------
+
+The reset pins are asynchronous (interface, section 1.5) and are bounded to
+one cycle of their domain. ``test_mode``, ``scan_en``, ``occ_core_en`` and
+``occ_link_en`` are held by case analysis in func and capture. In func the scan ports are
+bounded to 5 ns with no clock, as a tester budget. A port may also reach
+registers of another clock, such as ``scan_in`` into the core_clk domain in
+capture. Those paths are crossings, which the models time like any other
+arc. The top must give them the block's exceptions, which
+``exedra_llr_<mode>.sdc`` lists, or they are timed as synchronous paths.
+
+4 Resets
+========
+
+Each reset pin is active low and asynchronous, and must be held low for at
+least four cycles of its clock. The block releases each domain 32 cycles
+after its pin rises. Resets of two domains may end together in any order.
+
+The switch must have freed every receive buffer that it holds for the block
+before ``core_rst_n`` is released, by one ``sw_rx_credit_valid`` pulse for
+each (specification, section 3.1). The block counts the flits that the
+switch has not yet freed, and only a core_clk reset clears that count, so
+every buffer must be free when the count starts again from zero. The top
+therefore drains or resets the switch's receive side for this port first,
+and releases ``core_rst_n`` after it.
+
+After test, the top lowers ``test_mode`` with ``scan_en`` low and then pulses
+every reset pin (capture procedure, section 3).
+
+5 Scan and on-chip clock control
+================================
+
+The block holds 16 scan chains of 759 or 760 flops, 12,158 flops in all
+(run r2). Every flop is on a chain except the ten flops of the two OCC
+controllers and the first stage of each of the three reset synchronizers.
+Two chains pass a lockup latch where they cross from one clock domain into
+another. The scan flops have an inverting output only, so a chain of 759
+flops delivers its bits inverted.
+
+The hook-up is listed below. In functional operation the top ties the test
+inputs to the values of the func column, which the func SDC assumes.
+
+.. table:: Scan and OCC hook-up
+
+   ================ ============= ========== ================================================
+   Port             func          test       Use in test
+   ================ ============= ========== ================================================
+   ``test_mode``    0             1          static through the whole test
+   ``scan_en``      0             pattern    1 to shift; its fall starts a fast capture
+   ``occ_core_en``  0             pattern    1 for a pattern that captures core_clk
+   ``occ_link_en``  0             pattern    1 for a pattern that captures link_clk
+   ``scan_clk``     0             tester     shift clock, up to 100 MHz; cfg clock in test
+   ``scan_in``      any           tester     chain inputs, sampled on the rising edge
+   ``scan_out``     unused        tester     chain outputs
+   ``core_clk``     switch clock  free       must run at speed, the OCC takes its pulses
+   ``link_clk``     PCS clock     free       must run at speed, the OCC takes its pulses
+   ``cfg_clk``      management    any        replaced by ``scan_clk`` while ``test_mode`` is 1
+   ================ ============= ========== ================================================
+
+The capture procedure gives the pattern sequence. A pattern sets one OCC
+enable only. The top must not gate core_clk or link_clk in test. No mode
+times ``scan_en``, which reaches every scan flop and both OCCs, because the
+tester changes it only while ``scan_clk`` is stopped.
+
+6 Unused switch flit bytes
+==========================
+
+Bytes 54 to 63 of the switch flit belong to the link layer (specification,
+section 2.2). ``sw_tx_data[511:432]`` is not read, ``sw_rx_data[511:432]`` is
+driven low by tie cells, and ``reg_wdata[31:16]`` is not read either, since
+no register is wider than 16 bits. These pins have no arc in the timing
+models. The top may leave the inputs undriven or tie them, and may leave
+the outputs open.
+
+7 Power and IR drop
+===================
+
+The workload draws 258.2 mW in func at the typical corner (run s1). The
+parts are listed below.
+
+.. table:: Power on the workload, run s1
+
+   ========================= ========
+   Part                      mW
+   ========================= ========
+   SRAM macros               204.5
+   Sequential cells          21.1
+   Combinational cells       19.4
+   Clock tree                13.2
+   Total                     258.2
+   ========================= ========
+
+The SRAM figure is an estimate. The macros' Liberty views give 132.5 mW of
+it. The rest is the power that the sign-off limits assume for each macro,
+8 mW for each of the four fakeram7_256x256 macros and 2 mW for each of the
+twenty fakeregfile_64x64 macros, 72 mW in all. Leakage is 3.2 mW of the
+total.
+
+With an ideal supply at each of the nine M9 straps of a net, the static
+drop is 3.94% on VDD (27.6 mV) and 3.65% on VSS (25.5 mV), at tx FIFO macro 1
+near (39.7, 44.1) um (run s1). Both exceed the 3% limit, and the miss stands
+in the pending list. The top's own drop to the straps comes on top of these
+figures.

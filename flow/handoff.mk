@@ -1,0 +1,145 @@
+# ============================================================================
+# handoff.mk : views for chip integration and the abstract check
+# ============================================================================
+
+# Included after flow.mk, whose FLOW_DIR, ORFS and TIMING_VIEWS it uses.
+HANDOFF_DIR       = $(BUILD)/handoff
+HANDOFF_ODB      ?= $(FLOW_DIR)/6_final.odb
+HANDOFF_NETLIST  ?= $(FLOW_DIR)/6_final.v
+HANDOFF_GDS      ?= $(FLOW_DIR)/6_final.gds
+HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+HANDOFF_RUN      ?=
+HANDOFF_MODES     = func shift capture
+HANDOFF_CORNERS   = SS FF
+
+handoff_role = $(if $(filter SS,$(1)),slow,fast)
+
+# Input slew of the timing models at each corner: what the mode SDCs' port
+# driver, BUFx4_ASAP7_75t_R, gives at the clock pins in run s1.
+HANDOFF_SLEW_SS = 30
+HANDOFF_SLEW_FF = 15
+
+# Each session is an ORFS run for the platform's settings and the corner
+# library lists, with its log in the hand-off folder.
+HANDOFF_ORFS = $(ORFS) LOG_DIR=$(abspath $(HANDOFF_DIR))/logs
+
+HANDOFF_LEF    = $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_VIEWS  = $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+
+.PHONY: handoff handoff-views handoff-update check-abstract check-abstract-case
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+handoff-views: $(HANDOFF_VIEWS)
+
+# The LEF, Liberty and SDC views are committed in handoff/, and sign-off
+# compares them with the ones just built.
+handoff-update: $(HANDOFF_VIEWS)
+	@mkdir -p handoff
+	cp $(HANDOFF_VIEWS) handoff/
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_SPEF_DIR)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Abstract and timing views
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_LEF): $(HANDOFF_ODB) flow/scripts/handoff_lef.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_VIEW=$(abspath $@) \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef run
+
+# A model is written in a session of its own corner, from the mode SDC
+# without its port drivers.
+define handoff_model
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$(2).spef flow/sdc/$(1).sdc \
+    flow/scripts/handoff_timing.tcl $(TIMING_VIEWS)
+	@mkdir -p $$(@D)
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_DIR)/$(2).spef) \
+	HANDOFF_SDC=$(CURDIR)/flow/sdc/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_role,$(2)) \
+	HANDOFF_KIT_CORNER=$(2) HANDOFF_SLEW=$(HANDOFF_SLEW_$(2)) HANDOFF_WORK=$(abspath $(HANDOFF_DIR))/work HANDOFF_VIEW=$$(abspath $$@) \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$(1)_$(2) run
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/SS.spef flow/sdc/%.sdc \
+    flow/scripts/handoff_sdc.tcl $(TIMING_VIEWS)
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_DIR)/SS.spef) \
+	HANDOFF_SDC=$(CURDIR)/flow/sdc/$*.sdc HANDOFF_MODE=$* HANDOFF_VIEW=$(abspath $@) \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* run
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+# The manifest names the sign-off run whose layout and parasitics went in,
+# which make cannot know: HANDOFF_RUN=s1 and so on.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) FLOW_FORCE
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff needs HANDOFF_RUN=<sign-off run name>"; exit 1; }
+	{ \
+	  echo "design          $(DESIGN)"; \
+	  echo "sign-off run    $(HANDOFF_RUN)"; \
+	  echo "commit          $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', working tree differs')"; \
+	  echo; \
+	  cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_VIEWS) $(HANDOFF_COPIES)); do \
+	    printf "%12d  %s  %s\n" $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file; \
+	  done; \
+	} > $@.new
+	mv $@.new $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Abstract check
+# ----------------------------------------------------------------------------
+
+# Flat port slacks of each mode and corner, in sessions like sign-off's.
+define handoff_flat
+$(HANDOFF_DIR)/check/$(1)_$(2).ports: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$(2).spef flow/sdc/$(1).sdc \
+    scripts/check_abstract_flat.tcl scripts/check_abstract_slacks.tcl $(TIMING_VIEWS)
+	@mkdir -p $$(@D)
+	ABSTRACT_ODB=$(abspath $(HANDOFF_ODB)) ABSTRACT_SPEF=$(abspath $(HANDOFF_SPEF_DIR)/$(2).spef) \
+	ABSTRACT_SDC=$(CURDIR)/flow/sdc/$(1).sdc ABSTRACT_CORNER=$(call handoff_role,$(2)) \
+	ABSTRACT_OUT=$(abspath $(HANDOFF_DIR))/check/$(1)_$(2) \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_abstract_flat.tcl RUN_LOG_NAME_STEM=flat_$(1)_$(2) run
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_flat,$(mode),$(corner)))))
+
+HANDOFF_FLAT = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check/$(mode)_$(corner).ports))
+
+CHECK_ABSTRACT = openroad -python -exit scripts/check_abstract.py \
+	--views $(HANDOFF_DIR) --flat $(HANDOFF_DIR)/check --design $(DESIGN) \
+	--modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
+	--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	--driver-lib SS=$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	--driver-lib FF=$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# The damaged views must fail on the shifted arc and on the moved pin, or
+# the check itself is broken.
+check-abstract-case: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
+	if $(CHECK_ABSTRACT) --out $(HANDOFF_DIR)/check/case --damage tests/cases/abstract_damage.txt \
+	    > $(HANDOFF_DIR)/check/case.txt 2>&1; then \
+	  echo "check_abstract passed tests/cases/abstract_damage.txt"; exit 1; \
+	fi
+	grep -q "^FAIL  func SS setup *sw_tx_data\[17\] " $(HANDOFF_DIR)/check/case.txt
+	grep -q "^FAIL  lef pin edge *pcs_rx_valid " $(HANDOFF_DIR)/check/case.txt
+
+check-abstract: check-abstract-case
+	set -o pipefail; $(CHECK_ABSTRACT) --out $(HANDOFF_DIR)/check/views 2>&1 | tee $(HANDOFF_DIR)/check/views.txt
