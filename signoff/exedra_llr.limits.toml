@@ -93,3 +93,13 @@ min    = 999
 [[goal]]
 figure = "bench_ack_turnaround_ns"
 max    = 24
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline that 54% starting utilization gives for the frozen RTL: die
+# 46,072 um2 (core 177.984 x 248.400 um). It stays fixed from RTL freeze on.
+[[goal]]
+figure = "die_area_um2"
+max    = 46100
