@@ -28,9 +28,13 @@ retransmission arrives. Acknowledgements and credit returns ride in the
 headers of outgoing flits.
 
 The block is one flat hardened level, ``exedra_llr``, in ASAP7. It holds about
-50,000 standard cells and 24 SRAM macros. The RTL is SystemVerilog. The main
-size parameter is ``SWITCH_STAGES``, the number of retiming stages on each
-direction of the switch side (2 to 4).
+56,000 logic cells in synthesis (about 63,000 placed standard cells) and 24
+SRAM macros. The RTL is SystemVerilog. The main size parameter is
+``SWITCH_STAGES``, the number of retiming stages on each direction of the
+switch side (2 to 4). The first estimate of the mission was 50,000 cells;
+trial placements measured 64,170 placed cells at three stages and 62,714 at
+two, so ``SWITCH_STAGES`` is 2, its minimum, and the planned size is the
+measured one.
 
 The RTL was first frozen at commit a7e7e75 and is frozen again at the commit
 that adds the replay read register (section 3.5). That register was added
@@ -755,10 +759,13 @@ about 8,100 um2 of standard cells at 54% utilization the core is about
 44,400 um2, or 178 um by 249 um at a height of 1.4 times the width. A column
 of eight 28 um tall register-file macros takes 224 um of that height.
 
-As built with two switch stages, synthesis gives about 58,700 cells and
-placement about 62,700 standard cells, with a core of 178.0 um by 248.4 um
-at 54.4% utilization. The cells exceed the planned count because of the two
-CRC-32 trees (about 9,000 XOR cells) and the inverting scan flops.
+The outline is fixed from RTL freeze on at a core of 177.984 um by
+248.400 um (die 182.304 um by 252.720 um, 46,072 um2), and the flow sets it
+explicitly. As frozen, with two switch stages and the replay read
+register, synthesis gives 59,764 cells (23,951 um2 with the macros), which
+fills 54.2% of that core. The cells exceed the first estimate of 50,000
+because of the two CRC-32 trees (about 9,000 XOR cells), the inverting scan
+flops and the 876 replay read register bits.
 
 10.2 Port budgets
 -----------------
