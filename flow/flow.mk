@@ -167,7 +167,8 @@ $(FLOW_DIR)/check_floorplan.ok: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/3_7_de
 	if $(CHECK_FLOORPLAN) --settings flow/config.mk tests/cases/floorplan_settings_bad.mk > $(FLOW_DIR)/reports/check_floorplan_case.txt 2>&1; then \
 	  echo "check_floorplan passed tests/cases/floorplan_settings_bad.mk"; exit 1; \
 	fi
-	grep -q "FAIL  settings aspect" $(FLOW_DIR)/reports/check_floorplan_case.txt
+	grep -q "FAIL  settings outline" $(FLOW_DIR)/reports/check_floorplan_case.txt
+	grep -q "FAIL  settings replay gap" $(FLOW_DIR)/reports/check_floorplan_case.txt
 	grep -q "FAIL  settings pin sides" $(FLOW_DIR)/reports/check_floorplan_case.txt
 	grep -q "FAIL  vt mix" $(FLOW_DIR)/reports/check_floorplan_case.txt
 	touch $@
@@ -202,7 +203,7 @@ cts:    $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/check_clocks.ok
 groute: $(FLOW_DIR)/5_1_global_route.odb
 
 $(foreach step,cts cts_repair global_route,\
-  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl flow/scripts/clock_slack.tcl $(FLOW_COMMON))))
+  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl flow/scripts/clock_slack.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl $(FLOW_COMMON))))
 $(eval $(call stamp,check_clocks,scripts/check_clocks.tcl tests/cases/clock_limits_tight.txt flow/sdc/func.sdc flow/sdc/capture.sdc $(FLOW_COMMON)))
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/cts.sha
@@ -244,7 +245,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 final: $(FLOW_DIR)/6_final.odb
 gds:   $(FLOW_DIR)/6_final.gds
 
-$(foreach step,detail_route fill final,\
+$(foreach step,detail_route eco fill final,\
   $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_COMMON))))
 
 # Route settings live here, not in config.mk, whose hash every stage follows.
@@ -253,10 +254,15 @@ export ROUTE_END_ITERATION ?= 64
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.sha
 	$(call stage,detail_route)
 
-$(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/fill.sha
+# The last violations are repaired on the routed database, with extracted
+# parasitics, and only the nets that the repair touched are routed again.
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
+	$(call stage,eco)
+
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/fill.sha
 	$(call stage,fill)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/stamps/final.sha
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_fill.odb $(FLOW_DIR)/stamps/final.sha
 	$(call stage,final)
 
 # The platform's merge streams 6_final.def with the cell GDS. The SRAMs

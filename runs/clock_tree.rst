@@ -316,3 +316,63 @@ at gated registers (``rx_out_payload``, ``flit_payload``, ``store_entry``,
 ``skid_flit``), whose leaf wires average 125 um and come out later with
 routed wires than the placement estimate on M5 gave when the gates were
 balanced.
+
+7 Leaf cells, runs c5 to c10
+============================
+
+Runs c5 to c10 are trial trees on the placement of run p6, read at the
+slow corner with the placement estimate and clock wires on M5 and M6
+(``set_wire_rc -clock -layers {M5 M6}``). Each of the ten functional
+clock gates drives 430 to 640 registers spread over most of the core
+height, so a gated tree is as wide as its domain, and one gate hung from
+the domain tree adds itself and three levels. Every trial replaces each
+gate by clones among its registers.
+
+.. table:: Clock gate trials (ps)
+
+   ==== ============================================== ============== ================= ================
+   Run  Structure                                      Ungated mean   Gated group means Result
+   ==== ============================================== ============== ================= ================
+   c5   197 clones hung by arrival on tree nets        319 to 363     390 to 432        not kept
+   c6   clones as sinks of the tree builder            386.6          337 to 395        not kept
+   c7   one clone per gate in each mixed leaf, 874     353.9 to 377.3 not reached       stopped
+   c8   clones behind placeholder registers, lifted    340.8          342 to 440        not kept
+   c9   leaf cells built by the flow, 24 registers     346.8          319 to 355        max 419
+   c10  c9 with 30 um leaves and 12-sink clusters      326.8          320 to 340        every register
+                                                                                        at most 349
+   ==== ============================================== ============== ================= ================
+
+Hung on tree nets after the tree was built (c5), the clones and their
+wires loaded the nets they joined, the domain mean rose by 44 ps and the
+choices did not settle between rounds. Given to the tree builder as
+sinks (c6), the clones went on a macro tree of their own (CTS-0011, "for
+macros has 170 sinks") that reached them 60 ps ahead of the registers.
+One clone per gate and leaf (c7) gave 874 clones, because the builder's
+leaves mix the gates' registers, and SRAM buffers hung on trunk nets
+raised the domain mean by 23 ps. Lifting clones by one level after the
+tree (c8) overloaded the leaf buffers' input nets (fanout 31 to 50).
+
+Run c10 is kept (``cts.tcl``). The flow builds the leaf level itself: a
+leaf buffer for every 24 ungated registers within 30 um (half
+perimeter), a clone of each gate for every 24 of its registers, and a
+buffer at every SRAM clock pin. A placeholder register stands at each
+leaf cell's input while the tree builder drives them (626 sinks on
+core_clk instead of 9,300), so every register is one leaf cell below the
+tree. SRAM buffers then move up one level where that brings the SRAM 40
+ps ahead of its domain's registers. The OCC gate and OR are SLVT, and
+each clock port drives one buffer at its pin.
+
+.. table:: Run c10 by leaf cell (ps, slow corner)
+
+   ============= ===== ============== =============== ===========
+   Leaf cells    Count Input arrival  Register mean   Cell delay
+   ============= ===== ============== =============== ===========
+   core buffers  229   258 to 315     325             30
+   core clones   399   235 to 315     319             28
+   SRAM buffers  44    208 to 276     281             40
+   link buffers  137   234 to 255     275             30
+   ============= ===== ============== =============== ===========
+
+The spread at the leaf inputs, 80 ps on core_clk, is the tree builder's.
+After ``cts_repair.tcl``, setup reads -42.8 ps (357 endpoints) and hold
+repair added 5,868 buffers, against 7,244 stopped at their limit in c3.

@@ -8,11 +8,19 @@ load_stage
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # SDC is read again once the tree is in the database.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M5 M6}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slew and fanout
+# ----------------------------------------------------------------------------
+
+# The gate clones share their gate's enable, which now fans out across
+# the core.
+repair_design
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -29,12 +37,10 @@ report_tns
 # Hold
 # ----------------------------------------------------------------------------
 
-# Hold keeps 10 ps back for routed parasitics. flow.sdc times scan_clk
-# from the cfg registers, 110 ps into the tree, to the core and link
-# registers, 540 ps in, so the repair can run out of buffers (RSZ-0060).
-# The stage then goes on with the buffers placed so far.
+# Hold is repaired to zero here on the placement estimate and again with
+# a margin on the routed parasitics.
 report_worst_slack -min
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(CTS_HOLD_BUFFER_PCT)} message]} {
   puts "hold repair stopped: $message"
 }
 report_worst_slack -min

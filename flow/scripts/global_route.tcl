@@ -1,69 +1,123 @@
 # ============================================================================
-# global_route.tcl : global routing and congestion report
+# global_route.tcl : global routing, clock balance and routed repair
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_slack.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 load_stage
+set_wire_rc -clock -layers {M5 M6}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Layers and clock rule
+# ----------------------------------------------------------------------------
+
+# Signals use M2 to M7 with the platform's 25% reserve. M4 keeps 20%, as
+# it carries buses across the macro columns. Clocks use M5 to M7, the
+# layers that the trees were built and balanced with, which leaves M6 the
+# only horizontal clock layer. It keeps 15%: at 20% a trial held 58
+# overflow on M6 at the replay block's edges after ten rounds.
+set_routing_layers -clock M5-M7
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M6 0.15
+
+# Trunk nets, which drive clock buffers only, get double width and
+# spacing. Leaf nets keep the default rule.
+create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![trunk_net $net] || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunks
+}
+puts "clock trunk rule on $trunks nets"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# load_stage has set the signal layers to M2 to M7 with the platform's 25%
-# reserve. M4 and M6 carry the buses across the macro columns, and with 25%
-# reserved there a trial (run r1) still held 4 overflow after 20 rounds at
-# the foot of the context column, so they keep 20%.
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M6 0.20
-
 # The router is allowed to end with overflow so that its report is
 # written. The stage then fails on more overflow than the detailed router
 # is left to clear.
-utl::teeStringBegin
-global_route \
-  -congestion_iterations 30 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -allow_congestion \
-  -verbose
-set text [utl::teeStringEnd]
+proc route_and_check {report_name args} {
+  utl::teeStringBegin
+  global_route {*}$args \
+    -congestion_report_file $::env(REPORTS_DIR)/$report_name.rpt \
+    -allow_congestion \
+    -verbose
+  set text [utl::teeStringEnd]
 
-set report [open $::env(REPORTS_DIR)/global_route.txt w]
-set keep 0
-set overflow ""
-foreach line [split $text "\n"] {
-  if {[string match "*Final congestion report*" $line]} {
-    set keep 1
+  set report [open $::env(REPORTS_DIR)/$report_name.txt w]
+  set keep 0
+  set overflow ""
+  foreach line [split $text "\n"] {
+    if {[string match "*Final congestion report*" $line]} {
+      set keep 1
+    }
+    if {$keep} {
+      puts $report $line
+    }
+    if {$keep && [regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
   }
-  if {$keep} {
-    puts $report $line
-  }
-  if {$keep && [regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-    set overflow $total
-  }
-}
-close $report
+  close $report
 
-if {$overflow eq ""} {
-  error "global_route: no total overflow in the router's final report"
+  if {$overflow eq ""} {
+    error "global_route: no total overflow in the router's final report"
+  }
+  if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW)} {
+    write_db $::env(RESULTS_DIR)/5_1_global_route_overflow.odb
+    error "global_route: $overflow overflow after $report_name, see reports/$report_name.rpt"
+  }
+  puts "global route ($report_name): $overflow overflow"
 }
-if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW)} {
-  write_db $::env(RESULTS_DIR)/5_1_global_route_overflow.odb
-  error "global_route: $overflow overflow after routing, see reports/congestion.rpt"
-}
-puts "global route: $overflow overflow"
 
-write_guides $::env(RESULTS_DIR)/route.guide
+proc reroute {report_name} {
+  global_route -start_incremental
+  detailed_placement
+  route_and_check $report_name -end_incremental
+}
+
+route_and_check congestion -congestion_iterations 30
 
 # ----------------------------------------------------------------------------
-# Routed timing
+# Clock balance on routed wires
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+# The tree was balanced on the same layers, so it is only reported here.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
-report_clock_skew -setup
+clock_balance_report routed [concat [clock_loads ICG*] [clock_loads clock_sram_*]]
 clock_slack routed
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Long signal wires break the slew limit once routed. The repairs run on
+# the routed parasitics, each followed by an incremental route.
+repair_design
+reroute congestion_repair_design
+estimate_parasitics -global_routing
+clock_slack repair_design
+
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -max_passes $::env(ROUTED_SETUP_PASSES)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent $::env(ROUTED_HOLD_BUFFER_PCT)
+reroute congestion_repair_timing
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+clock_balance_report repaired [concat [clock_loads ICG*] [clock_loads clock_sram_*]]
+clock_slack repaired
+report_design_area
+
+write_guides $::env(RESULTS_DIR)/route.guide
 save_stage
