@@ -76,15 +76,11 @@ if {![dict size $registers]} {
   error "check_clocks: no register has a propagated clock in $mode"
 }
 
-# The OCC controllers' registers sit on the clock pin itself, ahead of
-# the OCC, and are timed against their own clock gate. They are counted
+# The OCC controllers' registers hang on the clock port's buffer, ahead
+# of the OCC, and are timed against their own clock gate. They are counted
 # apart from the domain behind the OCC.
-set port_nets {}
-foreach port [all_inputs] {
-  dict set port_nets [get_full_name $port] 1
-}
 proc on_clock_port {pin} {
-  return [dict exists $::port_nets [get_full_name [get_nets -of_objects $pin]]]
+  return [string match {u_*_occ.*} [get_full_name $pin]]
 }
 
 set failures 0
