@@ -156,6 +156,7 @@ export CTS_CLUSTER_DIAMETER   = 30
 # SRAM clock pins lead the domain's mean register arrival by about this
 # much (ps), against the SRAM inputs' 50 ps hold.
 export CLOCK_SRAM_EARLY       = 40
+export CLOCK_SRAM_LIFT_REACH  = 20
 
 # Hold repair after the tree may add buffers up to this share of cells.
 export CTS_HOLD_BUFFER_PCT    = 30

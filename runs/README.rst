@@ -33,6 +33,11 @@ standard cells without taps and fill.
    r1   a7e7e75, 07d661d-  global route   n/a      n/a          n/a      n/a      4        n/a   from c3
    r2   a7e7e75, 07d661d   GDS            n/a      n/a          n/a      n/a      0        2     72,922
    s1   r2                 sign-off       -170.9   -36,650      met      -203.9   0        2     10,313 um2
+   c10  a7e7e75, trial     tree, repair   -42.8    -4,162       +124.5   -3.6     n/a      n/a   5,868 hold buffers
+   p7   665400d, 2 stages  detail place   -64.8    -785         +160.9   +20.9    n/a      n/a   63,810
+   c11  p7, 6eb6303        tree, repair   -84.3    -16,614      +130.6   -4.0     n/a      n/a   3,346 hold buffers
+   r3   c11, 6eb6303       global route   -457.2   -58,849      -85.5    -301.2   36       n/a   clocks M5 to M7
+   r4   c11, trial         global route   -480.6   -62,215      -160.8   -348.1   11       n/a   clocks M4 to M7
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -52,6 +57,24 @@ whole sign-off run on the GDS of r2, with extracted parasitics and the
 mode SDCs; its DRC column gives the router's markers. At global route, r2
 read -110.2 ps of core_clk setup (TNS -30,651 ps), +136.6 ps of link_clk
 setup and -199.4 ps of hold. ``s1/`` holds excerpts of its reports.
+
+c10 is the kept trial of the new tree on the placement of p6 (record
+``clock_tree.rst``, section 7, with the trials c5 to c9 before it). p7
+places the RTL of 665400d, which adds the replay read register, with the
+fixed outline, the new grid and the names kept through synthesis; its
+worst paths are the context update and the tx VC credit balances.
+``p7/`` holds its placement picture and the three clock trees of c11.
+c11 is the tree of commit 6eb6303 on p7, read on the placement estimate;
+its setup misses are mostly the tx VC credit balances, where the tree
+spreads launch and capture leaves by up to 91 ps. r3 routes c11 globally
+with clocks on M5 to M7 as planned, and r4 is a trial with clocks on M4
+to M7; their slack is read on the global-route parasitics before any
+repair. The mean ungated core_clk arrival was 320.0 ps in r3 and 343.6 ps
+in r4, against 327.1 ps on the placement estimate, but hold missed by
+301 to 348 ps on about 1,200 endpoints, so some leaves come out far later
+on routed wires than the estimate gave. Slew repair on those parasitics
+made no progress in 20 minutes in r4, which was stopped. Neither run has
+been detailed-routed.
 
 2 Records
 =========

@@ -376,3 +376,55 @@ each clock port drives one buffer at its pin.
 The spread at the leaf inputs, 80 ps on core_clk, is the tree builder's.
 After ``cts_repair.tcl``, setup reads -42.8 ps (357 endpoints) and hold
 repair added 5,868 buffers, against 7,244 stopped at their limit in c3.
+
+8 Global route of run c11, runs r3 and r4
+=========================================
+
+Run r3 routes c11 globally with ``global_route.tcl`` of commit 6eb6303:
+clocks on M5 to M7, the double-width rule on 38 trunk nets, 20% reserve
+on M4 and 15% on M6. After 30 rounds the router dropped the rule on one
+link_clk trunk net (GRT-0273) and ran 30 more, ending with 36 overflow in
+42 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4              807418        266955           33.06%             1 /  0 /  1
+   M5              918573        290690           31.65%             1 /  0 /  3
+   M6              856416        250370           29.23%             2 /  0 / 32
+   M7              747218        106994           14.32%             0 /  0 /  0
+
+The overflow lies on M6 at x 65 to 69 um, y 53 um, where replay pair 0's
+read data meets the rx FIFO read buses at the pair's south-west foot, and
+by the foot of the context column. Run r4 is the same with clocks on M4
+to M7 and 20% on M6: 11 overflow after 30 rounds (M4 6, M6 5).
+
+On the global-route parasitics, before any repair (flow SDC, setup at
+the slow corner and hold at the fast one), timing reads as follows.
+
+.. table:: Routed timing before repair (ps)
+
+   ==== ================= ================== ================= ===============
+   Run  core_clk setup    core_clk hold      link_clk setup    core ungated
+   ==== ================= ================== ================= ===============
+   r3   -457.2 / 864      -301.2 / 1,200     -85.5 / 1         320.0
+   r4   -480.6 / 878      -348.1 / 1,109     -160.8 / 2        343.6
+   ==== ================= ================== ================= ===============
+
+The first two figures give WNS / failing endpoints. A repeat of r3 that
+reports arrivals (``reports`` of the run kept in the build folder) gives
+link_clk 243.1 to 294.8 ps at the slow corner, close to the estimate,
+and core_clk 256.8 to 596.8 ps. The worst hold path ends at a tx FIFO
+macro, whose clock buffer had been moved up one level by the tree stage
+onto an upper net that carries eight such buffers along the column::
+
+   clkbuf_3_4_0_clock_core_drive_net/Y   12 loads  109.8 fF   15.9 ps   147.5
+   clock_sram_286/Y                        1 load    25.6 fF  374.1 ps   521.7
+   u_link.u_tx_fifo.g_macro[4].u_ram.u_macro/wclk                         525.7
+
+The placement estimate had given that net a fraction of its routed
+delay. ``clock_balance.tcl`` now lifts an SRAM buffer only where the
+buffer it passes stands within 20 um and the net above takes no more
+than two lifted buffers; this rule has not been run yet. The late tail of
+core_clk (tx FIFO store registers at about 596 ps) was not traced further
+in this pass. Slew repair on the routed parasitics made no progress in
+20 minutes in r4, which was stopped; r3 was stopped in the same step when
+the pass ended. No detailed route was started.

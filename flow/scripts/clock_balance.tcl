@@ -182,7 +182,11 @@ proc sram_buffer_location {iterm master} {
 }
 
 # An SRAM buffer moves up one level, to the input net of the buffer that
-# drives it, where that brings its pin nearer its target.
+# drives it, where that brings its pin nearer its target, but only where
+# that buffer stands within CLOCK_SRAM_LIFT_REACH um and its input net
+# takes no more than two SRAM buffers. Lifted further, eight buffers at
+# the tx FIFO column loaded one upper net with 110 fF of long wire, and
+# on the routed wires their pins came 300 ps late (run r3).
 proc lift_srams {loads gates} {
   set gated {}
   foreach load $gates {
@@ -191,6 +195,8 @@ proc lift_srams {loads gates} {
     }
   }
   set means [ungated_means $gated]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set taken  {}
   set lifted 0
   foreach load $loads {
     lassign $load inst root
@@ -203,10 +209,19 @@ proc lift_srams {loads gates} {
       continue
     }
     set upper [$driver getInst]
+    set net   [[$upper findITerm A] getNet]
+    lassign [$upper getLocation] upper_x upper_y
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($upper_x - $x) + abs($upper_y - $y)) / double($dbu)}]
+    if {$distance > $::env(CLOCK_SRAM_LIFT_REACH)
+        || ([dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2)} {
+      continue
+    }
     set gain  [expr {[rise_latency "[$upper getName]/Y" $clock] - [rise_latency "[$upper getName]/A" $clock]}]
     if {abs($now - $gain - $target) < abs($now - $target)} {
       $input disconnect
-      $input connect [[$upper findITerm A] getNet]
+      $input connect $net
+      dict incr taken [$net getName]
       incr lifted
     }
   }

@@ -9,55 +9,84 @@ sequence number, and ACKs and credit returns ride in the headers. The block
 is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 1,125 MHz and link_clk at 1 GHz.
 
-![Routed exedra_llr, M2 to M7](runs/routed.png)
+![Placement of exedra_llr, cell density and macros (run p7)](runs/p7/placement.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit a7e7e75
-(specification, section 1). The testbench, the protocol models, coverage,
-the constraints of the three modes and the flow to GDS have landed. The
-first full pass (runs p6, c3, r2 and s1 in `runs/README.rst`) took the
-frozen RTL through placement, clock tree, repair, global and detailed
-routing, fill and GDS, and ran the whole sign-off command on it in func,
-capture and shift at the slow, typical and fast corners
-(`runs/signoff.rst`, excerpts in `runs/s1/`). That run ended in SIGNOFF
-FAIL. It missed slack, the clock tree rule at the OCC controllers, slew
-and clock port buffers, IR drop, the RTL comparison (flops that lost
-their names in synthesis) and two routing markers. Its other checks
-passed, some only after their stale pending rows were removed. Every
-miss stands in `signoff/pending` with its figure, and `runs/signoff.csv`
-holds the figures that `signoff run --record` wrote. The pass was run
-stage by stage; `make signoff` has not yet been run in one go from a
-clean checkout.
+The design is **not signed off**. The RTL is frozen at commit 665400d,
+which adds the replay read register (specification, section 1). The
+first full pass (runs r2 and s1) reached GDS and ended in SIGNOFF FAIL
+on slack, the clock tree rule at the OCC controllers, slew and clock port
+buffers, IR drop, the RTL comparison and two routing markers. This pass
+fixes those causes in the scripts and the RTL (`doc/design_review.rst`,
+findings C1 to C13) and has been run through placement, clock tree,
+repair and global route (runs p7, c11, r3 and r4 in `runs/README.rst`).
+It has not yet been detailed-routed, so no sign-off run rests on it, and
+`make signoff` has not been run in one go from a clean checkout.
 
-The figures below come from commit a7e7e75 and the flow scripts of commit
-07d661d. Timing rests on the typical-only SRAM views with a 10% derate, so
-it is an estimate. The size target is missed: two switch stages are the
-minimum the requirements allow, and the design stays about 25% above the
-planned instance count (`runs/switch_stages.rst`).
+What this pass changed:
+
+- Clock tree (C1, C2, C3, C7): a buffer at each clock port, the OCC
+  controllers behind it, the leaf level built by the flow (a clone of
+  each functional clock gate per 24 of its registers, a buffer at each
+  SRAM clock pin), the tree built and balanced with M5 and M6 wires and
+  routed on M5 to M7 with a double-width trunk rule, scan chains
+  reordered by leaf.
+- Replay read register beside each pair's pins (C4), one core cycle more
+  per replay; `make test` and `make model` pass on it.
+- Repair of slew, setup and hold on the global-route parasitics (C5) and
+  an ECO stage on the routed database before fill.
+- Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
+  the register files (C8), a 2.16 um gap in each replay pair (C9), the
+  outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
+- Every register keeps its name through synthesis (C10); capture.sdc
+  times the scan ports against scan_clk (C11).
+
+Still open, with the best figure so far:
+
+- Clock insertion and skew: on the placement estimate of run c11, core_clk
+  spans 278.9 to 384.5 ps (350 ps and 80 ps allowed); link_clk (265.5 to
+  320.6 ps) and cfg_clk (256.5 to 288.7 ps) pass. The late core_clk
+  registers sit under tree-builder leaves with long wires.
+- Global route: clocks on M5 to M7 left 36 overflow after 60 rounds
+  (run r3), at the south-west foot of replay pair 0 on M6; clocks on M4
+  to M7 left 11 after 30 (run r4). On the global-route parasitics,
+  before repair, core_clk setup reads -457.2 ps and hold -301.2 ps on
+  about 1,200 endpoints (r3): the mean clock arrival matches the
+  estimate, but some leaves come out far later once routed.
+- Setup at the tree: -84.3 ps on 511 endpoints (run c11), mostly the tx
+  VC credit balances, where the tree's spread between launch and capture
+  leaves costs up to 91 ps.
+- Everything that needs a routed database and a whole sign-off run: DRC,
+  routing markers, IR drop on the final layout, the rtl comparison, the
+  electrical and clocks checks. signoff/pending lists each miss of run s1.
+
+The figures below come from the flow scripts of commit 6eb6303 (runs p7,
+c11, r3 and r4) and, where marked, from run s1 (commit 83f2f4f). Timing
+rests on the typical-only SRAM views with a 10% derate, so it is an
+estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, ir, rtl, routing open | run s1 |
-| Setup, slowest corner | met | -170.9 ps, 731 endpoints | run s1, func and capture |
-| Hold, fastest corner | met | -203.9 ps, 3,426 endpoints | run s1 |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 548.1 ps, 248.6 ps (fail); link_clk 298.7 ps, 59.4 ps; cfg_clk 305.4 ps, 37.5 ps | run s1 parasitics, `scripts/check_clocks.tcl` |
-| Port registers against their clock's mean | 5% of the period or 30 ps | met | run s1, clocks check |
-| Static IR drop | 3% per rail | VDD 3.94%, VSS 3.65% | run s1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL on the first pass; not yet run on this one | run s1 |
+| Setup, slowest corner | met | -84.3 ps, 511 endpoints, tree and repair, placement estimate | run c11 |
+| Hold, fastest corner | met | -4.0 ps after 3,346 hold buffers, placement estimate | run c11 |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 384.5 ps, 105.6 ps (fail); link_clk 320.6 ps, 55.1 ps; cfg_clk 288.7 ps, 32.2 ps | run c11, `scripts/check_clocks.tcl` |
+| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 13.9 ps, switch 33.4 ps, register 4.6 ps | run c11 |
+| Static IR drop | 3% per rail | 1.40% to 2.01% VDD, 1.52% to 1.79% VSS on the new grid with the sign-off drop script (estimate); 3.94% in run s1 | grid trials, run s1 |
 | Power on the workload | no limit | 258.2 mW (estimate, typical-only SRAM views) | run s1 |
-| DRC, LVS, antennas | clean | DRC and LVS pass; 2 router markers at the replay pairs; the kit has no antenna rules | runs r2, s1 |
-| Gate simulation, equivalence | pass | gatesim and equiv pass; rtl fails on 110 unnamed flops | run s1 |
+| DRC, LVS, antennas | clean | DRC and LVS passed in run s1; the kit has no antenna rules | run s1 |
+| Gate simulation, equivalence | pass | passed in run s1; the rtl check waits for a run on the new netlist | run s1 |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
-| Coverage | 90% of lines and branches | 99.57% of lines, 99.48% of branches | `make test` |
+| Coverage | 90% of lines and branches | 99.57% of lines, 99.47% of branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| Size | about 50,000 instances | 55,815 logic cells in synthesis, 72,922 cells in the final layout | run s1 |
-| Utilization at floorplan | 54% | 54.4% | `scripts/check_floorplan.py` |
-| Outline | height 1.4 times width | 1.396 (178.0 by 248.4 um core) | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 6.2% (4,411 of 71,177 cells) | `scripts/check_floorplan.py`, final layout of run r2 |
-| Scan | 16 chains within 5% | 759 to 760 flops a chain, every bit shifted through | `make check-scan`, final netlist of run r2 |
-| Global route | no overflow | none | run r2 |
+| Size | about 56,000 logic cells (plan) | 59,764 cells in synthesis, 63,810 placed standard cells | run p7 |
+| Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um), 54.2% utilization | run p7, `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 5.1% (3,280 of 63,810 cells, placed) | run p7, `scripts/check_floorplan.py` |
+| Scan | 16 chains within 5% | 815 to 816 flops a chain | run p7, `scripts/check_floorplan.py` |
+| Global route | no overflow | 36 (clocks on M5 to M7), 11 (clocks on M4 to M7) | runs r3, r4 |
 
 The project's own checks run as follows: `make check-reset-x` (four-state
 simulation, every control output known after reset), `make check-occ`
@@ -74,8 +103,9 @@ RTL, so the reset check simulates Yosys's elaboration of it.
 The project needs these installed tools: the sign-off command `signoff`,
 OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (with `read_slang`),
 Verilator, KLayout, Python 3, Icarus Verilog for `make check-reset-x`
-and, for `make model` only, rumur (Debian package `rumur`). Only `signoff` gives a sign-off verdict, and only SIGNOFF
-PASS is signed off.
+and, for `make model` only, rumur (Debian package `rumur`), and for the
+layout pictures Debian's python3-matplotlib. Only `signoff` gives a
+sign-off verdict, and only SIGNOFF PASS is signed off.
 
 ## Use
 
@@ -91,17 +121,20 @@ The test command is `make test`. It runs
 | `make place` | floorplan, power grid, scan, placement and timing reports |
 | `make ci-flow` | `place` plus the flow checks and `signoff run --early` |
 | `make cts` | clock tree, repair and the clock check (fails on the core_clk limits) |
-| `make groute` | global route |
-| `make route`, `make final`, `make gds` | detailed route, fill, final database and netlist, GDS |
+| `make groute` | global route and the repairs on its parasitics |
+| `make route`, `make final`, `make gds` | detailed route, ECO, fill, final database and netlist, GDS |
+| `make flow-image-place`, `-clocks`, `-congestion`, `-ir` | layout pictures (Debian's python3-matplotlib) |
+| `make handoff`, `make check-abstract` | views for the top (LEF, Liberty, SDC, GDS, netlist, SPEF, manifest) and their check |
 | `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI) |
 | `make check-reset-x`, `check-occ`, `check-scan` | the project's simulation checks; the last two take `NETLIST=` |
 
 `build/` holds every result and may be a link to a cache folder.
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
 `.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
-(19 to 37 minutes at four threads, depending on the machine's load). A
-clean clone of commit 0f8f644 passed `.ci/run` with an empty HOME in 34
-minutes.
+(19 to 41 minutes at four threads, depending on the machine's load). A
+clean clone of commit 6eb6303 passed `.ci/run` with an empty HOME in 44
+minutes (test 186 s, flow 2,441 s, beside other flow runs); the later
+commits change only the README and `runs/`.
 
 ## Layout of the repository
 
