@@ -62,7 +62,8 @@ Still open, with the best figure so far:
   electrical and clocks checks. signoff/pending lists each miss of run s1.
 
 The figures below come from the flow scripts of commit 6eb6303 (runs p7,
-c11, r3 and r4) and, where marked, from run s1 (commit 83f2f4f). Timing
+c11, r3 and r4; commit 7615791 then changes the SRAM buffer rule, not
+yet run) and, where marked, from run s1 (commit 83f2f4f). Timing
 rests on the typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
@@ -133,8 +134,10 @@ The test command is `make test`. It runs
 `.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
 (19 to 41 minutes at four threads, depending on the machine's load). A
 clean clone of commit 6eb6303 passed `.ci/run` with an empty HOME in 44
-minutes (test 186 s, flow 2,441 s, beside other flow runs); the later
-commits change only the README and `runs/`.
+minutes (test 186 s, flow 2,441 s, beside other flow runs). The later
+commits change the README, `runs/`, the clock tree stage's SRAM buffer
+rule and one clock tree setting in `flow/config.mk`, none of which the
+stages up to placement read.
 
 ## Layout of the repository
 
