@@ -100,7 +100,10 @@ sign-off run to close says so.
         ungated registers.                                           of its registers in place of a leaf buffer; the tree         against 326.8 ungated; c11: 308 to 329
                                                                      builder drives the leaf cells through placeholders.          against 327.1.
    C3   SRAM clock buffers sit by a leaf buffer and drive 28.8 fF    A buffer at each SRAM clock pin, a leaf cell of the tree,    c10: SRAM pins 281 ps mean, 46 ps ahead;
-        of wire to the pin (157 ps).                                 moved up one level to lead the registers by about 40 ps.    c11: 300 ps, 27 ps ahead.
+        of wire to the pin (157 ps).                                 moved up one level to lead the registers by about 40 ps,    c11: 300 ps, 27 ps ahead. r3 (routed
+                                                                     only past a buffer within 20 um, two to a net.              wires): tx FIFO pins 300 ps late on an
+                                                                                                                                  overloaded upper net; bound added in
+                                                                                                                                  7615791, not yet run.
    C4   Replay read data crosses the block in the SRAM read cycle    Read register beside each pair's pins, selected a cycle      make test and make model pass (RTL
         (-170.9 ps, 731 endpoints).                                  later; replay one core cycle longer (specification 3.5).    665400d); p7: worst path is no longer it.
    C5   No repair after global route; slew to 723 ps on 251 pins.    global_route.tcl repairs slew, setup and hold on the routed  r3/r4 (see runs/clock_tree.rst). Open
