@@ -89,39 +89,38 @@ sign-off run to close says so.
 
 .. table:: Closure findings
 
-   ==== ============================================================ ============================================================ ============================================
-   ID   Finding                                                      Fix                                                          Run, result
-   ==== ============================================================ ============================================================ ============================================
-   C1   The trees were built and balanced on M5 wires, while clock   Clocks route on M5 to M7 with a double-width trunk rule;     r3: clocks on M5 to M7 left 36 overflow
-        nets routed on any layer; gated branches came out 150 to     trees are built and balanced with M5 and M6 wires.           (M6, replay pair 0 foot); r4 on M4 to M7;
-        250 ps late.                                                                                                              routed balance: see runs/clock_tree.rst.
-                                                                                                                                  Open until a routed run.
-   C2   Gated trees hang from leaves, about 180 ps behind the        The flow builds the leaf level: a clone of each gate per 24  c10: gated group means 320 to 340 ps
-        ungated registers.                                           of its registers in place of a leaf buffer; the tree         against 326.8 ungated; c11: 308 to 329
-                                                                     builder drives the leaf cells through placeholders.          against 327.1.
-   C3   SRAM clock buffers sit by a leaf buffer and drive 28.8 fF    A buffer at each SRAM clock pin, a leaf cell of the tree,    c10: SRAM pins 281 ps mean, 46 ps ahead;
-        of wire to the pin (157 ps).                                 moved up one level to lead the registers by about 40 ps,    c11: 300 ps, 27 ps ahead. r3 (routed
-                                                                     only past a buffer within 20 um, two to a net.              wires): tx FIFO pins 300 ps late on an
-                                                                                                                                  overloaded upper net; bound added in
-                                                                                                                                  7615791, not yet run.
-   C4   Replay read data crosses the block in the SRAM read cycle    Read register beside each pair's pins, selected a cycle      make test and make model pass (RTL
-        (-170.9 ps, 731 endpoints).                                  later; replay one core cycle longer (specification 3.5).    665400d); p7: worst path is no longer it.
-   C5   No repair after global route; slew to 723 ps on 251 pins.    global_route.tcl repairs slew, setup and hold on the routed  r3/r4 (see runs/clock_tree.rst). Open
-                                                                     parasitics with incremental routes.                          until a routed sign-off run.
-   C6   Hold at scan inputs of gated registers, -203.9 ps on 3,426   Follows C1 and C2. Chains are reordered after the tree so    c11: 3,346 hold buffers (c3: 7,244 at
-        endpoints; hold repair stopped at its 10% limit.             that flops on one leaf follow one another; no buffer limit   their limit); scan_clk hold endpoints
-                                                                     short of 30%.                                               before repair 587 (c10: 1,172).
-   C7   No buffer on the clock ports; OCC controllers on the raw     A buffer at each clock port, OCC controllers behind it.      c11: OCC controllers at 30.0 ps behind
-        port net.                                                                                                                 the port buffers. Open until sign-off.
-   C8   Static drop 3.94% (VDD), 3.65% (VSS) at tx FIFO macro 1.     M8 at 5.4 um and M9 at 10.8 um pitch; M7 straps over the     sign-off drop script on the new grid:
-                                                                     register files at 2.7 um tied to M8.                        1.40% to 2.01% VDD, 1.52% to 1.79% VSS.
-   C9   Two M4 spacing markers where replay pair macros meet.        2.16 um gap between the macros of each pair.                 check_floorplan passes (p7). Open until a
-                                                                                                                                  routed run.
-   C10  110 flops lost their names in synthesis.                     keep on every flop, -nofsm and -nordff.                      synthesis of 1efae18: every register bit
-                                                                                                                                  has a flop of its name but 70 constant or
-                                                                                                                                  unloaded bits. Open until the rtl check.
-   C11  capture.sdc bounds the scan ports with exceptions that are   Scan ports against scan_clk in capture; resets written as    flow checks pass (p7). Open until sign-off.
-        not cross-domain.                                            asynchronous crossings.
-   C12  limits:cells and size:instances were listed as misses.       Rows removed; planned size is the measured one.              signoff/pending.
-   C13  The routed picture could not be read.                        Pictures of placement, each tree, congestion and IR drop.    runs/p7/.
-   ==== ============================================================ ============================================================ ============================================
+   ==== ========================================================== ========================================================== ==============================================
+   ID   Finding                                                    Fix                                                        Run, result
+   ==== ========================================================== ========================================================== ==============================================
+   C1   The trees were built and balanced on M5 wires, while clock Clocks route on M5 to M7 with a double-width trunk rule;   r3: clocks on M5 to M7 left 36 overflow (M6,
+        nets routed on any layer; gated branches came out 150 to   trees are built and balanced with M5 and M6 wires.         replay pair 0 foot); r4 on M4 to M7 left 11.
+        250 ps late.                                                                                                          Open until a routed run.
+   C2   Gated trees hang from leaves, about 180 ps behind the      The flow builds the leaf level: a clone of each gate per   c10: gated group means 320 to 340 ps against
+        ungated registers.                                         24 of its registers in place of a leaf buffer; the tree    326.8 ungated; c11: 308 to 329 against 327.1.
+                                                                   builder drives the leaf cells through placeholders.
+   C3   SRAM clock buffers sit by a leaf buffer and drive 28.8 fF  A buffer at each SRAM clock pin, a leaf cell of the tree,  c10: SRAM pins 281 ps mean, 46 ps ahead; c11:
+        of wire to the pin (157 ps).                               moved up one level to lead the registers by about 40 ps,   300 ps, 27 ps ahead. r3 (routed wires): tx
+                                                                   only past a buffer within 20 um and two to a net.          FIFO pins 300 ps late on an overloaded upper
+                                                                                                                              net; bound added in 7615791, not yet run.
+   C4   Replay read data crosses the block in the SRAM read cycle  Read register beside each pair's pins, selected a cycle    make test and make model pass (RTL 665400d);
+        (-170.9 ps, 731 endpoints).                                later; replay one core cycle longer (specification,        in p7 the worst path is no longer the replay
+                                                                   section 3.5).                                              read.
+   C5   No repair after global route; slew to 723 ps on 251 pins.  global_route.tcl repairs slew, setup and hold on the       r3, r4: slew repair on routed parasitics made
+                                                                   routed parasitics with incremental routes.                 no progress in 20 minutes. Open.
+   C6   Hold at scan inputs of gated registers, -203.9 ps on 3,426 Follows C1 and C2. Chains are reordered after the tree so  c11: 3,346 hold buffers (c3: 7,244 at their
+        endpoints; hold repair stopped at its 10% limit.           that flops on one leaf follow one another; hold repair may limit); scan_clk hold endpoints before repair
+                                                                   add up to 30% of cells.                                    587 (c10: 1,172).
+   C7   No buffer on the clock ports; OCC controllers on the raw   A buffer at each clock port, OCC controllers behind it.    c11: OCC controllers at 30.0 ps behind the
+        port net.                                                                                                             port buffers. Open until sign-off.
+   C8   Static drop 3.94% (VDD) and 3.65% (VSS) at tx FIFO macro   M8 at 5.4 um and M9 at 10.8 um pitch; M7 straps over the   Sign-off drop script on the new grid: 1.40% to
+        1.                                                         register files at 2.7 um tied to M8.                       2.01% (VDD), 1.52% to 1.79% (VSS).
+   C9   Two M4 spacing markers where the replay pair macros meet.  A 2.16 um gap between the macros of each pair.             check_floorplan passes (p7). Open until a
+                                                                                                                              routed run.
+   C10  110 flops lost their names in synthesis.                   keep on every flop, -nofsm and -nordff.                    Synthesis of 1efae18: every register bit has a
+                                                                                                                              flop of its name but 70 constant or unloaded
+                                                                                                                              bits. Open until the rtl check.
+   C11  capture.sdc bounds the scan ports with exceptions that are Scan ports against scan_clk in capture; resets written as  Flow checks and the early sign-off run pass
+        not cross-domain.                                          asynchronous crossings.                                    (CI of 6eb6303). Open until sign-off.
+   C12  limits:cells and size:instances were listed as misses.     Rows removed; the planned size is the measured one.        signoff/pending.
+   C13  The routed picture could not be read.                      Pictures of placement, each tree, congestion and IR drop.  runs/p7/ (placement and trees).
+   ==== ========================================================== ========================================================== ==============================================
