@@ -129,54 +129,10 @@ export SETUP_MARGIN           = 0
 export SETUP_REPAIR_PASSES    = 10
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree and routing
 # ----------------------------------------------------------------------------
 
-# Each clock port drives one buffer at its pin. The OCC gate and OR are
-# SLVT, like the tree.
-export CLOCK_PORT_BUFFER      = BUFx12_ASAP7_75t_SL
-export OCC_GATE_CELL          = ICGx2_ASAP7_75t_SL
-export OCC_OR_CELL            = OR2x6_ASAP7_75t_SL
-
-# Leaf cells drive up to 24 registers within 30 um (half perimeter). A
-# functional clock gate is cloned once per leaf of its registers.
-export CLOCK_LEAF_SIZE        = 24
-export CLOCK_LEAF_DIAMETER    = 30
-export CLOCK_LEAF_BUFFER      = BUFx12_ASAP7_75t_SL
-export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
-export CLOCK_SRAM_BUFFER      = BUFx12_ASAP7_75t_SL
-export CLOCK_PLACEHOLDER      = DFFHQNx1_ASAP7_75t_L
-
-# The tree above the leaf cells.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_ROOT_BUF           = BUFx16f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE       = 12
-export CTS_CLUSTER_DIAMETER   = 30
-
-# SRAM clock pins lead the domain's mean register arrival by about this
-# much (ps), against the SRAM inputs' 50 ps hold.
-export CLOCK_SRAM_EARLY       = 40
-export CLOCK_SRAM_LIFT_REACH  = 20
-
-# Hold repair after the tree may add buffers up to this share of cells.
-export CTS_HOLD_BUFFER_PCT    = 30
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-# Repair on the routed parasitics, with hold margin for extraction.
-export ROUTED_SETUP_MARGIN    = 0
-export ROUTED_SETUP_PASSES    = 2
-export ROUTED_HOLD_MARGIN     = 10
-export ROUTED_HOLD_BUFFER_PCT = 30
-
-# ----------------------------------------------------------------------------
-# Routed repair
-# ----------------------------------------------------------------------------
-
-# The ECO on the routed database, with extracted parasitics.
-export ECO_SETUP_MARGIN       = 0
-export ECO_SETUP_PASSES       = 2
-export ECO_HOLD_MARGIN        = 5
-export ECO_HOLD_BUFFER_PCT    = 30
+# The settings of the stages from the clock tree on live in their own
+# file, which only those stages follow, so that changing one of them does
+# not run synthesis and placement again.
+include $(PROJECT_DIR)/flow/config_tree.mk

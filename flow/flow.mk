@@ -40,6 +40,7 @@ place:     $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/reports/timing_func.txt 
 # A stamp holds the hashes of a stage's own sources and is rewritten only
 # when one of them changes, so a stage follows content, not timestamps.
 FLOW_COMMON = flow/config.mk flow/sdc/flow.sdc flow/scripts/common.tcl
+FLOW_TREE   = flow/config_tree.mk $(FLOW_COMMON)
 
 define stamp
 $(FLOW_DIR)/stamps/$(1).sha: FLOW_FORCE
@@ -203,8 +204,8 @@ cts:    $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/check_clocks.ok
 groute: $(FLOW_DIR)/5_1_global_route.odb
 
 $(foreach step,cts cts_repair global_route,\
-  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl flow/scripts/clock_slack.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl $(FLOW_COMMON))))
-$(eval $(call stamp,check_clocks,scripts/check_clocks.tcl tests/cases/clock_limits_tight.txt flow/sdc/func.sdc flow/sdc/capture.sdc $(FLOW_COMMON)))
+  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl flow/scripts/clock_slack.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl $(FLOW_TREE))))
+$(eval $(call stamp,check_clocks,scripts/check_clocks.tcl tests/cases/clock_limits_tight.txt flow/sdc/func.sdc flow/sdc/capture.sdc $(FLOW_TREE)))
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/cts.sha
 	$(call stage,cts)
@@ -246,10 +247,18 @@ final: $(FLOW_DIR)/6_final.odb
 gds:   $(FLOW_DIR)/6_final.gds
 
 $(foreach step,detail_route eco fill final,\
-  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_COMMON))))
+  $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_TREE))))
 
 # Route settings live here, not in config.mk, whose hash every stage follows.
-export ROUTE_END_ITERATION ?= 64
+# In run s1 the router cleared all but 2 markers by its fifth round and
+# spent 64 rounds, 1.9 of its 2.5 hours, on those 2. It stops after 20;
+# the sign-off routing check reports whatever is left.
+export ROUTE_END_ITERATION ?= 20
+
+# Detailed routing and the ECO's route run on ROUTE_CORES threads, the
+# count at which their results repeat.
+ROUTE_CORES ?= 8
+$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb: private FLOW_CORES = $(ROUTE_CORES)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.sha
 	$(call stage,detail_route)

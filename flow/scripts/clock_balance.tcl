@@ -261,3 +261,274 @@ proc clock_loads {pattern} {
   }
   return $loads
 }
+
+# ----------------------------------------------------------------------------
+# Regions and trunk
+# ----------------------------------------------------------------------------
+
+# Sinks {iterm x y} in count regions by k-means on their locations, started
+# from an even split. Regions are compact, so in a domain that wraps round
+# the macro block none of them spans it.
+proc region_sinks {sinks count} {
+  set size    [expr {int(ceil([llength $sinks] / double($count)))}]
+  set centers {}
+  foreach group [split_sinks $sinks $size 1e9] {
+    lappend centers [group_centroid $group]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat [llength $centers] {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set best 0
+      set best_d 1e30
+      set index 0
+      foreach center $centers {
+        lassign $center cx cy
+        set d [expr {($x - $cx) * double($x - $cx) + ($y - $cy) * double($y - $cy)}]
+        if {$d < $best_d} {
+          set best_d $d
+          set best $index
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $sink]]
+    }
+    set groups  [lsearch -all -inline -not -exact $groups {}]
+    set centers [lmap group $groups { group_centroid $group }]
+  }
+  return $groups
+}
+
+proc group_centroid {group} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $group {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# The sink of a group nearest its centroid, a spot among its registers.
+proc group_medoid {group} {
+  lassign [group_centroid $group] cx cy
+  set best ""
+  set best_d 1e30
+  foreach sink $group {
+    lassign $sink iterm x y
+    set d [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$d < $best_d} {
+      set best_d $d
+      set best [list $x $y]
+    }
+  }
+  return $best
+}
+
+# Macro outlines with their halo, in database units.
+proc macro_boxes {} {
+  set block [ord::get_db_block]
+  set halo  [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc over_macro {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points every step along a path of corners.
+proc path_points {corners step} {
+  set points {}
+  set carry 0.0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set at [expr {$step - $carry}]
+    while {$at < $length} {
+      set f [expr {$at / double($length)}]
+      lappend points [list [expr {round($ax + ($bx - $ax) * $f)}] [expr {round($ay + ($by - $ay) * $f)}]]
+      set at [expr {$at + $step}]
+    }
+    set carry [expr {$length - ($at - $step)}]
+  }
+  return $points
+}
+
+# The trunk path from the root to a region runs across at the root's
+# height, up or down a column, and across to the region, by the column
+# whose path crosses the fewest macro lengths (each weighted four times).
+proc trunk_path {root target boxes} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  lassign $root rx ry
+  lassign $target tx ty
+  set step  [expr {round(2.0 * $dbu)}]
+  set best  ""
+  set best_cost 1e30
+  for {set cx [$core xMin]} {$cx <= [$core xMax]} {incr cx [expr {round(5.0 * $dbu)}]} {
+    set corners [list $root [list $cx $ry] [list $cx $ty] $target]
+    set length  0.0
+    set covered 0
+    foreach point [path_points $corners $step] {
+      if {[over_macro {*}$point $boxes]} {
+        incr covered
+      }
+    }
+    set length [expr {abs($cx - $rx) + abs($ty - $ry) + abs($tx - $cx)}]
+    set cost [expr {$length + 4.0 * $covered * $step}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $corners
+    }
+  }
+  return $best
+}
+
+# Each region of a domain gets a buffer among its registers, fed from the
+# domain root by a chain of repeaters of its own, a repeater every
+# CLOCK_TRUNK_STEP um along the trunk path. A repeater that would stand
+# on a macro stands at the last point before it. Returns the region nets,
+# which the tree builder then takes as roots.
+proc build_regions {root_net sinks count prefix} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  set boxes  [macro_boxes]
+  set driver [net_driver $root_net]
+  lassign [[$driver getInst] getLocation] rx ry
+  set step   [expr {round($::env(CLOCK_TRUNK_STEP) * $dbu)}]
+  set nets   {}
+  set index  0
+  foreach group [region_sinks $sinks $count] {
+    set target [group_medoid $group]
+    set region [odb::dbNet_create $block ${prefix}_region_net_$index]
+    $region setSigType CLOCK
+    move_sinks $group $region
+
+    # Repeaters stand at the root, every step along the path and, within
+    # a step of the region, at the region itself.
+    set corners [trunk_path [list $rx $ry] $target $boxes]
+    set points  [list [list $rx $ry]]
+    set last    [list $rx $ry]
+    foreach point [concat [path_points $corners [expr {round(2.0 * $dbu)}]] [list $target]] {
+      if {[over_macro {*}$point $boxes]} {
+        continue
+      }
+      lassign $point x y
+      lassign [lindex $points end] px py
+      if {abs($x - $px) + abs($y - $py) >= $step && $last ne [lindex $points end]} {
+        lappend points $last
+      }
+      set last $point
+    }
+    if {$last ne [lindex $points end]} {
+      lappend points $last
+    }
+    set net $root_net
+    set hop 0
+    foreach point $points {
+      incr hop
+      if {$hop == [llength $points]} {
+        set name ${prefix}_region_$index
+        set out  $region
+      } else {
+        set name ${prefix}_trunk_${index}_$hop
+        set out  [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+      }
+      set repeater [odb::dbInst_create $block $master $name]
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $out
+      $repeater setLocation {*}$point
+      $repeater setPlacementStatus PLACED
+      set net $out
+    }
+    lassign [group_centroid $group] cx cy
+    puts [format "region %s %2d: %4d sinks at %6.1f %6.1f, %d repeaters" $prefix $index [llength $group] \
+            [expr {$cx / $dbu}] [expr {$cy / $dbu}] $hop]
+    lappend nets $region
+    incr index
+  }
+  return $nets
+}
+
+# Region buffers whose registers lead the latest region's mean get
+# CLOCK_TRUNK_BUFFER delays at their inputs, a few rounds.
+proc balance_regions {prefix clock} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set all [clock_arrival::latencies [clock_arrival::macros]]
+    set sums {}
+    dict for {pin corners} [dict get $all $clock] {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set region [region_of [[$inst findITerm CLK] getNet] $prefix]
+      if {$region ne ""} {
+        dict lappend sums $region [expr {[dict get $corners slow] * 1e12}]
+      }
+    }
+    set latest 0.0
+    dict for {region times} $sums {
+      set latest [expr {max($latest, [mean $times])}]
+    }
+    set moved 0
+    dict for {region times} $sums {
+      set lead [expr {$latest - [mean $times]}]
+      puts [format "balance %s round %d: %-24s mean %6.1f lead %5.1f" $prefix $round $region [mean $times] $lead]
+      set count [expr {int(floor(($lead - 4.0) / $::env(CLOCK_TRUNK_DELAY)))}]
+      if {$round == 3 || $count <= 0} {
+        continue
+      }
+      set inst [$block findInst $region]
+      set net  [[$inst findITerm A] getNet]
+      for {set i 0} {$i < $count} {incr i} {
+        incr added
+        set net [add_clock_buffer $net $::env(CLOCK_TRUNK_BUFFER) ${region}_delay_$added [$inst getLocation]]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts "balance $prefix: $added delay buffers"
+}
+
+# The region buffer above a register clock net, or "".
+proc region_of {net prefix} {
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ${prefix}_region_* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set net [[load_input $inst] getNet]
+  }
+  return ""
+}

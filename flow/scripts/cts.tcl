@@ -172,6 +172,22 @@ foreach label {core link} {
 # Tree
 # ----------------------------------------------------------------------------
 
+# core_clk's registers wrap round the macro block. They are split into
+# regions, each fed from the OCC driver by a repeater chain that runs
+# through the logic, and the tree builder builds one tree per region.
+if {$::env(CLOCK_CORE_REGIONS) > 0} {
+  set root  [$block findNet clock_core_drive_net]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set regions [build_regions $root $sinks $::env(CLOCK_CORE_REGIONS) clock_core]
+  set tree_roots [concat [lsearch -all -inline -not -exact $tree_roots $root] $regions]
+}
+
 # Trees start at the OCC drivers and the cfg clock mux.
 set tree_names [lmap net $tree_roots { $net getName }]
 puts "clock tree roots: $tree_names"
@@ -227,6 +243,9 @@ foreach entry $::leaf_cells {
 # adds the same time to the SRAM read paths.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {$::env(CLOCK_CORE_REGIONS) > 0} {
+  balance_regions clock_core core_clk
+}
 set gate_clones  [clock_loads ICG*]
 set sram_buffers [clock_loads clock_sram_*]
 estimate_parasitics -placement

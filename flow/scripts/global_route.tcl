@@ -100,16 +100,15 @@ clock_slack routed
 # Repair
 # ----------------------------------------------------------------------------
 
-# Long signal wires break the slew limit once routed. The repairs run on
-# the routed parasitics, each followed by an incremental route.
-repair_design
-reroute congestion_repair_design
-estimate_parasitics -global_routing
-clock_slack repair_design
-
+# Setup and hold are repaired on the routed parasitics, inside an
+# incremental route. Slew and capacitance are left to the ECO stage on the
+# extracted parasitics: repair_design on these parasitics had not passed
+# its first net group after 20 minutes (run r4).
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -max_passes $::env(ROUTED_SETUP_PASSES)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent $::env(ROUTED_HOLD_BUFFER_PCT)
-reroute congestion_repair_timing
+detailed_placement
+route_and_check congestion_repair_timing -end_incremental
 estimate_parasitics -global_routing
 
 report_worst_slack -max
