@@ -428,3 +428,55 @@ core_clk (tx FIFO store registers at about 596 ps) was not traced further
 in this pass. Slew repair on the routed parasitics made no progress in
 20 minutes in r4, which was stopped; r3 was stopped in the same step when
 the pass ended. No detailed route was started.
+
+9 Regions and repeater trunks, run c12
+======================================
+
+In run c11 the tree builder's upper core_clk levels stood at the edges of
+the replay block, where the H-tree's branch points were legalized off the
+macros, and each drove up to twelve loads over 80 to 180 um of wire
+across the block (half-perimeter of ``clknet_3_4_0``: 180 um). The
+placement estimate gave those nets a Steiner length; global route gave
+``clknet_3_4_0`` 540 um of wire on M5 and M6 and 104.5 fF, and the leaf
+buffers and SRAM buffers behind it came out 350 to 380 ps late. Two trials
+with the builder's own buffer spacing (``-distance_between_buffers`` 40 and
+70 um) raised the ungated mean to 388.9 and 374.7 ps without shortening
+the longest nets, and were not kept.
+
+``cts.tcl`` of commit 6cc62f3 builds the upper core_clk levels itself
+(``flow/config_tree.mk``, section Clock tree):
+
+- The core_clk leaf cells (leaf buffers, gate clones and SRAM buffers)
+  are split into 12 regions by k-means on their locations. Regions are
+  compact, so none spans the macro block.
+- Each region is fed from the OCC driver by a chain of BUFx16f of its
+  own, along a path across the bottom band, up a column and across to
+  the region, the column chosen so that the path crosses the fewest macro
+  lengths. A repeater stands at the root, every 90 um along the path and
+  at the region; none stands on a macro.
+- The tree builder builds one tree per region, from the last repeater.
+- Regions whose registers lead the latest region's mean get BUFx16f
+  delays at their inputs (30 in c12, 15 ps each), in up to three rounds.
+
+Run c12 is this stage and ``cts_repair.tcl`` on the placement of p7, read
+on the placement estimate at the slow corner with ``scripts/check_clocks.tcl``.
+
+.. table:: Run c12 against c11 (ps, slow corner, func)
+
+   ============ ============================ ============================
+   Clock        c11 min / max / skew         c12 min / max / skew
+   ============ ============================ ============================
+   core_clk     278.9 / 384.5 / 105.6 (fail) 303.3 / 348.3 / 45.0 (pass)
+   link_clk     265.5 / 320.6 / 55.1         259.5 / 314.0 / 54.5
+   cfg_clk      256.5 / 288.7 / 32.2         281.1 / 317.8 / 36.7
+   ============ ============================ ============================
+
+Capture mode gives the same core_clk and link_clk figures, and scan_clk
+300.0 to 340.9 ps. The port registers lie 14.6 ps (PCS), 15.5 ps (switch)
+and 4.6 ps (register) from their clock's mean, against 13.9, 33.4 and 4.6
+ps in c11. After repair, core_clk setup reads -84.9 ps on 375 endpoints
+(the tx VC credit balances, 21 logic levels from ``credit_limit_vc``
+through the placement's buffers) and hold repair added 4,565 buffers.
+The longest clock nets left are the OCC drivers' nets to the twelve
+chain heads beside them and link_clk's tree, which the builder still
+builds alone.

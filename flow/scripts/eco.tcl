@@ -14,11 +14,9 @@ set block [ord::get_db_block]
 # One set of extraction rules serves both corners, as in sign-off.
 proc extract_and_time {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco.spef
   foreach corner $::env(CORNERS) {
-    write_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
   }
 }
 

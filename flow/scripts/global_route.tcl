@@ -100,13 +100,13 @@ clock_slack routed
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup and hold are repaired on the routed parasitics, inside an
-# incremental route. Slew and capacitance are left to the ECO stage on the
-# extracted parasitics: repair_design on these parasitics had not passed
-# its first net group after 20 minutes (run r4).
+# Setup is repaired on the routed parasitics, inside an incremental route
+# (8 minutes in run r5). Slew, capacitance and hold are left to the ECO
+# stage on the extracted parasitics: on these parasitics repair_design
+# had not passed its first net group after 20 minutes (run r4), nor hold
+# repair its first buffer after 17 (run r5).
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -max_passes $::env(ROUTED_SETUP_PASSES)
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent $::env(ROUTED_HOLD_BUFFER_PCT)
 detailed_placement
 route_and_check congestion_repair_timing -end_incremental
 estimate_parasitics -global_routing
