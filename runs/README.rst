@@ -38,6 +38,8 @@ standard cells without taps and fill.
    c11  p7, 6eb6303        tree, repair   -84.3    -16,614      +130.6   -4.0     n/a      n/a   3,346 hold buffers
    r3   c11, 6eb6303       global route   -457.2   -58,849      -85.5    -301.2   36       n/a   clocks M5 to M7
    r4   c11, trial         global route   -480.6   -62,215      -160.8   -348.1   11       n/a   clocks M4 to M7
+   c12  p7, 6cc62f3        tree, repair   -84.9    -7,613       +137.0   -1.8     n/a      n/a   4,565 hold buffers
+   r5   c12, 6cc62f3       global route   -370.3   -50,009      -122.1   -16.1    0        n/a   clocks M5 to M7
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -76,6 +78,18 @@ on routed wires than the estimate gave. Slew repair on those parasitics
 made no progress in 20 minutes in r4, which was stopped. Neither run has
 been detailed-routed.
 
+c12 is the tree of commit 6cc62f3 on p7: core_clk in 12 regions, each fed
+by a repeater chain through the logic (``clock_tree.rst``, section 9).
+``c12/`` holds its core_clk tree. r5 routes c12 globally with clocks on M5
+to M7 and the trunk rule: no overflow after 60 rounds (the router dropped
+the rule on one link_clk net after 30), in 40 minutes. Its timing figures
+are read on the global-route parasitics before repair: hold now misses
+by 16.1 ps where r3 missed by 301.2 ps, and the mean ungated core_clk
+arrival is 320.2 ps against 315.3 ps on the estimate. Two setup passes on
+those parasitics took core_clk to -241.6 ps on 364 endpoints in 8
+minutes; hold repair then placed no buffer in 17 minutes and r5 was
+stopped there.
+
 2 Records
 =========
 
@@ -91,9 +105,10 @@ The records below give cause, fix and figures of the runs above.
                                   count
    ``bench.rst``                  testbench figures and mutant scores
    ``clock_tree.rst``             clock tree, repair and global route, runs c1
-                                  to c4, r1 and r2
+                                  to c12, r1 to r5
    ``signoff.rst``                detailed route and GDS of run r2, sign-off
                                   run s1
    ``p5/``                        report excerpts of run p5
    ``s1/``                        report excerpts of runs r2 and s1
+   ``p7/``, ``c12/``              placement and clock tree pictures
    ============================== =============================================

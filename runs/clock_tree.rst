@@ -480,3 +480,44 @@ through the placement's buffers) and hold repair added 4,565 buffers.
 The longest clock nets left are the OCC drivers' nets to the twelve
 chain heads beside them and link_clk's tree, which the builder still
 builds alone.
+
+10 Global route of run c12, run r5
+==================================
+
+Run r5 routes c12 globally with ``global_route.tcl`` of commit 6cc62f3
+(clocks on M5 to M7, the double-width rule on 118 trunk nets, 20% reserve
+on M4 and 15% on M6). After 30 rounds the router dropped the rule on one
+link_clk net (GRT-0273) and ran 30 more; it ended with no overflow in 40
+minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              760073        267866           35.24%             0 /  0 /  0
+   M3             1043717        453881           43.49%             0 /  0 /  0
+   M4              807418        258356           32.00%             0 /  0 /  0
+   M5              918573        285833           31.12%             0 /  0 /  0
+   M6              856416        254491           29.72%             0 /  0 /  0
+   M7              747218        113216           15.15%             0 /  0 /  0
+   Total          5133415       1633643           31.82%             0 /  0 /  0
+
+On the global-route parasitics, before repair, timing reads as follows
+(flow SDC, setup at the slow corner and hold at the fast one, WNS in ps
+and failing endpoints).
+
+.. table:: Run r5 before repair against r3
+
+   ============ ================ ================ ================ ================
+   Run          core_clk setup   core_clk hold    link_clk setup   core ungated mean
+   ============ ================ ================ ================ ================
+   r3           -457.2 / 864     -301.2 / 1,200   -85.5 / 1        320.0
+   r5           -370.3 / 836     -16.1 / 95       -122.1 / 1       320.2
+   ============ ================ ================ ================ ================
+
+The routed clock now follows the estimate, and hold misses by 16 ps where
+it missed by 301 ps. The worst setup endpoint before repair is the tx
+FIFO store register ``store_entry[55]``; its path was not read in this
+run, and no slew repair had run on these parasitics. Two setup passes took core_clk to -241.6 ps on 364 endpoints in 8
+minutes. Hold repair on the same parasitics then reported 1,661 endpoints
+(-18.2 ps, with the 10 ps margin) and had placed no buffer after 17
+minutes, so r5 was stopped and ``global_route.tcl`` now repairs setup
+only; slew, capacitance and hold go to the ECO stage on extracted
+parasitics.
