@@ -92,21 +92,24 @@ sign-off run to close says so.
    ==== ========================================================== ========================================================== ==============================================
    ID   Finding                                                    Fix                                                        Run, result
    ==== ========================================================== ========================================================== ==============================================
-   C1   The trees were built and balanced on M5 wires, while clock Clocks route on M5 to M7 with a double-width trunk rule;   r3: clocks on M5 to M7 left 36 overflow (M6,
-        nets routed on any layer; gated branches came out 150 to   trees are built and balanced with M5 and M6 wires.         replay pair 0 foot); r4 on M4 to M7 left 11.
-        250 ps late.                                                                                                          Open until a routed run.
-   C2   Gated trees hang from leaves, about 180 ps behind the      The flow builds the leaf level: a clone of each gate per   c10: gated group means 320 to 340 ps against
-        ungated registers.                                         24 of its registers in place of a leaf buffer; the tree    326.8 ungated; c11: 308 to 329 against 327.1.
-                                                                   builder drives the leaf cells through placeholders.
-   C3   SRAM clock buffers sit by a leaf buffer and drive 28.8 fF  A buffer at each SRAM clock pin, a leaf cell of the tree,  c10: SRAM pins 281 ps mean, 46 ps ahead; c11:
-        of wire to the pin (157 ps).                               moved up one level to lead the registers by about 40 ps,   300 ps, 27 ps ahead. r3 (routed wires): tx
-                                                                   only past a buffer within 20 um and two to a net.          FIFO pins 300 ps late on an overloaded upper
-                                                                                                                              net; bound added in 7615791, not yet run.
+   C1   The trees were built and balanced on M5 wires, while clock Clocks route on M5 to M7 with a double-width trunk rule;   r3: 36 overflow, core_clk hold -301.2 ps on
+        nets routed on any layer; gated branches came out 150 to   trees are built and balanced with M5 and M6 wires; no      global-route parasitics. r5 (region tree): no
+        250 ps late.                                               core_clk net crosses the macro block (regions, C2).        overflow on 8 threads, hold -16.1 ps, ungated
+                                                                                                                              mean 320.2 ps against 315.3 estimated.
+   C2   Gated trees hang from leaves, about 180 ps behind the      The flow builds the leaf level (a clone of each gate per   c11: gated means 308 to 329 ps, core_clk 278.9
+        ungated registers.                                         24 registers); core_clk's leaf cells are split into 12     to 384.5 ps (fail). c12: 303.3 to 348.3 ps,
+                                                                   regions, each fed by a repeater chain through the logic    skew 45.0 ps (pass, placement estimate).
+                                                                   and balanced at its input.
+   C3   SRAM clock buffers sit by a leaf buffer and drive 28.8 fF  A buffer at each SRAM clock pin, a leaf cell of the tree,  c11: SRAM pins 300 ps, 27 ps ahead. r3: tx
+        of wire to the pin (157 ps).                               moved up one level to lead the registers by about 40 ps,   FIFO pins 300 ps late on an overloaded upper
+                                                                   only past a buffer within 20 um and two to a net.          net. c12: SRAM pins 242.8 to 326.7 ps; r5: hold
+                                                                                                                              -16.1 ps.
    C4   Replay read data crosses the block in the SRAM read cycle  Read register beside each pair's pins, selected a cycle    make test and make model pass (RTL 665400d);
         (-170.9 ps, 731 endpoints).                                later; replay one core cycle longer (specification,        in p7 the worst path is no longer the replay
                                                                    section 3.5).                                              read.
-   C5   No repair after global route; slew to 723 ps on 251 pins.  global_route.tcl repairs slew, setup and hold on the       r3, r4: slew repair on routed parasitics made
-                                                                   routed parasitics with incremental routes.                 no progress in 20 minutes. Open.
+   C5   No repair after global route; slew to 723 ps on 251 pins.  Setup repair on the global-route parasitics; slew,         r5: setup -370.3 to -241.6 ps in 8 minutes;
+                                                                   setup and hold repair on extracted parasitics in the ECO   hold repair there placed no buffer in 17
+                                                                   stage, with an incremental route.                          minutes. Open until a routed run.
    C6   Hold at scan inputs of gated registers, -203.9 ps on 3,426 Follows C1 and C2. Chains are reordered after the tree so  c11: 3,346 hold buffers (c3: 7,244 at their
         endpoints; hold repair stopped at its 10% limit.           that flops on one leaf follow one another; hold repair may limit); scan_clk hold endpoints before repair
                                                                    add up to 30% of cells.                                    587 (c10: 1,172).

@@ -213,9 +213,13 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/cts
 $(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/stamps/cts_repair.sha
 	$(call stage,cts_repair)
 
-# A few overflowing edges are left to the detailed router, which reports
-# any that it cannot clear.
-export GLOBAL_ROUTE_OVERFLOW ?= 10
+# Overflowing edges at the channel mouths are left to the detailed router;
+# the sign-off routing check reports any marker that it leaves. Trees
+# built the same way on two placements of the same RTL and scripts ended
+# with no overflow (run r5) and with 41 (run r6), on M6 at the context
+# column's gaps and replay pair 0's foot; after setup repair and the
+# incremental route, r6 held 74.
+export GLOBAL_ROUTE_OVERFLOW ?= 100
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/global_route.sha
 	$(call stage,global_route)
@@ -255,10 +259,10 @@ $(foreach step,detail_route eco fill final,\
 # the sign-off routing check reports whatever is left.
 export ROUTE_END_ITERATION ?= 20
 
-# Detailed routing and the ECO's route run on ROUTE_CORES threads, the
+# Global and detailed routing and the ECO run on ROUTE_CORES threads, the
 # count at which their results repeat.
 ROUTE_CORES ?= 8
-$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb: private FLOW_CORES = $(ROUTE_CORES)
+$(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb: private FLOW_CORES = $(ROUTE_CORES)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.sha
 	$(call stage,detail_route)

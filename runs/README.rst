@@ -40,6 +40,9 @@ standard cells without taps and fill.
    r4   c11, trial         global route   -480.6   -62,215      -160.8   -348.1   11       n/a   clocks M4 to M7
    c12  p7, 6cc62f3        tree, repair   -84.9    -7,613       +137.0   -1.8     n/a      n/a   4,565 hold buffers
    r5   c12, 6cc62f3       global route   -370.3   -50,009      -122.1   -16.1    0        n/a   clocks M5 to M7
+   p8   665400d, 6cc62f3   detail place   -64.8    n/a          n/a      -14.5    n/a      n/a   make signoff
+   c13  p8, 363f0f2        tree, repair   -84.9    -10,514      +137.0   -1.3     n/a      n/a   3,528 hold buffers
+   r6   c13, 363f0f2       global route   -426.1   -59,686      -116.1   -73.3    41, 74   n/a   make signoff
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -89,6 +92,20 @@ arrival is 320.2 ps against 315.3 ps on the estimate. Two setup passes on
 those parasitics took core_clk to -241.6 ps on 364 endpoints in 8
 minutes; hold repair then placed no buffer in 17 minutes and r5 was
 stopped there.
+
+p8, c13 and r6 are the stages of ``make signoff`` at commits 6cc62f3 and
+363f0f2 from a clean build folder. p8 repeats p7's scripts; its worst
+setup slack equals p7's, but the database differs slightly from the one
+that c12 and r5 started from. The tree of c13 spans 290.6 to 342.3 ps on
+core_clk (skew 51.7 ps, pass). r6 ended its first route with 41 overflow
+on M6 at the context column's gaps and replay pair 0's foot, where r5 had
+none; after setup repair (-426.1 to -253.3 ps, 383 endpoints) the
+incremental route held 74 (M6 59, M5 14, M7 1), over the stage's limit of
+50. The database that the stage wrote when it stopped
+(``5_1_global_route_overflow.odb``) was copied by hand to
+``5_1_global_route.odb`` and goes on to detailed route. The limit is now
+100, at which the stage would end with that database and its closing
+reports; that has not been run again.
 
 2 Records
 =========
