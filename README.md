@@ -19,23 +19,27 @@ first full pass (runs r2 and s1) reached GDS and ended in SIGNOFF FAIL
 on slack, the clock tree rule at the OCC controllers, slew and clock port
 buffers, IR drop, the RTL comparison and two routing markers. This pass
 fixes those causes in the scripts and the RTL (`doc/design_review.rst`,
-findings C1 to C13) and has been run through placement, clock tree,
-repair and global route (runs p7, c11, r3 and r4 in `runs/README.rst`).
-It has not yet been detailed-routed, so no sign-off run rests on it, and
-`make signoff` has not been run in one go from a clean checkout.
+findings C1 to C13). `make signoff` from a clean build folder has run
+through placement, clock tree, repair and global route (runs p8, c13 and
+r6 in `runs/README.rst`); its detailed route, ECO, GDS and sign-off run
+are not recorded here yet, so no sign-off figure rests on this pass and
+`signoff/pending` still holds run s1's misses.
 
 What this pass changed:
 
 - Clock tree (C1, C2, C3, C7): a buffer at each clock port, the OCC
   controllers behind it, the leaf level built by the flow (a clone of
   each functional clock gate per 24 of its registers, a buffer at each
-  SRAM clock pin), the tree built and balanced with M5 and M6 wires and
-  routed on M5 to M7 with a double-width trunk rule, scan chains
-  reordered by leaf.
+  SRAM clock pin), and core_clk split into 12 regions, each fed from the
+  OCC driver by a repeater chain through the logic and built by the tree
+  builder alone, so that no clock net crosses the macro block. Trees are
+  built and balanced with M5 and M6 wires and routed on M5 to M7 with a
+  double-width trunk rule; scan chains are reordered by leaf.
 - Replay read register beside each pair's pins (C4), one core cycle more
   per replay; `make test` and `make model` pass on it.
-- Repair of slew, setup and hold on the global-route parasitics (C5) and
-  an ECO stage on the routed database before fill.
+- Setup repair on the global-route parasitics, and an ECO stage on the
+  routed database that repairs slew, setup and hold on extracted
+  parasitics and routes the changed nets again (C5).
 - Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
   the register files (C8), a 2.16 um gap in each replay pair (C9), the
   outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
@@ -44,36 +48,36 @@ What this pass changed:
 
 Still open, with the best figure so far:
 
-- Clock insertion and skew: on the placement estimate of run c11, core_clk
-  spans 278.9 to 384.5 ps (350 ps and 80 ps allowed); link_clk (265.5 to
-  320.6 ps) and cfg_clk (256.5 to 288.7 ps) pass. The late core_clk
-  registers sit under tree-builder leaves with long wires.
-- Global route: clocks on M5 to M7 left 36 overflow after 60 rounds
-  (run r3), at the south-west foot of replay pair 0 on M6; clocks on M4
-  to M7 left 11 after 30 (run r4). On the global-route parasitics,
-  before repair, core_clk setup reads -457.2 ps and hold -301.2 ps on
-  about 1,200 endpoints (r3): the mean clock arrival matches the
-  estimate, but some leaves come out far later once routed.
-- Setup at the tree: -84.3 ps on 511 endpoints (run c11), mostly the tx
-  VC credit balances, where the tree's spread between launch and capture
-  leaves costs up to 91 ps.
+- Global route: the region tree routed with no overflow in run r5, but
+  `make signoff`'s own placement, a slightly different database from the
+  same scripts, left 41 overflow (run r6), and 74 after setup repair, on
+  M6 at the gaps of the context column and the south-west foot of replay
+  pair 0. The stage's limit was raised to 100 so that detailed routing
+  and the sign-off routing check measure what that costs.
+- Setup: core_clk -84.9 ps after the tree and repair on the placement
+  estimate (run c13), mostly the tx VC credit balances, 21 logic levels
+  from `credit_limit_vc`; -253.3 ps on 383 endpoints on the global-route
+  parasitics after two repair passes there (r6), before any slew repair.
+- Hold on the global-route parasitics before repair: -73.3 ps on core_clk
+  and -97.6 ps on scan_clk in r6 (-16.1 ps in r5); hold repair there
+  placed no buffer in 17 minutes, so the ECO stage repairs it.
 - Everything that needs a routed database and a whole sign-off run: DRC,
   routing markers, IR drop on the final layout, the rtl comparison, the
   electrical and clocks checks. signoff/pending lists each miss of run s1.
 
-The figures below come from the flow scripts of commit 6eb6303 (runs p7,
-c11, r3 and r4; commit 7615791 then changes the SRAM buffer rule, not
-yet run) and, where marked, from run s1 (commit 83f2f4f). Timing
+The figures below come from `make signoff` at commits 6cc62f3 and
+363f0f2 (runs p8, c13 and r6) and the trials c12 and r5 of the same
+scripts, and, where marked, from run s1 (commit 83f2f4f). Timing
 rests on the typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL on the first pass; not yet run on this one | run s1 |
-| Setup, slowest corner | met | -84.3 ps, 511 endpoints, tree and repair, placement estimate | run c11 |
-| Hold, fastest corner | met | -4.0 ps after 3,346 hold buffers, placement estimate | run c11 |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 384.5 ps, 105.6 ps (fail); link_clk 320.6 ps, 55.1 ps; cfg_clk 288.7 ps, 32.2 ps | run c11, `scripts/check_clocks.tcl` |
-| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 13.9 ps, switch 33.4 ps, register 4.6 ps | run c11 |
+| Setup, slowest corner | met | -84.9 ps, 439 endpoints, tree and repair, placement estimate; -253.3 ps on 383 on global-route parasitics | runs c13, r6 |
+| Hold, fastest corner | met | -1.3 ps after 3,528 hold buffers, placement estimate; -73.3 ps on global-route parasitics before the ECO | runs c13, r6 |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 342.3 ps, 51.7 ps; link_clk 314.0 ps, 54.6 ps; cfg_clk 317.8 ps, 36.7 ps (placement estimate, pass) | run c13, `scripts/check_clocks.tcl` |
+| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.6 ps, switch 9.8 ps, register 4.6 ps | run c13 |
 | Static IR drop | 3% per rail | 1.40% to 2.01% VDD, 1.52% to 1.79% VSS on the new grid with the sign-off drop script (estimate); 3.94% in run s1 | grid trials, run s1 |
 | Power on the workload | no limit | 258.2 mW (estimate, typical-only SRAM views) | run s1 |
 | DRC, LVS, antennas | clean | DRC and LVS passed in run s1; the kit has no antenna rules | run s1 |
@@ -87,7 +91,7 @@ estimate.
 | Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um), 54.2% utilization | run p7, `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 5.1% (3,280 of 63,810 cells, placed) | run p7, `scripts/check_floorplan.py` |
 | Scan | 16 chains within 5% | 815 to 816 flops a chain | run p7, `scripts/check_floorplan.py` |
-| Global route | no overflow | 36 (clocks on M5 to M7), 11 (clocks on M4 to M7) | runs r3, r4 |
+| Global route | no overflow | 0 (run r5), 41 and 74 after setup repair (run r6) | runs r5, r6 |
 
 The project's own checks run as follows: `make check-reset-x` (four-state
 simulation, every control output known after reset), `make check-occ`
@@ -121,8 +125,8 @@ The test command is `make test`. It runs
 | `make synth` | ORFS synthesis |
 | `make place` | floorplan, power grid, scan, placement and timing reports |
 | `make ci-flow` | `place` plus the flow checks and `signoff run --early` |
-| `make cts` | clock tree, repair and the clock check (fails on the core_clk limits) |
-| `make groute` | global route and the repairs on its parasitics |
+| `make cts` | clock tree, repair and the clock check |
+| `make groute` | global route and setup repair on its parasitics |
 | `make route`, `make final`, `make gds` | detailed route, ECO, fill, final database and netlist, GDS |
 | `make flow-image-place`, `-clocks`, `-congestion`, `-ir` | layout pictures (Debian's python3-matplotlib) |
 | `make handoff`, `make check-abstract` | views for the top (LEF, Liberty, SDC, GDS, netlist, SPEF, manifest) and their check |
@@ -133,10 +137,10 @@ The test command is `make test`. It runs
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
 `.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
 (19 to 41 minutes at four threads, depending on the machine's load). A
-clean clone of commit 6eb6303 passed `.ci/run` with an empty HOME in 44
-minutes (test 186 s, flow 2,441 s, beside other flow runs). The later
-commits change the README, `runs/`, the clock tree stage's SRAM buffer
-rule and one clock tree setting in `flow/config.mk`, none of which the
+clean clone of commit e92abd6 passed `.ci/run` with an empty HOME in 43
+minutes (test 214 s, flow 2,365 s, beside other flow runs). The later
+commits change the global-route overflow limit and the route stages'
+thread count in `flow/flow.mk`, documents and `runs/`, none of which the
 stages up to placement read.
 
 ## Layout of the repository
