@@ -43,6 +43,7 @@ standard cells without taps and fill.
    p8   665400d, 6cc62f3   detail place   -64.8    n/a          n/a      -14.5    n/a      n/a   make signoff
    c13  p8, 363f0f2        tree, repair   -84.9    -10,514      +137.0   -1.3     n/a      n/a   3,528 hold buffers
    r6   c13, 363f0f2       global route   -426.1   -59,686      -116.1   -73.3    41, 74   n/a   make signoff
+   r7   c13, trial         global route   -143.0   -44,772      +40.7    -27.3    0        n/a   M6 reserve 10%
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -106,6 +107,15 @@ incremental route held 74 (M6 59, M5 14, M7 1), over the stage's limit of
 ``5_1_global_route.odb`` and goes on to detailed route. The limit is now
 100, at which the stage would end with that database and its closing
 reports; that has not been run again.
+
+r7 routes c13 globally as r6 did, but with 10% reserve on M6 in place of
+15%: no overflow after 30 rounds in 12 minutes, 993,802 um of wire
+against 1,089,275 um, and on its parasitics before repair core_clk setup
+at -143.0 ps and hold at -27.3 ps, link_clk setup at +40.7 ps. Over the
+register files and SRAMs, which block M1 to M4, M6 is the only
+horizontal signal layer, and the overflow of r6 lay there. The setting is
+in ``global_route.tcl`` from the commit that records r7 on; the detailed route of this
+pass continues r6.
 
 2 Records
 =========

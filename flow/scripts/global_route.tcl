@@ -17,11 +17,16 @@ set block [ord::get_db_block]
 # Signals use M2 to M7 with the platform's 25% reserve. M4 keeps 20%, as
 # it carries buses across the macro columns. Clocks use M5 to M7, the
 # layers that the trees were built and balanced with, which leaves M6 the
-# only horizontal clock layer. It keeps 15%: at 20% a trial held 58
-# overflow on M6 at the replay block's edges after ten rounds.
+# only horizontal clock layer. Over the register files and SRAMs, which
+# block M1 to M4, M6 is also the only horizontal signal layer, so it keeps
+# 10%: at 20% a trial held 58 overflow on M6 at the replay block's edges
+# after ten rounds, at 15% run r6 held 41 at the context column's gaps and
+# replay pair 0's foot after 30, and at 10% run r7 ended with none after
+# 30, in 12 minutes, with 9% less wire and core_clk setup at -143.0 ps
+# against -426.1 ps before repair.
 set_routing_layers -clock M5-M7
 set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.10
 
 # Trunk nets, which drive clock buffers only, get double width and
 # spacing. Leaf nets keep the default rule.
