@@ -95,7 +95,8 @@ sign-off run to close says so.
    C1   The trees were built and balanced on M5 wires, while clock Clocks route on M5 to M7 with a double-width trunk rule;   r3: 36 overflow, core_clk hold -301.2 ps on
         nets routed on any layer; gated branches came out 150 to   trees are built and balanced with M5 and M6 wires; no      global-route parasitics. r5 (region tree): no
         250 ps late.                                               core_clk net crosses the macro block (regions, C2).        overflow on 8 threads, hold -16.1 ps, ungated
-                                                                                                                              mean 320.2 ps against 315.3 estimated.
+                                                                                                                              mean 320.2 ps against 315.3 estimated. r6:
+                                                                                                                              41 overflow on M6; r7 (10% on M6): none.
    C2   Gated trees hang from leaves, about 180 ps behind the      The flow builds the leaf level (a clone of each gate per   c11: gated means 308 to 329 ps, core_clk 278.9
         ungated registers.                                         24 registers); core_clk's leaf cells are split into 12     to 384.5 ps (fail). c12: 303.3 to 348.3 ps,
                                                                    regions, each fed by a repeater chain through the logic    skew 45.0 ps (pass, placement estimate).

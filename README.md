@@ -53,7 +53,12 @@ Still open, with the best figure so far:
   same scripts, left 41 overflow (run r6), and 74 after setup repair, on
   M6 at the gaps of the context column and the south-west foot of replay
   pair 0. The stage's limit was raised to 100 so that detailed routing
-  and the sign-off routing check measure what that costs.
+  and the sign-off routing check measure what that costs. Over the
+  register files and SRAMs M6 is the only horizontal signal layer; with
+  its reserve at 10% in place of 15% the same tree routed with no
+  overflow, 9% less wire and core_clk setup at -143.0 ps before repair
+  (trial r7). `global_route.tcl` now holds that setting; the detailed
+  route of this pass continues r6.
 - Setup: core_clk -84.9 ps after the tree and repair on the placement
   estimate (run c13), mostly the tx VC credit balances, 21 logic levels
   from `credit_limit_vc`; -253.3 ps on 383 endpoints on the global-route
@@ -91,7 +96,7 @@ estimate.
 | Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um), 54.2% utilization | run p7, `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 5.1% (3,280 of 63,810 cells, placed) | run p7, `scripts/check_floorplan.py` |
 | Scan | 16 chains within 5% | 815 to 816 flops a chain | run p7, `scripts/check_floorplan.py` |
-| Global route | no overflow | 0 (run r5), 41 and 74 after setup repair (run r6) | runs r5, r6 |
+| Global route | no overflow | 0 (run r5), 41 and 74 after setup repair (run r6), 0 with 10% on M6 (trial r7) | runs r5 to r7 |
 
 The project's own checks run as follows: `make check-reset-x` (four-state
 simulation, every control output known after reset), `make check-occ`
