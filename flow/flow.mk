@@ -272,7 +272,11 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/d
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
 	$(call stage,eco)
 
-$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/fill.sha
+# ECO=0 leaves the ECO out and fills the routed database as it is.
+ECO ?= 1
+FILL_INPUT = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_3_eco.odb)
+
+$(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) $(FLOW_DIR)/stamps/fill.sha
 	$(call stage,fill)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_fill.odb $(FLOW_DIR)/stamps/final.sha
