@@ -28,9 +28,12 @@ set_routing_layers -clock M5-M7
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 0.10
 
-# Trunk nets, which drive clock buffers only, get double width and
-# spacing. Leaf nets keep the default rule.
-create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+# Trunk nets, which drive clock buffers only, get double spacing. Leaf
+# nets keep the default rule. The kit's width tables allow 24 nm or 120 nm
+# and more on M5, and 32 nm or 160 nm and more on M6 and M7, so a double
+# width is no legal width: with it, the detailed router of run d1 left
+# 189 Rect Only markers, every one on a trunk net, most on M5.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![trunk_net $net] || [llength [$net getITerms]] < 2} {
