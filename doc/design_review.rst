@@ -97,6 +97,9 @@ sign-off run to close says so.
         250 ps late.                                               core_clk net crosses the macro block (regions, C2).        overflow on 8 threads, hold -16.1 ps, ungated
                                                                                                                               mean 320.2 ps against 315.3 estimated. r6:
                                                                                                                               41 overflow on M6; r7 (10% on M6): none.
+                                                                                                                              d1: 189 Rect Only markers on trunk nets, as
+                                                                                                                              double width is no legal width; the rule is
+                                                                                                                              double spacing from 985fed4.
    C2   Gated trees hang from leaves, about 180 ps behind the      The flow builds the leaf level (a clone of each gate per   c11: gated means 308 to 329 ps, core_clk 278.9
         ungated registers.                                         24 registers); core_clk's leaf cells are split into 12     to 384.5 ps (fail). c12: 303.3 to 348.3 ps,
                                                                    regions, each fed by a repeater chain through the logic    skew 45.0 ps (pass, placement estimate).
@@ -118,13 +121,14 @@ sign-off run to close says so.
         port net.                                                                                                             port buffers. Open until sign-off.
    C8   Static drop 3.94% (VDD) and 3.65% (VSS) at tx FIFO macro   M8 at 5.4 um and M9 at 10.8 um pitch; M7 straps over the   Sign-off drop script on the new grid: 1.40% to
         1.                                                         register files at 2.7 um tied to M8.                       2.01% (VDD), 1.52% to 1.79% (VSS).
-   C9   Two M4 spacing markers where the replay pair macros meet.  A 2.16 um gap between the macros of each pair.             check_floorplan passes (p7). Open until a
-                                                                                                                              routed run.
+   C9   Two M4 spacing markers where the replay pair macros meet.  A 2.16 um gap between the macros of each pair.             check_floorplan passes (p7). d1: no marker at
+                                                                                                                              the replay pairs (190 elsewhere, see C1).
    C10  110 flops lost their names in synthesis.                   keep on every flop, -nofsm and -nordff.                    Synthesis of 1efae18: every register bit has a
                                                                                                                               flop of its name but 70 constant or unloaded
                                                                                                                               bits. Open until the rtl check.
    C11  capture.sdc bounds the scan ports with exceptions that are Scan ports against scan_clk in capture; resets written as  Flow checks and the early sign-off run pass
         not cross-domain.                                          asynchronous crossings.                                    (CI of 6eb6303). Open until sign-off.
    C12  limits:cells and size:instances were listed as misses.     Rows removed; the planned size is the measured one.        signoff/pending.
-   C13  The routed picture could not be read.                      Pictures of placement, each tree, congestion and IR drop.  runs/p7/ (placement and trees).
+   C13  The routed picture could not be read.                      Pictures of placement, each tree, congestion and IR drop.  runs/p7/ (placement and trees), runs/c12/
+                                                                                                                              (region tree), runs/s2/ (routed layout).
    ==== ========================================================== ========================================================== ==============================================

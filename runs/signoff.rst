@@ -158,3 +158,30 @@ controller, setup and slew repair on the long FIFO and replay wires, a
 gap between the macros of each replay pair, supply pins spread more
 densely on M9 or a denser M9 grid for IR drop, and flop names kept
 through synthesis.
+
+6 Second pass: run d1 to GDS
+============================
+
+Run d1 is the detailed route of run r6 (``make signoff`` at commit 363f0f2;
+run table in ``README.rst``), at eight threads and at most 20 rounds. It took 8,575 s, with a peak of 18.9 GB. Markers
+fell from 28,754 after the first round to 4,959, 3,911, 921, 698 and 601,
+and then slowly to 190 after the twentieth:
+
+- 189 Rect Only markers, every one on a clock trunk net (102 on the
+  core_clk region chains, 81 on the tree builder's ``clknet`` nets and 6
+  on link_clk's), most on M5. The trunk rule asked for double width, and
+  the kit's width tables allow only 24 nm or 120 nm and more on M5 and
+  32 nm or 160 nm and more on M6 and M7. The rule is double spacing only
+  from commit 985fed4 on.
+- 1 M7 spacing marker on ``clknet_0_clock_core_region_net_9``.
+
+The global route had 74 overflow (run r6), but no marker lies at its
+hotspots. Fill, the final database and the GDS followed without the ECO
+stage (``ECO=0``), so that the sign-off run ends within the session; the
+ECO has been run only on run s1's routed database, where extraction,
+slew repair (246 nets), setup repair (-128.1 to -75.7 ps) and hold repair
+(4,980 endpoints) ran, and the incremental route of the 26,534 nets that
+they touched had not ended after 35 minutes when it was stopped. Because
+``global_route.tcl`` changed after r6, ``make`` would route again; the
+stages after d1 ran as ``make signoff ECO=0 -o
+build/flow/5_1_global_route.odb``, which takes r6's database as it is.
