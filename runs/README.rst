@@ -44,6 +44,7 @@ standard cells without taps and fill.
    c13  p8, 363f0f2        tree, repair   -84.9    -10,514      +137.0   -1.3     n/a      n/a   3,528 hold buffers
    r6   c13, 363f0f2       global route   -426.1   -59,686      -116.1   -73.3    41, 74   n/a   make signoff
    r7   c13, trial         global route   -143.0   -44,772      +40.7    -27.3    0        n/a   M6 reserve 10%
+   r8   c13, 3a3dc90       global route   -157.6   -19,780      +114.8   -30.2    0        n/a   after setup repair
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -116,6 +117,12 @@ register files and SRAMs, which block M1 to M4, M6 is the only
 horizontal signal layer, and the overflow of r6 lay there. The setting is
 in ``global_route.tcl`` from the commit that records r7 on; the detailed route of this
 pass continues r6.
+
+r8 is the whole global route stage of commit 3a3dc90 on c13, in 28
+minutes. Its figures are after setup repair and the incremental route:
+the repair reported -56.2 ps, but once the repaired cells were legalized
+and their nets routed again core_clk read -157.6 ps on 569 endpoints
+(TNS -19.8 ns against -44.8 ns before repair), with no overflow.
 
 2 Records
 =========
