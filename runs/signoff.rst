@@ -185,3 +185,52 @@ they touched had not ended after 35 minutes when it was stopped. Because
 ``global_route.tcl`` changed after r6, ``make`` would route again; the
 stages after d1 ran as ``make signoff ECO=0 -o
 build/flow/5_1_global_route.odb``, which takes r6's database as it is.
+
+7 Second pass: sign-off run s2
+==============================
+
+Run s2 is ``signoff run signoff/exedra_llr.toml --record`` inside ``make
+signoff ECO=0`` on the GDS of run d1, at commit 58422a5. It took 50
+minutes and ended in SIGNOFF FAIL with 20 checks passed; ``s2/`` holds
+the summary and the worst setup and hold paths.
+
+.. table:: Run s2 against s1
+
+   ============ ======================================= =========================================
+   Check        Run s1                                  Run s2
+   ============ ======================================= =========================================
+   slack        setup -170.9 ps, hold -203.9 ps         setup -675.9 ps (761 endpoints), hold
+                (3,426 endpoints)                       -67.2 ps (606 endpoints)
+   electrical   slew on 251 pins, no clock port buffers slew on 821 pins (worst 1.221 ns),
+                                                        capacitance on 19 to 21; port buffers pass
+   clocks       OCC registers on the raw port net       pass (row removed)
+   ir           3.94% VDD, 3.65% VSS                    pass: 1.40% VDD, 1.66% VSS
+   rtl          5,753 next states differ                pass (row removed)
+   routing      2 markers at the replay pairs           190 markers on clock trunk nets
+   drc          pass                                    71 width and bend markers on trunk nets
+   crossings    pass                                    scan_out in capture unlisted (listed since)
+   ============ ======================================= =========================================
+
+The IR figures are the worst instance voltages of the run's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` against 0.7 V. The
+rtl, ir and clocks checks failed only on their pending rows, which said
+they would miss; the rows are removed. crossings failed on 16 paths from
+the last flop of each chain to ``scan_out`` in capture, where capture.sdc
+now times the scan ports against scan_clk (C11); they are listed as
+'other' with the capture procedure's reason, and ``signoff run --only
+crossings`` then passed 10 of 10 on the same layout.
+
+The worst setup path runs from the replay pair select register
+``output_pair`` through the placement's buffer tree to a NAND2x2 that
+drives 54 fF at 0.48 ns of slew and an OAI22x1 that drives 51 fF at 0.66
+ns, into a tx FIFO store register: long nets that no repair met after
+routing, since the ECO stage was left out. The ECO trial e2 on the same
+routed database (``eco.tcl``, six threads) extracted -675.9 ps of setup
+and -67.2 ps of hold, the sign-off figures; it repaired slew on 501
+nets, took setup to -211.6 ps on 335 endpoints and met hold with 1,442
+buffers, and then routed the 4,977 nets that it touched again; its
+routed figures are not recorded here.
+
+The drc and routing markers are the trunk rule's double width, which no
+width table of the kit allows; the rule is double spacing from commit
+985fed4 on, not yet routed.

@@ -15,15 +15,30 @@ is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 
 The design is **not signed off**. The RTL is frozen at commit 665400d,
 which adds the replay read register (specification, section 1). The
-first full pass (runs r2 and s1) reached GDS and ended in SIGNOFF FAIL
-on slack, the clock tree rule at the OCC controllers, slew and clock port
-buffers, IR drop, the RTL comparison and two routing markers. This pass
-fixes those causes in the scripts and the RTL (`doc/design_review.rst`,
-findings C1 to C13). `make signoff` from a clean build folder has run
-through placement, clock tree, repair and global route (runs p8, c13 and
-r6 in `runs/README.rst`); its detailed route, ECO, GDS and sign-off run
-are not recorded here yet, so no sign-off figure rests on this pass and
-`signoff/pending` still holds run s1's misses.
+first full pass (runs r2 and s1) ended in SIGNOFF FAIL on slack, the
+clock tree rule at the OCC controllers, slew and clock port buffers, IR
+drop, the RTL comparison and two routing markers. This pass fixes those
+causes in the scripts and the RTL (`doc/design_review.rst`, findings C1
+to C13) and was taken by `make signoff` from a clean build folder
+through placement, clock tree, global route (runs p8, c13, r6), detailed
+route (d1), GDS and the sign-off run s2 (`runs/signoff.rst`, sections 6
+and 7). s2 ended in SIGNOFF FAIL with 20 checks passed:
+
+- Closed in s2: the RTL comparison (C10), IR drop at 1.40% (VDD) and
+  1.66% (VSS) (C8), the clocks check with the port buffers and OCC
+  controllers (C7), the replay pair markers (C9), gatesim, equivalence
+  and LVS.
+- crossings failed on scan_out in capture, a consequence of C11; the
+  paths are listed in the configuration since, and `--only crossings`
+  passes on the same layout.
+- drc and routing fail on 261 markers, every one on a clock trunk net:
+  the trunk rule's double width is no legal width in the kit. The rule is
+  double spacing only from commit 985fed4, not yet routed.
+- slack and electrical are open: setup -675.9 ps and hold -67.2 ps, slew
+  to 1.221 ns, because this pass ran without the ECO stage (`ECO=0`) so
+  that the sign-off run ended inside the session. The ECO trial on the
+  same routed database took setup to -211.6 ps and met hold before its
+  route.
 
 What this pass changed:
 
@@ -48,45 +63,40 @@ What this pass changed:
 
 Still open, with the best figure so far:
 
-- Global route: the region tree routed with no overflow in run r5, but
-  `make signoff`'s own placement, a slightly different database from the
-  same scripts, left 41 overflow (run r6), and 74 after setup repair, on
-  M6 at the gaps of the context column and the south-west foot of replay
-  pair 0. The stage's limit was raised to 100 so that detailed routing
-  and the sign-off routing check measure what that costs. Over the
-  register files and SRAMs M6 is the only horizontal signal layer; with
-  its reserve at 10% in place of 15% the same tree routed with no
-  overflow, 9% less wire and core_clk setup at -143.0 ps before repair
-  (trial r7). `global_route.tcl` now holds that setting; the detailed
-  route of this pass continues r6.
-- Setup: core_clk -84.9 ps after the tree and repair on the placement
-  estimate (run c13), mostly the tx VC credit balances, 21 logic levels
-  from `credit_limit_vc`; -253.3 ps on 383 endpoints on the global-route
-  parasitics after two repair passes there (r6), before any slew repair.
-- Hold on the global-route parasitics before repair: -73.3 ps on core_clk
-  and -97.6 ps on scan_clk in r6 (-16.1 ps in r5); hold repair there
-  placed no buffer in 17 minutes, so the ECO stage repairs it.
-- Everything that needs a routed database and a whole sign-off run: DRC,
-  routing markers, IR drop on the final layout, the rtl comparison, the
-  electrical and clocks checks. signoff/pending lists each miss of run s1.
+- Global route: `make signoff`'s placement left 41 overflow (run r6) and
+  74 after setup repair, on M6 at the gaps of the context column and the
+  south-west foot of replay pair 0, where M6 is the only horizontal
+  signal layer over the macros. With 10% reserve on M6 in place of 15%
+  the same tree routed with no overflow and 9% less wire (r7, r8);
+  `global_route.tcl` holds that setting from commit 3a3dc90, after this
+  pass's route.
+- Setup: -675.9 ps at the slow corner in s2 without routed repair;
+  -157.6 ps on 569 endpoints after setup repair on the global-route
+  parasitics of r8; -84.9 ps on the placement estimate after the tree
+  (c13), mostly the tx VC credit balances (21 logic levels).
+- Hold: -67.2 ps at the fast corner on 606 endpoints in s2 (s1: -203.9 ps
+  on 3,426); hold repair on global-route parasitics placed no buffer in
+  17 minutes, so the ECO stage repairs it.
+- The ECO stage has not yet run inside `make signoff`; the route that
+  follows its repairs takes 20 to 40 minutes more.
 
-The figures below come from `make signoff` at commits 6cc62f3 and
-363f0f2 (runs p8, c13 and r6) and the trials c12 and r5 of the same
-scripts, and, where marked, from run s1 (commit 83f2f4f). Timing
+The figures below come from `make signoff` at commits 6cc62f3 to 58422a5
+(runs p8, c13, r6, d1 and s2), from the trials c12, r5, r7 and r8 of the
+same scripts, and, where marked, from run s1 (commit 83f2f4f). Timing
 rests on the typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL on the first pass; not yet run on this one | run s1 |
-| Setup, slowest corner | met | -84.9 ps, 439 endpoints, tree and repair, placement estimate; -253.3 ps on 383 on global-route parasitics | runs c13, r6 |
-| Hold, fastest corner | met | -1.3 ps after 3,528 hold buffers, placement estimate; -73.3 ps on global-route parasitics before the ECO | runs c13, r6 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; rtl, ir and clocks failed only on their pending rows (now removed), crossings on scan_out in capture (listed since), drc on the trunk rule's width; routing, slack and electrical open | run s2 |
+| Setup, slowest corner | met | -675.9 ps on 761 endpoints, no routed repair; -84.9 ps at the tree (placement estimate) | runs s2, c13 |
+| Hold, fastest corner | met | -67.2 ps on 606 endpoints, no routed repair | run s2 |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 342.3 ps, 51.7 ps; link_clk 314.0 ps, 54.6 ps; cfg_clk 317.8 ps, 36.7 ps (placement estimate, pass) | run c13, `scripts/check_clocks.tcl` |
 | Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.6 ps, switch 9.8 ps, register 4.6 ps | run c13 |
-| Static IR drop | 3% per rail | 1.40% to 2.01% VDD, 1.52% to 1.79% VSS on the new grid with the sign-off drop script (estimate); 3.94% in run s1 | grid trials, run s1 |
-| Power on the workload | no limit | 258.2 mW (estimate, typical-only SRAM views) | run s1 |
-| DRC, LVS, antennas | clean | DRC and LVS passed in run s1; the kit has no antenna rules | run s1 |
-| Gate simulation, equivalence | pass | passed in run s1; the rtl check waits for a run on the new netlist | run s1 |
+| Static IR drop | 3% per rail | 1.40% VDD, 1.66% VSS | run s2 |
+| Power on the workload | no limit | 260.2 mW (estimate, typical-only SRAM views) | run s2 |
+| DRC, LVS, antennas | clean | LVS passes; DRC fails on 71 width and bend markers of the clock trunk rule; the kit has no antenna rules | run s2 |
+| Gate simulation, equivalence | pass | gatesim, equiv and the rtl comparison pass | run s2 |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
