@@ -111,23 +111,26 @@ sign-off run to close says so.
    C4   Replay read data crosses the block in the SRAM read cycle  Read register beside each pair's pins, selected a cycle    make test and make model pass (RTL 665400d);
         (-170.9 ps, 731 endpoints).                                later; replay one core cycle longer (specification,        in p7 the worst path is no longer the replay
                                                                    section 3.5).                                              read.
-   C5   No repair after global route; slew to 723 ps on 251 pins.  Setup repair on the global-route parasitics; slew,         r5: setup -370.3 to -241.6 ps in 8 minutes;
-                                                                   setup and hold repair on extracted parasitics in the ECO   hold repair there placed no buffer in 17
-                                                                   stage, with an incremental route.                          minutes. Open until a routed run.
+   C5   No repair after global route; slew to 723 ps on 251 pins.  Setup repair on the global-route parasitics; slew,         r5: setup -370.3 to -241.6 ps; hold repair
+                                                                   setup and hold repair on extracted parasitics in the ECO   there placed no buffer in 17 minutes. s2 ran
+                                                                   stage, with an incremental route.                          without the ECO: slew on 821 pins, setup
+                                                                                                                              -675.9 ps. ECO trial e2: setup -211.6 ps, hold
+                                                                                                                              met before its route. Open.
    C6   Hold at scan inputs of gated registers, -203.9 ps on 3,426 Follows C1 and C2. Chains are reordered after the tree so  c11: 3,346 hold buffers (c3: 7,244 at their
         endpoints; hold repair stopped at its 10% limit.           that flops on one leaf follow one another; hold repair may limit); scan_clk hold endpoints before repair
                                                                    add up to 30% of cells.                                    587 (c10: 1,172).
-   C7   No buffer on the clock ports; OCC controllers on the raw   A buffer at each clock port, OCC controllers behind it.    c11: OCC controllers at 30.0 ps behind the
-        port net.                                                                                                             port buffers. Open until sign-off.
-   C8   Static drop 3.94% (VDD) and 3.65% (VSS) at tx FIFO macro   M8 at 5.4 um and M9 at 10.8 um pitch; M7 straps over the   Sign-off drop script on the new grid: 1.40% to
-        1.                                                         register files at 2.7 um tied to M8.                       2.01% (VDD), 1.52% to 1.79% (VSS).
+   C7   No buffer on the clock ports; OCC controllers on the raw   A buffer at each clock port, OCC controllers behind it.    s2: the clocks check passes, and the port
+        port net.                                                                                                             buffer items of electrical pass. Closed.
+   C8   Static drop 3.94% (VDD) and 3.65% (VSS) at tx FIFO macro   M8 at 5.4 um and M9 at 10.8 um pitch; M7 straps over the   s2: the ir check passes, 1.40% (VDD) and
+        1.                                                         register files at 2.7 um tied to M8.                       1.66% (VSS). Closed.
    C9   Two M4 spacing markers where the replay pair macros meet.  A 2.16 um gap between the macros of each pair.             check_floorplan passes (p7). d1: no marker at
                                                                                                                               the replay pairs (190 elsewhere, see C1).
-   C10  110 flops lost their names in synthesis.                   keep on every flop, -nofsm and -nordff.                    Synthesis of 1efae18: every register bit has a
-                                                                                                                              flop of its name but 70 constant or unloaded
-                                                                                                                              bits. Open until the rtl check.
-   C11  capture.sdc bounds the scan ports with exceptions that are Scan ports against scan_clk in capture; resets written as  Flow checks and the early sign-off run pass
-        not cross-domain.                                          asynchronous crossings.                                    (CI of 6eb6303). Open until sign-off.
+   C10  110 flops lost their names in synthesis.                   keep on every flop, -nofsm and -nordff.                    s2: the rtl check passes (44,285 compare
+                                                                                                                              points, 256 of them on 20,000 random
+                                                                                                                              cycles). Closed.
+   C11  capture.sdc bounds the scan ports with exceptions that are Scan ports against scan_clk in capture; resets written as  s2: sdc, constrained and exceptions pass;
+        not cross-domain.                                          asynchronous crossings; scan_out in capture listed as an   crossings failed on scan_out in capture until
+                                                                   'other' crossing.                                          listed, then passed alone on s2's layout.
    C12  limits:cells and size:instances were listed as misses.     Rows removed; the planned size is the measured one.        signoff/pending.
    C13  The routed picture could not be read.                      Pictures of placement, each tree, congestion and IR drop.  runs/p7/ (placement and trees), runs/c12/
                                                                                                                               (region tree), runs/s2/ (routed layout).
