@@ -77,6 +77,10 @@ Still open, with the best figure so far:
 - Hold: -67.2 ps at the fast corner on 606 endpoints in s2 (s1: -203.9 ps
   on 3,426); hold repair on global-route parasitics placed no buffer in
   17 minutes, so the ECO stage repairs it.
+- Clock tree on the routed layout: core_clk 286.0 to 395.9 ps with the
+  sign-off parasitics (s2), 98 of 9,746 registers over 350 ps, the latest
+  beside the context column where global route overflowed; the tree
+  passed on the placement estimate (c13: 342.3 ps, 51.7 ps).
 - The ECO stage has not yet run inside `make signoff`; the route that
   follows its repairs takes 20 to 40 minutes more.
 
@@ -91,7 +95,7 @@ estimate.
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; rtl, ir and clocks failed only on their pending rows (now removed), crossings on scan_out in capture (listed since), drc on the trunk rule's width; routing, slack and electrical open | run s2 |
 | Setup, slowest corner | met | -675.9 ps on 761 endpoints, no routed repair; -84.9 ps at the tree (placement estimate) | runs s2, c13 |
 | Hold, fastest corner | met | -67.2 ps on 606 endpoints, no routed repair | run s2 |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 342.3 ps, 51.7 ps; link_clk 314.0 ps, 54.6 ps; cfg_clk 317.8 ps, 36.7 ps (placement estimate, pass) | run c13, `scripts/check_clocks.tcl` |
+| Clock insertion and skew | 350 ps, 80 ps | routed: core_clk 395.9 ps, 109.8 ps (fail, 98 registers by the context column); link_clk 291.9 ps, 52.7 ps; cfg_clk 316.2 ps, 36.9 ps. Placement estimate: core_clk 342.3 ps, 51.7 ps (pass) | runs s2, c13, `scripts/check_clocks.tcl` |
 | Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.6 ps, switch 9.8 ps, register 4.6 ps | run c13 |
 | Static IR drop | 3% per rail | 1.40% VDD, 1.66% VSS | run s2 |
 | Power on the workload | no limit | 260.2 mW (estimate, typical-only SRAM views) | run s2 |
