@@ -234,3 +234,18 @@ routed figures are not recorded here.
 The drc and routing markers are the trunk rule's double width, which no
 width table of the kit allows; the rule is double spacing from commit
 985fed4 on, not yet routed.
+
+After the sign-off run, ``make signoff`` ran the project's checks on the
+same layout: ``make check-reset-x`` (13 outputs known after reset),
+``make check-occ`` on the final netlist (16 windows), ``make check-scan``
+on the final netlist (16 chains, 13,052 flops) and
+``scripts/check_floorplan.py`` passed, each with its failing case. Its
+last step, the routed clock check, asked for global route again, since
+``global_route.tcl`` changed after r6, and was stopped; the same
+``scripts/check_clocks.tcl`` was then run on ``6_final.odb`` with the
+sign-off run's ``parasitics/SS.spef``, in func and capture. core_clk
+spans 286.0 to 395.9 ps (insertion and skew fail), with 98 of 9,746
+registers over 350 ps, the latest the delivered and freed bank
+registers beside the context column, where r6 overflowed; link_clk
+(239.2 to 291.9 ps) and cfg_clk (279.4 to 316.2 ps) pass, and the port
+registers lie within 17.1 ps of their clock's mean.
