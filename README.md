@@ -156,11 +156,12 @@ The test command is `make test`. It runs
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
 `.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
 (19 to 41 minutes at four threads, depending on the machine's load). A
-clean clone of commit e92abd6 passed `.ci/run` with an empty HOME in 43
-minutes (test 214 s, flow 2,365 s, beside other flow runs). The later
-commits change the global-route overflow limit and the route stages'
-thread count in `flow/flow.mk`, documents and `runs/`, none of which the
-stages up to placement read.
+clean clone of commit 985fed4 passed `.ci/run` with an empty HOME in 55
+minutes (test 287 s, flow 3,007 s, beside a sign-off run), and `make
+test` passed on a clean clone of a3a8aa1 in 425 s. The later commit
+changes `runs/signoff.rst` only. Between 985fed4 and a3a8aa1 only
+documents, `runs/`, `signoff/pending` and one crossing entry in
+`signoff/exedra_llr.toml` changed.
 
 ## Layout of the repository
 
