@@ -45,6 +45,8 @@ standard cells without taps and fill.
    r6   c13, 363f0f2       global route   -426.1   -59,686      -116.1   -73.3    41, 74   n/a   make signoff
    r7   c13, trial         global route   -143.0   -44,772      +40.7    -27.3    0        n/a   M6 reserve 10%
    r8   c13, 3a3dc90       global route   -157.6   -19,780      +114.8   -30.2    0        n/a   after setup repair
+   d1   r6, 363f0f2        GDS            n/a      n/a          n/a      n/a      74       190   ECO=0
+   s2   d1, 58422a5        sign-off       -675.9   -43,890      met      -67.2    74       190   10,528 um2
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -123,6 +125,11 @@ minutes. Its figures are after setup repair and the incremental route:
 the repair reported -56.2 ps, but once the repaired cells were legalized
 and their nets routed again core_clk read -157.6 ps on 569 endpoints
 (TNS -19.8 ns against -44.8 ns before repair), with no overflow.
+
+d1 is the detailed route of r6 and its GDS, without the ECO stage, and
+s2 the whole sign-off run on it (``signoff.rst``, sections 6 and 7;
+``s2/`` holds its summary, worst paths, routed clock check and layout
+picture). The ECO trial e2 on d1's database is recorded there too.
 
 2 Records
 =========
