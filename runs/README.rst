@@ -46,7 +46,7 @@ standard cells without taps and fill.
    r7   c13, trial         global route   -143.0   -44,772      +40.7    -27.3    0        n/a   M6 reserve 10%
    r8   c13, 3a3dc90       global route   -157.6   -19,780      +114.8   -30.2    0        n/a   after setup repair
    d1   r6, 363f0f2        GDS            n/a      n/a          n/a      n/a      74       190   ECO=0
-   s2   d1, 58422a5        sign-off       -675.9   -43,890      met      -67.2    74       190   10,528 um2
+   s2   d1, 58422a5        sign-off       -675.9   n/a          -101.6   -67.2    74       190   10,528 um2
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
