@@ -3,26 +3,112 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage
-
-set block [ord::get_db_block]
+set eco_script [file normalize [info script]]
 
 # ----------------------------------------------------------------------------
-# Extracted timing
+# Sessions of their own
 # ----------------------------------------------------------------------------
 
-# One set of extraction rules serves both corners, as in sign-off.
-proc extract_and_time {} {
+# extract_parasitics rewrites every net's wire in the database. A
+# detailed_route after it in the same session found thousands of pins not
+# visited and stopped (run e2, and on a small block here too). The router
+# can also stop on a pin without access point (DRT-1231) on a net that it
+# rips up though the repair did not touch it; its state after that error
+# is not known. So extraction and detailed route each run in a second
+# openroad session, which runs this script with ECO_SESSION set to
+# "extract" or "route" and ECO_DB naming the database that it reads.
+proc eco_session {mode database} {
+  set ::env(ECO_SESSION) $mode
+  set ::env(ECO_DB)      $database
+  set exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+  set failed [catch {
+    exec $exe -exit -no_init -no_splash -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
+  } message]
+  unset ::env(ECO_SESSION)
+  return [expr {$failed ? $message : ""}]
+}
+
+# Extraction writes ECO_SPEF. One set of rules serves both corners, as in
+# sign-off.
+if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "extract"} {
+  set ::env(STAGE_INPUT) $::env(ECO_DB)
+  load_stage 0
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+
+# Detailed route of the nets without wires, along the guides saved with the
+# database. On DRT-1231 the pins that it names lose their nets' wires, the
+# database is written back for the next try, and the pins are listed in
+# ECO_RETRY. Any other error stops the stage.
+if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
+  set ::env(STAGE_INPUT) $::env(ECO_DB)
+  load_stage 0
+  set block [ord::get_db_block]
+  set log $::env(REPORTS_DIR)/eco_route.log
+  file delete -force $log $::env(ECO_RETRY)
+  set route [list detailed_route \
+    -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -verbose 1]
+  if {[catch {tee -file $log $route} message]} {
+    set handle [open $log]
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does} [read $handle]]]
+    close $handle
+    if {$message ne "DRT-1231" || $pins eq ""} {
+      error "eco: detailed route stopped: $message"
+    }
+    set retry [open $::env(ECO_RETRY) w]
+    foreach text $pins {
+      regexp {Pin (\S+) does} $text -> pin
+      set cut [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$cut - 1}]]
+      set term_name [string range $pin [expr {$cut + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name in the database"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $retry "$pin [expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
+    close $retry
+    write_db $::env(RESULTS_DIR)/$::env(ECO_DB)
+    exit 3
+  }
+  if {![design_is_routed]} {
+    error "eco: some nets are not routed"
+  }
+  connect_supplies
+  save_stage
+  exit
+}
+
+proc extract_and_time {database} {
+  set spef $::env(RESULTS_DIR)/eco.spef
+  file delete -force $spef
+  set ::env(ECO_SPEF) $spef
+  set failed [eco_session extract $database]
+  if {$failed ne "" || ![file exists $spef]} {
+    error "eco: extraction of $database failed: $failed"
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+    read_spef -corner $corner $spef
   }
 }
 
+load_stage
+set block [ord::get_db_block]
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_and_time
+extract_and_time $::env(STAGE_INPUT)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -33,13 +119,41 @@ report_tns
 
 # The repair runs inside an incremental global route. Cells already placed
 # are locked, so that only new and resized cells move when the repair is
-# legalized, and every net on a new, resized or moved cell loses its wires
-# and is routed again.
+# legalized. A net loses its wires and is routed again when a cell on it is
+# new, resized or moved, or when its pins changed: pin swaps and buffer
+# removal change a net's pins and leave its cells where they were.
 set_routing_layers -clock M5-M7
-set before {}
+
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+set cells_before [cell_states $block]
+set pins_before  [net_pins $block]
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
@@ -58,47 +172,68 @@ foreach name $locked {
   }
 }
 
-set changed 0
 set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now  [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+set changed 0
+dict for {name state} [cell_states $block] {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+      dict set nets [$net getName] 1
     }
   }
 }
-puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
-dict for {name net} $nets {
-  set wire [$net getWire]
+set repinned 0
+dict for {name list} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+    incr repinned
+    dict set nets $name 1
+  }
+}
+puts "eco: $changed cells new or changed, $repinned nets with new pins, [dict size $nets] nets to route again"
+foreach name [dict keys $nets] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -verbose 1
-if {![design_is_routed]} {
-  error "eco: some nets are not routed"
+# The repaired database with its new guides is routed in its own session,
+# up to ECO_ROUTE_TRIES times when the router names pins without access.
+set unrouted 5_3_eco_unrouted.odb
+if {![info exists ::env(ECO_ROUTE_TRIES)]} {
+  set ::env(ECO_ROUTE_TRIES) 6
 }
-connect_supplies
+write_db $::env(RESULTS_DIR)/$unrouted
+set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_route_retry.txt
+set tries 0
+while {1} {
+  incr tries
+  set failed [eco_session route $unrouted]
+  if {$failed eq ""} {
+    break
+  }
+  if {![file exists $::env(ECO_RETRY)] || $tries >= $::env(ECO_ROUTE_TRIES)} {
+    error "eco: detailed route failed after $tries tries: $failed"
+  }
+  set handle [open $::env(ECO_RETRY)]
+  puts "eco: route try $tries stopped on pins without access, their nets cleared:\n[read $handle]"
+  close $handle
+}
+puts "eco: routed in $tries tries"
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-extract_and_time
+# The routed database is extracted in its own session and timed here: its
+# netlist is this session's.
+extract_and_time $::env(STAGE_OUTPUT)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-save_stage
