@@ -47,6 +47,12 @@ standard cells without taps and fill.
    r8   c13, 3a3dc90       global route   -157.6   -19,780      +114.8   -30.2    0        n/a   after setup repair
    d1   r6, 363f0f2        GDS            n/a      n/a          n/a      n/a      74       190   ECO=0
    s2   d1, 58422a5        sign-off       -675.9   n/a          -101.6   -67.2    74       190   10,528 um2
+   r9   c13, 985fed4       global route   -75.8    -12,230      +114.4   -23.8    0        n/a   make signoff
+   d2   r9, 985fed4        detail route   -96.2    -19,223      n/a      -21.6    0        0     extracted
+   e3   d2, e04ee2e        ECO            -57.1    -2,673       n/a      +5.0     0        6     not written
+   p9   RTL trial          detail place   -33.1    n/a          n/a      -14.3    n/a      n/a   62,932 in synthesis
+   c14  p9, trial          tree, repair   -43.8    -293         +103.9   -2.1     n/a      n/a   4,371 hold buffers
+   r10  c14, trial         global route   -105.2   -448         +44.2    -27.2    0        n/a   before repair
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -130,6 +136,38 @@ d1 is the detailed route of r6 and its GDS, without the ECO stage, and
 s2 the whole sign-off run on it (``signoff.rst``, sections 6 and 7;
 ``s2/`` holds its summary, worst paths, routed clock check and layout
 picture). The ECO trial e2 on d1's database is recorded there too.
+
+r9, d2 and e3 are the stages of ``make signoff`` from the global route on,
+on the tree of c13, with the scripts of commit 985fed4 (10% reserve on
+M6, a spacing-only trunk rule) and, for e3, the ECO stage of e04ee2e. r9
+routed with no overflow in 35 minutes; on its parasitics core_clk setup
+read -210.8 ps on 804 endpoints before repair and -75.8 ps on 482 after
+it, hold -23.8 ps. d2 routed in 75 minutes (d1: 143) and ended with no
+marker, 869,762 um of wire and a peak of 15.5 GB. Its figures are the
+ECO stage's extraction: setup -96.2 ps, hold -21.6 ps. e3 repaired slew
+on 190 nets and setup to -57.1 ps on 123 endpoints (the tx VC credit
+balances and the tx FIFO store registers), met hold with 1,550 buffers,
+and rerouted 4,507 nets. Its first route stopped in round 2 on pins
+without access point (DRT-1231, three pins); the second ended its 20
+rounds with 6 markers, after which the router reported nets not routed,
+and the stage stopped without writing its database. The figures in its
+row are the repair's estimates and the router's count.
+
+p9, c14 and r10 are a trial of two changes to the RTL that keep its
+behaviour, in a separate build folder: each credit balance forms its own
+sum, in place of one sum on a balance read through a 64-way multiplexer,
+and the replay read register's pair select is held in eight copies, one
+for each 55-bit lane. Synthesis gave 62,932 cells against 59,764 (cell
+area +1.7%); ``make test`` passed on it. The placement read -33.1 ps
+against -64.8 ps (p8), the repaired tree -43.8 ps on 16 endpoints
+(TNS -0.3 ns) against -84.9 ps on 439 (c13, TNS -10.5 ns), and the global
+route before repair -105.2 ps on 20 endpoints (TNS -0.4 ns) against
+-210.8 ps on 804 (r9, TNS -42.8 ns). The setup repair on r10 reported
+-9.8 ps on 4 endpoints, but after legalization and the incremental route
+core_clk read -688.2 ps: two-pin nets of 80 to 90 um from the write entry
+logic to the tx FIFO store registers came back on M2 and M3 with over 200
+guide boxes each, and slew reached 986 ps. r8 (-56.2 to -157.6 ps) and r9
+(-49.8 to -75.8 ps) lost slack the same way, less.
 
 2 Records
 =========

@@ -82,8 +82,9 @@ if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
     write_db $::env(RESULTS_DIR)/$::env(ECO_DB)
     exit 3
   }
-  if {![design_is_routed]} {
-    error "eco: some nets are not routed"
+  if {![design_is_routed -verbose]} {
+    write_db $::env(RESULTS_DIR)/5_3_eco_open.odb
+    error "eco: some nets are not routed, see 5_3_eco_open.odb"
   }
   connect_supplies
   save_stage
