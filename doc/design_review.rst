@@ -99,7 +99,10 @@ sign-off run to close says so.
                                                                                                                               41 overflow on M6; r7 (10% on M6): none.
                                                                                                                               d1: 189 Rect Only markers on trunk nets, as
                                                                                                                               double width is no legal width; the rule is
-                                                                                                                              double spacing from 985fed4.
+                                                                                                                              double spacing from 985fed4. r9: no
+                                                                                                                              overflow; d2: no marker; s3: routing and drc
+                                                                                                                              pass, routed core_clk 289.7 to 341.3 ps.
+                                                                                                                              Closed.
    C2   Gated trees hang from leaves, about 180 ps behind the      The flow builds the leaf level (a clone of each gate per   c11: gated means 308 to 329 ps, core_clk 278.9
         ungated registers.                                         24 registers); core_clk's leaf cells are split into 12     to 384.5 ps (fail). c12: 303.3 to 348.3 ps,
                                                                    regions, each fed by a repeater chain through the logic    skew 45.0 ps (pass, placement estimate).
@@ -115,7 +118,11 @@ sign-off run to close says so.
                                                                    setup and hold repair on extracted parasitics in the ECO   there placed no buffer in 17 minutes. s2 ran
                                                                    stage, with an incremental route.                          without the ECO: slew on 821 pins, setup
                                                                                                                               -675.9 ps. ECO trial e2: setup -211.6 ps, hold
-                                                                                                                              met before its route. Open.
+                                                                                                                              met before its route. e3 (extraction and
+                                                                                                                              route in sessions of their own): -57.1 ps,
+                                                                                                                              hold met; its route left one net open. s3
+                                                                                                                              (no ECO): setup -96.2 ps, slew on 442 pins.
+                                                                                                                              Open.
    C6   Hold at scan inputs of gated registers, -203.9 ps on 3,426 Follows C1 and C2. Chains are reordered after the tree so  c11: 3,346 hold buffers (c3: 7,244 at their
         endpoints; hold repair stopped at its 10% limit.           that flops on one leaf follow one another; hold repair may limit); scan_clk hold endpoints before repair
                                                                    add up to 30% of cells.                                    587 (c10: 1,172).
@@ -124,7 +131,8 @@ sign-off run to close says so.
    C8   Static drop 3.94% (VDD) and 3.65% (VSS) at tx FIFO macro   M8 at 5.4 um and M9 at 10.8 um pitch; M7 straps over the   s2: the ir check passes, 1.40% (VDD) and
         1.                                                         register files at 2.7 um tied to M8.                       1.66% (VSS). Closed.
    C9   Two M4 spacing markers where the replay pair macros meet.  A 2.16 um gap between the macros of each pair.             check_floorplan passes (p7). d1: no marker at
-                                                                                                                              the replay pairs (190 elsewhere, see C1).
+                                                                                                                              the replay pairs (190 elsewhere, see C1). s3:
+                                                                                                                              routing and drc pass. Closed.
    C10  110 flops lost their names in synthesis.                   keep on every flop, -nofsm and -nordff.                    s2: the rtl check passes (44,285 compare
                                                                                                                               points, 256 of them on 20,000 random
                                                                                                                               cycles). Closed.

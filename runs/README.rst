@@ -53,6 +53,8 @@ standard cells without taps and fill.
    p9   RTL trial          detail place   -33.1    n/a          n/a      -14.3    n/a      n/a   62,932 in synthesis
    c14  p9, trial          tree, repair   -43.8    -293         +103.9   -2.1     n/a      n/a   4,371 hold buffers
    r10  c14, trial         global route   -105.2   -448         +44.2    -27.2    0        n/a   before repair
+   g1   c14, trial         global route   -87.6    n/a          n/a      -23.7    0        n/a   new route after repair
+   s3   d2, e04ee2e        sign-off       -96.2    -19,220      met      -21.6    0        0     10,521 um2
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -158,7 +160,11 @@ behaviour, in a separate build folder: each credit balance forms its own
 sum, in place of one sum on a balance read through a 64-way multiplexer,
 and the replay read register's pair select is held in eight copies, one
 for each 55-bit lane. Synthesis gave 62,932 cells against 59,764 (cell
-area +1.7%); ``make test`` passed on it. The placement read -33.1 ps
+area +1.7%); ``make test`` passed on it, but the floorplan check of its
+placement failed on utilization, 55.86% against the band of 54 +- 1 that
+the fixed outline allows, so it has not gone into the RTL. No formal
+comparison of the two RTL versions was completed: a Yosys induction
+left 128 of 786 points of the credit module unproven. The placement read -33.1 ps
 against -64.8 ps (p8), the repaired tree -43.8 ps on 16 endpoints
 (TNS -0.3 ns) against -84.9 ps on 439 (c13, TNS -10.5 ns), and the global
 route before repair -105.2 ps on 20 endpoints (TNS -0.4 ns) against
@@ -167,7 +173,16 @@ route before repair -105.2 ps on 20 endpoints (TNS -0.4 ns) against
 core_clk read -688.2 ps: two-pin nets of 80 to 90 um from the write entry
 logic to the tx FIFO store registers came back on M2 and M3 with over 200
 guide boxes each, and slew reached 986 ps. r8 (-56.2 to -157.6 ps) and r9
-(-49.8 to -75.8 ps) lost slack the same way, less.
+(-49.8 to -75.8 ps) lost slack the same way, less. g1 repeats r10 and
+then routes the whole design again after the repair: -87.6 ps with no
+overflow, so a new route keeps the detours away but not the repair's
+gain, and slew still exceeds its limit on the long nets, which only the
+ECO stage repairs.
+
+s3 is the whole sign-off run on the GDS of d2 without the ECO stage
+(``signoff.rst``, section 8; ``s3/`` holds its summary, worst paths,
+routed clock check and layout picture). Its hold column is func at the
+fast corner; shift misses by 79.8 ps at core_rst_n.
 
 2 Records
 =========

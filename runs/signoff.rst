@@ -249,3 +249,64 @@ registers over 350 ps, the latest the delivered and freed bank
 registers beside the context column, where r6 overflowed; link_clk
 (239.2 to 291.9 ps) and cfg_clk (279.4 to 316.2 ps) pass, and the port
 registers lie within 17.1 ps of their clock's mean.
+
+8 Second pass, routed again: runs r9, d2, e3 and s3
+===================================================
+
+``make signoff`` ran again from the global route on, on the tree of c13,
+with 10% reserve on M6 and the trunk rule at double spacing only (commit
+985fed4), and with the ECO stage (commit e04ee2e). Global route (r9)
+ended with no overflow in 35 minutes; detailed route (d2) with no marker
+in 75 minutes at eight threads, against 143 minutes and 190 markers for
+d1. The ECO stage (e3) read setup -96.2 ps and hold -21.6 ps on its
+extraction, repaired slew on 190 nets, setup to -57.1 ps on 123 endpoints
+and hold with 1,550 buffers, and rerouted 4,507 nets in a session of its
+own. The first route stopped in round 2 on three pins without access
+point (DRT-1231); the second, with those pins' nets cleared, ended its 20
+rounds with 6 markers, and the router then reported nets not routed, so
+the stage stopped without a database. The same route run again on the
+saved database (``5_3_eco_unrouted.odb``) named one net, ``_40512_``, as
+not routed. The cause is not yet known.
+
+Run s3 is the sign-off run of ``make signoff ECO=0`` on the GDS of d2,
+at commit e04ee2e (``s3/``: summary, worst paths, routed clock check and
+layout picture). It ended in SIGNOFF FAIL with 24 checks passed. routing
+and drc failed only on their pending rows, which said that the trunk
+rule's markers would remain: none remains, and the rows are removed.
+slack and electrical are open:
+
+.. table:: Run s3 against s2
+
+   ============ ========================================= =========================================
+   Check        Run s2                                    Run s3
+   ============ ========================================= =========================================
+   slack        setup -675.9 ps (761 endpoints), hold     setup -96.2 ps (620 endpoints), hold
+                -67.2 ps at the fast corner (606)         -21.6 ps at the fast corner (738); shift
+                                                          hold -79.8 ps at core_rst_n (-80.6 in s2)
+   electrical   slew on 821 pins (worst 1.221 ns),        slew on 442 pins (worst 1.155 ns),
+                capacitance on 19 to 21                   capacitance on 4 (worst 66.8 fF)
+   routing      190 markers on clock trunk nets           pass but for its pending row (removed)
+   drc          71 width and bend markers on trunk nets   pass but for its pending row (removed)
+   crossings    scan_out in capture unlisted              pass
+   ============ ========================================= =========================================
+
+The worst setup path runs from ``credit_limit_vc[3]`` through the
+64-way read of the tx VC credit balances, the sum and the steering back
+to ``balance[31][6]``: 0.90 ns of data path in a 0.889 ns cycle. The
+next group ends at the tx FIFO store registers, over the long nets of
+the write entry logic, whose slew the ECO stage repairs. In shift, hold
+misses by 79.8 ps from ``core_rst_n`` to the first stage of its
+synchronizer, whose budget follows the tree; the flow repairs hold in
+one SDC with the scan enable free, and no routed repair ran here. link_clk
+setup passes.
+
+``make signoff`` then ran the project's checks on the same layout, and
+each passed with its failing case: ``make check-reset-x`` (13 outputs
+known after reset), ``make check-occ`` (16 windows), ``make check-scan``
+(16 chains, 13,052 flops), ``scripts/check_floorplan.py`` (vt mix 7.9%
+SLVT) and the routed clock check with the sign-off parasitics, which now
+passes in func and capture: core_clk 289.7 to 341.3 ps (skew 51.5 ps),
+link_clk 240.2 to 290.9 ps, cfg_clk 280.0 to 317.1 ps, scan_clk in
+capture 295.2 to 335.9 ps, port registers within 18.9 ps of their
+clock's mean. The routed clock overrun of s2 lay where r6 had
+overflowed; with no overflow it is gone. The clock_tree row is removed.

@@ -15,30 +15,26 @@ is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 
 The design is **not signed off**. The RTL is frozen at commit 665400d,
 which adds the replay read register (specification, section 1). The
-first full pass (runs r2 and s1) ended in SIGNOFF FAIL on slack, the
-clock tree rule at the OCC controllers, slew and clock port buffers, IR
-drop, the RTL comparison and two routing markers. This pass fixes those
-causes in the scripts and the RTL (`doc/design_review.rst`, findings C1
-to C13) and was taken by `make signoff` from a clean build folder
-through placement, clock tree, global route (runs p8, c13, r6), detailed
-route (d1), GDS and the sign-off run s2 (`runs/signoff.rst`, sections 6
-and 7). s2 ended in SIGNOFF FAIL with 20 checks passed:
+first full pass (runs r2 and s1) ended in SIGNOFF FAIL. The second pass
+fixes its causes in the scripts and the RTL (`doc/design_review.rst`,
+findings C1 to C13). `make signoff` took it from a clean build folder to
+the sign-off run s2, and then again from the global route on with the
+routing fixes that s2 called for: runs r9, d2 and s3 (`runs/signoff.rst`,
+section 8). s3 ran without the ECO stage (`ECO=0`) and ended in SIGNOFF
+FAIL with 24 checks passed:
 
-- Closed in s2: the RTL comparison (C10), IR drop at 1.40% (VDD) and
-  1.66% (VSS) (C8), the clocks check with the port buffers and OCC
-  controllers (C7), the replay pair markers (C9), gatesim, equivalence
-  and LVS.
-- crossings failed on scan_out in capture, a consequence of C11; the
-  paths are listed in the configuration since, and `--only crossings`
-  passes on the same layout.
-- drc and routing fail on 261 markers, every one on a clock trunk net:
-  the trunk rule's double width is no legal width in the kit. The rule is
-  double spacing only from commit 985fed4, not yet routed.
-- slack and electrical are open: setup -675.9 ps and hold -67.2 ps, slew
-  to 1.221 ns, because this pass ran without the ECO stage (`ECO=0`) so
-  that the sign-off run ended inside the session. The ECO trial on the
-  same routed database took setup to -211.6 ps and met hold before its
-  route.
+- routing and drc failed only on their pending rows, which expected the
+  clock trunk markers of s2: with the trunk rule at double spacing only,
+  detailed route ended with no marker and the DRC deck found none. The
+  rows are removed.
+- slack and electrical are open (`signoff/pending`): setup -96.2 ps at
+  the slow corner on 620 endpoints, hold -21.6 ps at the fast corner on
+  738, hold in shift -79.8 ps at core_rst_n, and slew over its limit on
+  442 pins. No repair ran on the routed database.
+- Everything else passes, among it rtl, equiv, lvs, gatesim, ir (C8),
+  clocks (C7) and crossings. The project's checks pass on the same
+  layout, and the routed clock check now passes too: core_clk 289.7 to
+  341.3 ps, skew 51.5 ps (s2: 395.9 ps, 109.8 ps).
 
 What this pass changed:
 
@@ -48,13 +44,15 @@ What this pass changed:
   SRAM clock pin), and core_clk split into 12 regions, each fed from the
   OCC driver by a repeater chain through the logic and built by the tree
   builder alone, so that no clock net crosses the macro block. Trees are
-  built and balanced with M5 and M6 wires and routed on M5 to M7 with a
-  double-width trunk rule; scan chains are reordered by leaf.
+  built and balanced with M5 and M6 wires and routed on M5 to M7, the
+  trunk nets at double spacing; scan chains are reordered by leaf.
 - Replay read register beside each pair's pins (C4), one core cycle more
   per replay; `make test` and `make model` pass on it.
-- Setup repair on the global-route parasitics, and an ECO stage on the
-  routed database that repairs slew, setup and hold on extracted
-  parasitics and routes the changed nets again (C5).
+- Global route with 10% reserve on M6 (no overflow), setup repair on its
+  parasitics, and an ECO stage on the routed database that repairs slew,
+  setup and hold on extracted parasitics and routes the changed nets
+  again, with extraction and routing in openroad sessions of their own
+  (C5).
 - Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
   the register files (C8), a 2.16 um gap in each replay pair (C9), the
   outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
@@ -63,44 +61,42 @@ What this pass changed:
 
 Still open, with the best figure so far:
 
-- Global route: `make signoff`'s placement left 41 overflow (run r6) and
-  74 after setup repair, on M6 at the gaps of the context column and the
-  south-west foot of replay pair 0, where M6 is the only horizontal
-  signal layer over the macros. With 10% reserve on M6 in place of 15%
-  the same tree routed with no overflow and 9% less wire (r7, r8);
-  `global_route.tcl` holds that setting from commit 3a3dc90, after this
-  pass's route.
-- Setup: -675.9 ps at the slow corner in s2 without routed repair;
-  -157.6 ps on 569 endpoints after setup repair on the global-route
-  parasitics of r8; -84.9 ps on the placement estimate after the tree
-  (c13), mostly the tx VC credit balances (21 logic levels).
-- Hold: -67.2 ps at the fast corner on 606 endpoints in s2 (s1: -203.9 ps
-  on 3,426); hold repair on global-route parasitics placed no buffer in
-  17 minutes, so the ECO stage repairs it.
-- Clock tree on the routed layout: core_clk 286.0 to 395.9 ps with the
-  sign-off parasitics (s2), 98 of 9,746 registers over 350 ps, the latest
-  beside the context column where global route overflowed; the tree
-  passed on the placement estimate (c13: 342.3 ps, 51.7 ps).
-- The ECO stage has not yet run inside `make signoff`; the route that
-  follows its repairs takes 20 to 40 minutes more.
+- Setup: -96.2 ps on 620 endpoints in s3, without routed repair. The
+  worst path is the tx VC credit balance update (a 64-way balance read,
+  a sum and its steering back, 0.90 ns of data path); the rest end at
+  the tx FIFO store registers over long nets. The ECO stage (e3)
+  repaired setup to -57.1 ps before its route. A trial of two RTL
+  changes that keep the behaviour (a sum per balance, eight copies of the
+  replay pair select) took TNS at global route from -42.8 ns to -0.4 ns,
+  but its placement broke the floorplan check's utilization band (55.86%
+  against 54 +- 1), so it is not in the RTL (`runs/README.rst`, runs p9,
+  c14, r10).
+- Hold: -21.6 ps at the fast corner and -79.8 ps in shift at core_rst_n
+  in s3; the ECO stage met hold with 1,550 buffers before its route.
+- The ECO stage does not yet finish: its route of e3 left one net
+  (`_40512_`) unrouted after 20 rounds, and the stage stops on that.
+- Setup repair at global route loses most of its gain when the repaired
+  nets are routed again (r8: -56.2 to -157.6 ps; trial r10: -9.8 to
+  -688.2 ps); a whole new route after the repair read -87.6 ps on the
+  trial (run g1).
 
-The figures below come from `make signoff` at commits 6cc62f3 to 58422a5
-(runs p8, c13, r6, d1 and s2), from the trials c12, r5, r7 and r8 of the
-same scripts, and, where marked, from run s1 (commit 83f2f4f). Timing
-rests on the typical-only SRAM views with a 10% derate, so it is an
-estimate.
+The figures below come from `make signoff` at commits 985fed4 and
+e04ee2e (runs r9, d2, e3, s3), from earlier runs of the same pass (p8,
+c13, s2 at commits 6cc62f3 to 58422a5) and, where marked, from trials.
+Timing rests on the typical-only SRAM views with a 10% derate, so it is
+an estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; rtl, ir and clocks failed only on their pending rows (now removed), crossings on scan_out in capture (listed since), drc on the trunk rule's width; routing, slack and electrical open | run s2 |
-| Setup, slowest corner | met | -675.9 ps on 761 endpoints, no routed repair; -84.9 ps at the tree (placement estimate) | runs s2, c13 |
-| Hold, fastest corner | met | -67.2 ps on 606 endpoints, no routed repair | run s2 |
-| Clock insertion and skew | 350 ps, 80 ps | routed: core_clk 395.9 ps, 109.8 ps (fail, 98 registers by the context column); link_clk 291.9 ps, 52.7 ps; cfg_clk 316.2 ps, 36.9 ps. Placement estimate: core_clk 342.3 ps, 51.7 ps (pass) | runs s2, c13, `scripts/check_clocks.tcl` |
-| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.6 ps, switch 9.8 ps, register 4.6 ps | run c13 |
-| Static IR drop | 3% per rail | 1.40% VDD, 1.66% VSS | run s2 |
-| Power on the workload | no limit | 260.2 mW (estimate, typical-only SRAM views) | run s2 |
-| DRC, LVS, antennas | clean | LVS passes; DRC fails on 71 width and bend markers of the clock trunk rule; the kit has no antenna rules | run s2 |
-| Gate simulation, equivalence | pass | gatesim, equiv and the rtl comparison pass | run s2 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; routing and drc failed only on pending rows that are now removed; slack and electrical open | run s3 |
+| Setup, slowest corner | met | -96.2 ps on 620 endpoints, no routed repair; -57.1 ps estimated after the ECO repair | runs s3, e3 |
+| Hold, fastest corner | met | -21.6 ps on 738 endpoints in func; shift -79.8 ps at core_rst_n (slow corner) | run s3 |
+| Clock insertion and skew | 350 ps, 80 ps | routed: core_clk 341.3 ps, 51.5 ps; link_clk 290.9 ps, 50.7 ps; cfg_clk 317.1 ps, 37.1 ps (pass) | run s3, `scripts/check_clocks.tcl` |
+| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.7 ps, switch 18.9 ps, register 5.5 ps | run s3 |
+| Static IR drop | 3% per rail | pass (s2: 1.40% VDD, 1.66% VSS) | runs s3, s2 |
+| Power on the workload | no limit | 258.8 mW (estimate, typical-only SRAM views) | run s3 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s3 |
+| Gate simulation, equivalence | pass | gatesim, equiv and the rtl comparison pass | run s3 |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
 | ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
@@ -108,9 +104,9 @@ estimate.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
 | Size | about 56,000 logic cells (plan) | 59,764 cells in synthesis, 63,810 placed standard cells | run p7 |
 | Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um), 54.2% utilization | run p7, `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 5.1% (3,280 of 63,810 cells, placed) | run p7, `scripts/check_floorplan.py` |
-| Scan | 16 chains within 5% | 815 to 816 flops a chain | run p7, `scripts/check_floorplan.py` |
-| Global route | no overflow | 0 (run r5), 41 and 74 after setup repair (run r6), 0 with 10% on M6 (trial r7) | runs r5 to r7 |
+| SLVT share | at most 25% of cells | 7.9% (5,387 of 68,584 standard cells, final layout) | run s3, `scripts/check_floorplan.py` |
+| Scan | 16 chains within 5% | 815 to 816 flops a chain | run s3, `make check-scan` |
+| Global route | no overflow | 0 | run r9 |
 
 The project's own checks run as follows: `make check-reset-x` (four-state
 simulation, every control output known after reset), `make check-occ`
@@ -158,10 +154,10 @@ The test command is `make test`. It runs
 (19 to 41 minutes at four threads, depending on the machine's load). A
 clean clone of commit 985fed4 passed `.ci/run` with an empty HOME in 55
 minutes (test 287 s, flow 3,007 s, beside a sign-off run), and `make
-test` passed on a clean clone of a3a8aa1 in 425 s. The later commit
-changes `runs/signoff.rst` only. Between 985fed4 and a3a8aa1 only
-documents, `runs/`, `signoff/pending` and one crossing entry in
-`signoff/exedra_llr.toml` changed.
+test` passed on a clean clone of a3a8aa1 in 425 s. Later commits change
+the ECO stage (`flow/scripts/eco.tcl`, which CI does not run), documents,
+`runs/`, `signoff/pending` and one crossing entry in
+`signoff/exedra_llr.toml`.
 
 ## Layout of the repository
 
