@@ -153,7 +153,13 @@ and rerouted 4,507 nets. Its first route stopped in round 2 on pins
 without access point (DRT-1231, three pins); the second ended its 20
 rounds with 6 markers, after which the router reported nets not routed,
 and the stage stopped without writing its database. The figures in its
-row are the repair's estimates and the router's count.
+row are the repair's estimates and the router's count. The same route
+session, run again on the database that e3 saved, named one net,
+``_40512_``, between two abutting cells, as not routed. e4 runs the
+route session of the ECO stage, which now lists open nets for the next
+try, on that routed database: the router stopped in round 0 on a pin without access point at tx FIFO macro
+4 (``wdata_in[57]``), and the session cleared that net and wrote its
+database back for the next try, as intended.
 
 p9, c14 and r10 are a trial of two changes to the RTL that keep its
 behaviour, in a separate build folder: each credit balance forms its own

@@ -41,7 +41,8 @@ if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "extract"} {
 # Detailed route of the nets without wires, along the guides saved with the
 # database. On DRT-1231 the pins that it names lose their nets' wires, the
 # database is written back for the next try, and the pins are listed in
-# ECO_RETRY. Any other error stops the stage.
+# ECO_RETRY; nets left open are listed there too, with the routed database
+# written back. Any other error stops the stage.
 if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
   set ::env(STAGE_INPUT) $::env(ECO_DB)
   load_stage 0
@@ -82,9 +83,22 @@ if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
     write_db $::env(RESULTS_DIR)/$::env(ECO_DB)
     exit 3
   }
+  # Nets that the router left without wires (run e3: one net between two
+  # abutting cells, after 20 rounds) are routed again by the next try,
+  # which starts from this routed database.
   if {![design_is_routed -verbose]} {
-    write_db $::env(RESULTS_DIR)/5_3_eco_open.odb
-    error "eco: some nets are not routed, see 5_3_eco_open.odb"
+    set retry [open $::env(ECO_RETRY) w]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts $retry "open net [$net getName]"
+      }
+    }
+    close $retry
+    write_db $::env(RESULTS_DIR)/$::env(ECO_DB)
+    exit 3
   }
   connect_supplies
   save_stage
@@ -222,7 +236,7 @@ while {1} {
     error "eco: detailed route failed after $tries tries: $failed"
   }
   set handle [open $::env(ECO_RETRY)]
-  puts "eco: route try $tries stopped on pins without access, their nets cleared:\n[read $handle]"
+  puts "eco: route try $tries stopped; pins without access (their nets cleared) or open nets:\n[read $handle]"
   close $handle
 }
 puts "eco: routed in $tries tries"

@@ -74,7 +74,12 @@ Still open, with the best figure so far:
 - Hold: -21.6 ps at the fast corner and -79.8 ps in shift at core_rst_n
   in s3; the ECO stage met hold with 1,550 buffers before its route.
 - The ECO stage does not yet finish: its route of e3 left one net
-  (`_40512_`) unrouted after 20 rounds, and the stage stops on that.
+  (`_40512_`, between two abutting cells) unrouted after 20 rounds, and
+  the stage stopped on that. The route session now writes its database
+  and lists open nets for the next try. Run on e3's routed database (e4),
+  that session stopped on a pin without access point at a tx FIFO macro,
+  cleared its net and wrote its database back, as the retry expects; no
+  try has yet ended with every net routed.
 - Setup repair at global route loses most of its gain when the repaired
   nets are routed again (r8: -56.2 to -157.6 ps; trial r10: -9.8 to
   -688.2 ps); a whole new route after the repair read -87.6 ps on the
