@@ -98,7 +98,7 @@ an estimate.
 | Hold, fastest corner | met | -21.6 ps on 738 endpoints in func; shift -79.8 ps at core_rst_n (slow corner) | run s3 |
 | Clock insertion and skew | 350 ps, 80 ps | routed: core_clk 341.3 ps, 51.5 ps; link_clk 290.9 ps, 50.7 ps; cfg_clk 317.1 ps, 37.1 ps (pass) | run s3, `scripts/check_clocks.tcl` |
 | Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.7 ps, switch 18.9 ps, register 5.5 ps | run s3 |
-| Static IR drop | 3% per rail | pass (s2: 1.40% VDD, 1.66% VSS) | runs s3, s2 |
+| Static IR drop | 3% per rail | 1.39% VDD, 1.65% VSS | run s3 |
 | Power on the workload | no limit | 258.8 mW (estimate, typical-only SRAM views) | run s3 |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s3 |
 | Gate simulation, equivalence | pass | gatesim, equiv and the rtl comparison pass | run s3 |
