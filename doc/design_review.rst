@@ -18,7 +18,8 @@ passed at commit a7e7e75 or later: the bench runs in ``make test``, the
 protocol models in ``make model``, and the clock and OCC checks in the runs
 of ``runs/README.rst``. Findings R1 to R11 come from the first review and R12 to R17
 from the second. Findings C1 to C13 come from reading the first routed run
-and its sign-off run (r2 and s1) and are listed in section 3. Test names refer to the runs of the top-level testbench
+and its sign-off run (r2 and s1), and C14 and C15 from the sign-off run s3
+of the second pass. They are listed in section 3. Test names refer to the runs of the top-level testbench
 (``+test=NAME``) and to the protocol models of ``make model``.
 
 2 Findings
@@ -83,7 +84,7 @@ The findings are listed below.
 ==================
 
 The findings below come from the worst paths, the clock check and the flow
-scripts of runs r2 and s1. Each gives the fix and the run that shows its
+scripts of runs r2 and s1 (C1 to C13) and of run s3 (C14, C15). Each gives the fix and the run that shows its
 effect so far. A finding that needs the routed database and a whole
 sign-off run to close says so.
 
@@ -142,4 +143,13 @@ sign-off run to close says so.
    C12  limits:cells and size:instances were listed as misses.     Rows removed; the planned size is the measured one.        signoff/pending.
    C13  The routed picture could not be read.                      Pictures of placement, each tree, congestion and IR drop.  runs/p7/ (placement and trees), runs/c12/
                                                                                                                               (region tree), runs/s2/ (routed layout).
+   C14  Setup -96.2 ps in s3 on 620 endpoints: the tx VC credit    Each balance forms its own sum, so no balance passes the   Trial p9, c14, r10 on the same RTL: global
+        balance update reads the addressed balance through a       read multiplexer; the replay read register holds its pair  route before repair -105.2 ps, TNS -0.45 ns
+        64-way multiplexer, adds and steers the sum back; the tx   select in eight copies, one for each 55 read data bits.    (r9: -210.8 ps, -42.8 ns). make test passes;
+        FIFO store registers follow on long nets.                  Behaviour unchanged; an RTL change after freeze with s3 as cell area +1.7%, utilization 55.9% inside the
+                                                                   its reason. The floorplan check takes up to 3 points of    frozen outline.
+                                                                   utilization above 54% inside the frozen outline.
+   C15  Shift hold -79.8 ps at core_rst_n in s3. The flow SDC      The flow SDC keeps the reset pins' hold, with the input
+        freed the reset pins from hold, while shift.sdc drives     at the domain clock's mean arrival.
+        them at scan_clk's mean arrival.
    ==== ========================================================== ========================================================== ==============================================

@@ -26,8 +26,7 @@ module llr_grant_credits #(
   logic [ENTRIES-1:0]     grant;
   logic                   granted;
   logic [INDEX_WIDTH-1:0] grant_encoded;
-  logic [8:0]             added_sum;
-  logic [8:0]             granted_sum;
+  logic [8:0]             add_less;
 
   function automatic logic [INDEX_WIDTH-1:0] encode(input logic [ENTRIES-1:0] one_hot);
     logic [INDEX_WIDTH-1:0] index;
@@ -73,16 +72,18 @@ module llr_grant_credits #(
   // Balances
   // ==========================================================================
 
-  // One limit and one grant land per cycle, so the two sums are formed
-  // once on the addressed balances and steered back to their entries.
-  assign added_sum   = balance[add_index] + add_amount - {8'd0, grant_valid && grant_index == add_index};
-  assign granted_sum = balance[grant_index] - 9'd1;
+  // One limit and one grant land per cycle. Each entry forms its own sum,
+  // so that no balance passes through a read multiplexer of all entries on
+  // its way back; the limit less the grant in flight is formed once.
+  assign add_less = add_amount - 9'd1;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic in_flight;
     logic added;
     logic one_left;
     logic two_left;
+    logic [8:0] added_sum;
+    logic [8:0] granted_sum;
 
     assign in_flight = grant_valid && grant_index == INDEX_WIDTH'(i);
     assign added     = add_valid && add_index == INDEX_WIDTH'(i);
@@ -92,6 +93,9 @@ module llr_grant_credits #(
     assign two_left = in_flight ? (balance[i] >= 9'd3) : (balance[i] >= 9'd2);
 
     assign eligible_next[i] = open_next[i] && (two_left || (one_left && !grant[i]));
+
+    assign added_sum   = balance[i] + (in_flight ? add_less : add_amount);
+    assign granted_sum = balance[i] - 9'd1;
 
     always_ff @(posedge clk) begin
       if (rst || clear[i]) begin

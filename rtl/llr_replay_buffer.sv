@@ -55,7 +55,7 @@ module llr_replay_buffer (
   logic [1:0][511:0] macro_read_data;
   logic [1:0][437:0] pair_data;
   logic             data_pair;
-  logic             output_pair;
+  logic [7:0]       output_pair;
 
   // one link alternates pairs from block to block
   function automatic logic pair_of(input logic [1:0] link_mode, input logic [1:0] sublink,
@@ -203,14 +203,16 @@ module llr_replay_buffer (
     end
   end
 
-  // pair of the last read, at the macro outputs and at the read registers
+  // pair of the last read, at the macro outputs and at the read registers.
+  // The read register's pair is held in eight copies, one for each lane of
+  // 55 read data bits, so that each copy drives its lane's selects only.
   always_ff @(posedge clk) begin
     if (macro_enable[1] && !macro_write[1]) begin
       data_pair <= 1'b1;
     end else if (macro_enable[0] && !macro_write[0]) begin
       data_pair <= 1'b0;
     end
-    output_pair <= data_pair;
+    output_pair <= {8{data_pair}};
   end
 
   // ==========================================================================
@@ -249,6 +251,8 @@ module llr_replay_buffer (
     assign pair_data[p] = pair_read_data;
   end
 
-  assign read_data = pair_data[output_pair];
+  for (genvar b = 0; b < 438; b++) begin : g_select
+    assign read_data[b] = pair_data[output_pair[b / 55]][b];
+  end
 
 endmodule
