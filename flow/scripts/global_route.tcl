@@ -117,6 +117,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -max_passes $::env(ROUTED_SETUP_PASSES)
 detailed_placement
 route_and_check congestion_repair_timing -end_incremental
+
+# The incremental route put repaired two-pin nets of 80 to 90 um on M2 and
+# M3 with detours: run r10 read -688.2 ps after it, from a repair that
+# estimated -9.8 ps. Run g1, the same steps and then a whole new route,
+# read -87.6 ps. The detailed route follows the guides of the whole route.
+route_and_check congestion_full -congestion_iterations 30
 estimate_parasitics -global_routing
 
 report_worst_slack -max

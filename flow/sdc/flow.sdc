@@ -101,14 +101,17 @@ set_output_delay {*}$scan_edge -min    0.0 $test_outputs
 
 # Reset pins are asynchronous and enter through two-flop synchronizers.
 # They are launched on their own domain's clock here, so that the endpoint
-# counts as constrained, and bounded to one cycle of that domain.
-set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
-set_input_delay -clock link_clk 0.0 [get_ports link_rst_n]
-set_input_delay -clock cfg_clk  0.0 [get_ports cfg_rst_n]
+# counts as constrained, and bounded to one cycle of that domain. Their
+# hold is kept: in shift the tester drives them on scan_clk at its mean
+# arrival (shift.sdc), and run s3 missed that hold by 79.8 ps at
+# core_rst_n, which the flow had not repaired while these pins were free of
+# hold. The domain clock's mean arrival stands for scan_clk's here.
+set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival link_clk] 0.0 [get_ports link_rst_n]
+set_input_delay {*}[at_mean_arrival cfg_clk]  0.0 [get_ports cfg_rst_n]
 set_max_delay   888.8 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay  1000.0 -ignore_clock_latency -from [get_ports link_rst_n]
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports {core_rst_n link_rst_n cfg_rst_n}]
 
 # Every crossing passes a synchronizer, a Gray-coded pointer or a held
 # handshake word. One core cycle keeps the bits of a word within one
