@@ -268,7 +268,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/d
 	$(call stage,detail_route)
 
 # The last violations are repaired on the routed database, with extracted
-# parasitics, and only the nets that the repair touched are routed again.
+# parasitics, and the signal nets are routed again along their guides.
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
 	$(call stage,eco)
 

@@ -38,17 +38,33 @@ if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "extract"} {
   exit
 }
 
-# Detailed route of the nets without wires, along the guides saved with the
-# database. On DRT-1231 the pins that it names lose their nets' wires, the
-# database is written back for the next try, and the pins are listed in
-# ECO_RETRY; nets left open are listed there too, with the routed database
-# written back. Any other error stops the stage.
+# Detailed route along the guides saved with the database. On DRT-1231 the
+# pins that it names lose their nets' wires, the database is written back
+# for the next try, and the pins are listed in ECO_RETRY; nets left open
+# are listed there too, with the routed database written back. Any other
+# error stops the stage.
 if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
   set ::env(STAGE_INPUT) $::env(ECO_DB)
   load_stage 0
   set block [ord::get_db_block]
   set log $::env(REPORTS_DIR)/eco_route.log
   file delete -force $log $::env(ECO_RETRY)
+
+  # The first try routes every signal net again along its guide, and only
+  # the clock nets keep their wires. Routing only the repaired nets among
+  # routed neighbours stopped on pins without access and left a net open
+  # (runs e3 and e4), while the whole route of this placement ended clean
+  # (run d2).
+  if {$::env(ECO_ROUTE_ALL) && $::env(ECO_TRY) == 1} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared signal nets cleared"
+  }
   set route [list detailed_route \
     -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
@@ -134,9 +150,10 @@ report_tns
 
 # The repair runs inside an incremental global route. Cells already placed
 # are locked, so that only new and resized cells move when the repair is
-# legalized. A net loses its wires and is routed again when a cell on it is
-# new, resized or moved, or when its pins changed: pin swaps and buffer
-# removal change a net's pins and leave its cells where they were.
+# legalized. A net gets a new guide when a cell on it is new, resized or
+# moved, or when its pins changed: pin swaps and buffer removal change a
+# net's pins and leave its cells where they were. Every other net keeps
+# its guide from the global route stage.
 set_routing_layers -clock M5-M7
 
 proc cell_states {block} {
@@ -223,11 +240,15 @@ set unrouted 5_3_eco_unrouted.odb
 if {![info exists ::env(ECO_ROUTE_TRIES)]} {
   set ::env(ECO_ROUTE_TRIES) 6
 }
+if {![info exists ::env(ECO_ROUTE_ALL)]} {
+  set ::env(ECO_ROUTE_ALL) 1
+}
 write_db $::env(RESULTS_DIR)/$unrouted
 set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_route_retry.txt
 set tries 0
 while {1} {
   incr tries
+  set ::env(ECO_TRY) $tries
   set failed [eco_session route $unrouted]
   if {$failed eq ""} {
     break
