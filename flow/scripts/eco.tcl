@@ -99,6 +99,41 @@ if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
     write_db $::env(RESULTS_DIR)/$::env(ECO_DB)
     exit 3
   }
+  # Nets named by a marker that the router left (run e5: one M1 short
+  # after 20 rounds) lose their wires and are routed again by the next try.
+  set handle [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set markers [read $handle]
+  close $handle
+  set marked {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $markers] {
+    if {$name ni {VDD VSS}} {
+      lappend marked $name
+    }
+  }
+  set marked [lsort -unique $marked]
+  if {[regexp -all {violation type:} $markers] > 0} {
+    if {$marked eq ""} {
+      error "eco: markers left on supply nets only"
+    }
+    set retry [open $::env(ECO_RETRY) w]
+    foreach name $marked {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: no net $name in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $retry "marker on net $name"
+    }
+    close $retry
+    write_db $::env(RESULTS_DIR)/$::env(ECO_DB)
+    exit 3
+  }
+
   # Nets that the router left without wires (run e3: one net between two
   # abutting cells, after 20 rounds) are routed again by the next try,
   # which starts from this routed database.
@@ -148,12 +183,11 @@ report_tns
 # Repair and incremental route
 # ----------------------------------------------------------------------------
 
-# The repair runs inside an incremental global route. Cells already placed
-# are locked, so that only new and resized cells move when the repair is
-# legalized. A net gets a new guide when a cell on it is new, resized or
-# moved, or when its pins changed: pin swaps and buffer removal change a
-# net's pins and leave its cells where they were. Every other net keeps
-# its guide from the global route stage.
+# The repair runs inside an incremental global route. A net gets a new
+# guide when a cell on it is new, resized or moved, or when its pins
+# changed: pin swaps and buffer removal change a net's pins and leave its
+# cells where they were. Every other net keeps its guide from the global
+# route stage.
 set_routing_layers -clock M5-M7
 
 proc cell_states {block} {
@@ -184,18 +218,30 @@ proc net_pins {block} {
 
 set cells_before [cell_states $block]
 set pins_before  [net_pins $block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
 
+# Without a parasitics source the repair times every net it creates or
+# changes with no wire at all, while the rest keep their extracted values.
+# Run e5 repaired setup to -33.5 ps that way and routed at -95.0 ps. With
+# the placement source, changed nets get Steiner estimates and unchanged
+# nets keep the SPEF.
+est::set_parasitics_src placement
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
+
+# Only the unchanged cells are locked for legalization. A resized cell
+# grows in place and must be free to move, or it keeps its overlap (run
+# e5: nine overlaps stopped the fill stage).
+set locked {}
+dict for {name state} [cell_states $block] {
+  set inst [$block findInst $name]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+  }
+}
 detailed_placement
 foreach name $locked {
   set inst [$block findInst $name]
