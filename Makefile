@@ -35,9 +35,11 @@ help:
 
 # The whole flow to GDS, the sign-off command with its record, and the
 # project's own checks on the final netlist. Every step runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. The hand-off views are built first,
+# because sign-off compares the committed ones with them.
 signoff: gds
 	status=0; \
+	$(MAKE) handoff-views || status=1; \
 	signoff run signoff/exedra_llr.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-occ NETLIST=$(BUILD)/flow/6_final.v || status=1; \

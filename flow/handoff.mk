@@ -7,12 +7,17 @@ HANDOFF_DIR       = $(BUILD)/handoff
 HANDOFF_ODB      ?= $(FLOW_DIR)/6_final.odb
 HANDOFF_NETLIST  ?= $(FLOW_DIR)/6_final.v
 HANDOFF_GDS      ?= $(FLOW_DIR)/6_final.gds
-HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 HANDOFF_RUN      ?=
 HANDOFF_MODES     = func shift capture
 HANDOFF_CORNERS   = SS FF
 
 handoff_role = $(if $(filter SS,$(1)),slow,fast)
+
+# The views read parasitics of their own, extracted from the final
+# database with the ECO stage's rules, because sign-off compares them
+# before its own extraction runs. The kit has one set of extraction rules,
+# so one SPEF serves both corners.
+HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN).spef
 
 # Input slew of the timing models at each corner: what the mode SDCs' port
 # driver, BUFx4_ASAP7_75t_R, gives at the clock pins in run s1.
@@ -27,8 +32,7 @@ HANDOFF_LEF    = $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS  = $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
-HANDOFF_COPIES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SPEF)
 
 .PHONY: handoff handoff-views handoff-update check-abstract check-abstract-case
 
@@ -53,9 +57,10 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_SPEF_DIR)/%.spef
+$(HANDOFF_SPEF): $(HANDOFF_ODB) flow/scripts/handoff_spef.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_VIEW=$(abspath $@) \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef run
 
 # ----------------------------------------------------------------------------
 # Abstract and timing views
@@ -69,20 +74,20 @@ $(HANDOFF_LEF): $(HANDOFF_ODB) flow/scripts/handoff_lef.tcl
 # A model is written in a session of its own corner, from the mode SDC
 # without its port drivers.
 define handoff_model
-$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$(2).spef flow/sdc/$(1).sdc \
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/sdc/$(1).sdc \
     flow/scripts/handoff_timing.tcl $(TIMING_VIEWS)
 	@mkdir -p $$(@D)
-	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_DIR)/$(2).spef) \
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
 	HANDOFF_SDC=$(CURDIR)/flow/sdc/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_role,$(2)) \
 	HANDOFF_KIT_CORNER=$(2) HANDOFF_SLEW=$(HANDOFF_SLEW_$(2)) HANDOFF_WORK=$(abspath $(HANDOFF_DIR))/work HANDOFF_VIEW=$$(abspath $$@) \
 	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$(1)_$(2) run
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/SS.spef flow/sdc/%.sdc \
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/sdc/%.sdc \
     flow/scripts/handoff_sdc.tcl $(TIMING_VIEWS)
 	@mkdir -p $(@D)
-	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_DIR)/SS.spef) \
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
 	HANDOFF_SDC=$(CURDIR)/flow/sdc/$*.sdc HANDOFF_MODE=$* HANDOFF_VIEW=$(abspath $@) \
 	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* run
 
@@ -90,8 +95,8 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/SS.spef flow/
 # Manifest
 # ----------------------------------------------------------------------------
 
-# The manifest names the sign-off run whose layout and parasitics went in,
-# which make cannot know: HANDOFF_RUN=s1 and so on.
+# The manifest names the sign-off run whose layout went in, which make
+# cannot know: HANDOFF_RUN=s1 and so on.
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) FLOW_FORCE
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff needs HANDOFF_RUN=<sign-off run name>"; exit 1; }
 	{ \
@@ -112,10 +117,10 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) FLOW_FORCE
 
 # Flat port slacks of each mode and corner, in sessions like sign-off's.
 define handoff_flat
-$(HANDOFF_DIR)/check/$(1)_$(2).ports: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$(2).spef flow/sdc/$(1).sdc \
+$(HANDOFF_DIR)/check/$(1)_$(2).ports: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/sdc/$(1).sdc \
     scripts/check_abstract_flat.tcl scripts/check_abstract_slacks.tcl $(TIMING_VIEWS)
 	@mkdir -p $$(@D)
-	ABSTRACT_ODB=$(abspath $(HANDOFF_ODB)) ABSTRACT_SPEF=$(abspath $(HANDOFF_SPEF_DIR)/$(2).spef) \
+	ABSTRACT_ODB=$(abspath $(HANDOFF_ODB)) ABSTRACT_SPEF=$(abspath $(HANDOFF_SPEF)) \
 	ABSTRACT_SDC=$(CURDIR)/flow/sdc/$(1).sdc ABSTRACT_CORNER=$(call handoff_role,$(2)) \
 	ABSTRACT_OUT=$(abspath $(HANDOFF_DIR))/check/$(1)_$(2) \
 	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_abstract_flat.tcl RUN_LOG_NAME_STEM=flat_$(1)_$(2) run
