@@ -46,6 +46,7 @@ module llr_regs (
   typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_DECODE,
+    ACCESS_SELECT,
     ACCESS_EXECUTE,
     ACCESS_BANK,
     ACCESS_ANSWER
@@ -81,6 +82,20 @@ module llr_regs (
   logic [4:0]     access_counter;
   logic           write_strobe;
   logic [31:0]    read_word;
+
+  logic [31:0]    config_read;
+  logic [31:0]    status_read;
+  logic [31:0]    tx_seq_read;
+  logic [31:0]    rx_seq_read;
+  logic [31:0]    count_read;
+  logic [31:0]    restart_read;
+
+  logic           ctrl_write;
+  logic           rx_buffers_write;
+  logic           replay_timeout_write;
+  logic           refresh_interval_write;
+  logic [31:0]    count_clear;
+  logic [3:0]     restart_clear;
 
   logic [1:0]     ctrl_link_mode;
   logic           restart_active;
@@ -147,6 +162,14 @@ module llr_regs (
           access_kind  <= decoded_kind;
           access_error <= decoded_error;
           if (request_sync) begin
+            access_state <= ACCESS_SELECT;
+          end else begin
+            access_state <= ACCESS_IDLE;
+          end
+        end
+
+        ACCESS_SELECT: begin
+          if (request_sync) begin
             access_state <= ACCESS_EXECUTE;
           end else begin
             access_state <= ACCESS_IDLE;
@@ -168,7 +191,7 @@ module llr_regs (
         end
 
         // A cancelled or dropped read lowers bank_request at once, and the
-        // next read raises it four or more cycles later. The core must not
+        // next read raises it five or more cycles later. The core must not
         // acknowledge a lowered request later than that.
         ACCESS_BANK: begin
           if (!request_sync) begin
@@ -263,18 +286,36 @@ module llr_regs (
                              4'd0, status_expected[12*s +: 12]};
   end
 
+  // The group words load in every cycle, which keeps the state decode off
+  // their enables. EXECUTE returns the word loaded in SELECT, so a counter
+  // reads as it stood in the cycle before EXECUTE.
+  always_ff @(posedge clk) begin
+    case (command_address[4:2])
+      3'd0:    config_read <= BLOCK_ID;
+      3'd1:    config_read <= {30'd0, ctrl_link_mode};
+      3'd2:    config_read <= {24'd0, cfg_rx_buffers};
+      3'd3:    config_read <= {16'd0, cfg_replay_timeout};
+      default: config_read <= {16'd0, cfg_refresh_interval};
+    endcase
+    status_read  <= status_word[access_sublink];
+    tx_seq_read  <= tx_seq_word[access_sublink];
+    rx_seq_read  <= rx_seq_word[access_sublink];
+    count_read   <= event_count[access_counter];
+    restart_read <= restart_count[access_sublink];
+  end
+
   always_comb begin
     case (access_kind)
-      KIND_ID:               read_word = BLOCK_ID;
-      KIND_CTRL:             read_word = {30'd0, ctrl_link_mode};
-      KIND_RX_BUFFERS:       read_word = {24'd0, cfg_rx_buffers};
-      KIND_REPLAY_TIMEOUT:   read_word = {16'd0, cfg_replay_timeout};
-      KIND_REFRESH_INTERVAL: read_word = {16'd0, cfg_refresh_interval};
-      KIND_STATUS:           read_word = status_word[access_sublink];
-      KIND_TX_SEQ:           read_word = tx_seq_word[access_sublink];
-      KIND_RX_SEQ:           read_word = rx_seq_word[access_sublink];
-      KIND_COUNT:            read_word = event_count[access_counter];
-      KIND_RESTARTS:         read_word = restart_count[access_sublink];
+      KIND_ID,
+      KIND_CTRL,
+      KIND_RX_BUFFERS,
+      KIND_REPLAY_TIMEOUT,
+      KIND_REFRESH_INTERVAL: read_word = config_read;
+      KIND_STATUS:           read_word = status_read;
+      KIND_TX_SEQ:           read_word = tx_seq_read;
+      KIND_RX_SEQ:           read_word = rx_seq_read;
+      KIND_COUNT:            read_word = count_read;
+      KIND_RESTARTS:         read_word = restart_read;
       default:               read_word = '0;
     endcase
   end
@@ -283,10 +324,23 @@ module llr_regs (
   // Writes
   // ==========================================================================
 
-  assign write_strobe = access_state == ACCESS_EXECUTE &&
-                        request_sync &&
-                        command_write &&
-                        !access_error;
+  // write targets, decoded in SELECT
+  always_ff @(posedge clk) begin
+    ctrl_write             <= command_write && !access_error && access_kind == KIND_CTRL;
+    rx_buffers_write       <= command_write && !access_error && access_kind == KIND_RX_BUFFERS;
+    replay_timeout_write   <= command_write && !access_error && access_kind == KIND_REPLAY_TIMEOUT;
+    refresh_interval_write <= command_write && !access_error && access_kind == KIND_REFRESH_INTERVAL;
+    for (int i = 0; i < 32; i++) begin
+      count_clear[i] <= command_write && !access_error && access_kind == KIND_COUNT
+                        && access_counter == i[4:0];
+    end
+    for (int s = 0; s < 4; s++) begin
+      restart_clear[s] <= command_write && !access_error && access_kind == KIND_RESTARTS
+                          && access_sublink == s[1:0];
+    end
+  end
+
+  assign write_strobe = access_state == ACCESS_EXECUTE && request_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,14 +348,19 @@ module llr_regs (
       cfg_rx_buffers       <= 8'h20;
       cfg_replay_timeout   <= 16'h0400;
       cfg_refresh_interval <= 16'h0020;
-    end else if (write_strobe) begin
-      case (access_kind)
-        KIND_CTRL:             ctrl_link_mode       <= command_wdata[1:0];
-        KIND_RX_BUFFERS:       cfg_rx_buffers       <= command_wdata[7:0];
-        KIND_REPLAY_TIMEOUT:   cfg_replay_timeout   <= command_wdata[15:0];
-        KIND_REFRESH_INTERVAL: cfg_refresh_interval <= command_wdata[15:0];
-        default:               ;
-      endcase
+    end else begin
+      if (write_strobe && ctrl_write) begin
+        ctrl_link_mode <= command_wdata[1:0];
+      end
+      if (write_strobe && rx_buffers_write) begin
+        cfg_rx_buffers <= command_wdata[7:0];
+      end
+      if (write_strobe && replay_timeout_write) begin
+        cfg_replay_timeout <= command_wdata[15:0];
+      end
+      if (write_strobe && refresh_interval_write) begin
+        cfg_refresh_interval <= command_wdata[15:0];
+      end
     end
   end
 
@@ -318,7 +377,7 @@ module llr_regs (
       restart_remaining <= 5'd0;
       cfg_link_mode     <= 2'd0;
     end else begin
-      if (write_strobe && access_kind == KIND_CTRL) begin
+      if (write_strobe && ctrl_write) begin
         restart_active    <= 1'b1;
         restart_remaining <= 5'd31;
       end else if (restart_remaining != 5'd0) begin
@@ -345,7 +404,7 @@ module llr_regs (
     for (int i = 0; i < 32; i++) begin
       if (rst) begin
         event_count[i] <= '0;
-      end else if (write_strobe && access_kind == KIND_COUNT && access_counter == i[4:0]) begin
+      end else if (write_strobe && count_clear[i]) begin
         event_count[i] <= '0;
       end else if (event_pulse[i]) begin
         event_count[i] <= event_count[i] + 32'd1;
@@ -357,7 +416,7 @@ module llr_regs (
     for (int s = 0; s < 4; s++) begin
       if (rst) begin
         restart_count[s] <= '0;
-      end else if (write_strobe && access_kind == KIND_RESTARTS && access_sublink == s[1:0]) begin
+      end else if (write_strobe && restart_clear[s]) begin
         restart_count[s] <= '0;
       end else if (restart_pulse[s]) begin
         restart_count[s] <= restart_count[s] + 32'd1;

@@ -106,21 +106,22 @@ Exedra-LLR specification, section 5.3:
 
 The default arms of three state machines are excluded in the sign-off
 configuration, because no code outside the named states is ever assigned.
-Two points stay uncovered. They are listed below.
+Three points stay uncovered. They are listed below.
 
 .. table:: Points left uncovered
 
    ======================= ====================================================
    Point                   Condition
    ======================= ====================================================
-   ``llr_regs.sv`` 149     the request falls in the one core cycle of DECODE
-   ``llr_regs.sv`` 157     the request falls in the one core cycle of EXECUTE
+   ``llr_regs.sv`` 164     the request falls in the one core cycle of DECODE
+   ``llr_regs.sv`` 172     the request falls in the one core cycle of SELECT
+   ``llr_regs.sv`` 180     the request falls in the one core cycle of EXECUTE
    ======================= ====================================================
 
 The request is a cfg flop and stays high for at least one cfg_clk period,
-which is over eleven core cycles, so neither point can be reached in
-functional clocking. They are not excluded, because an exclusion names the
-text of a line, and other lines of ``llr_regs`` with the same text are
+which is over eleven core cycles, so none of these points can be reached
+in functional clocking. They are not excluded, because an exclusion names
+the text of a line, and other lines of ``llr_regs`` with the same text are
 covered.
 
 The twelve runs take 9.9 s of simulation in the bench check, and 13.8 s

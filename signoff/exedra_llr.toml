@@ -123,7 +123,7 @@ reason = "scan_out is strobed only while the chains shift on scan_clk (capture p
 [[coverage.exclude]]
 module = "llr_regs"
 text   = ["default: begin"]
-reason = "access_state is reset to IDLE and is only assigned the five named states, so codes 5 to 7 never occur"
+reason = "access_state is reset to IDLE and is only assigned the six named states, so codes 6 and 7 never occur"
 
 [[coverage.exclude]]
 module = "llr_regs_cfg"

@@ -1150,6 +1150,15 @@ module exedra_llr_tb;
     if (peer.from_dut_drop_hits[2] == 0 || peer.to_dut_drop_hits[1] == 0) begin
       fail("no NACK was dropped");
     end
+
+    // reads leave a counter as it is, and a write clears it
+    for (int s = 0; s < 4; s++) begin
+      register_expect(count_address(s, COUNT_CRC_ERRORS), peer.to_dut_corrupt_hits[s],
+                      $sformatf("CRC_ERRORS of sublink %0d read again", s));
+      register_write(count_address(s, COUNT_CRC_ERRORS), 32'd0);
+      register_expect(count_address(s, COUNT_CRC_ERRORS), 32'd0,
+                      $sformatf("CRC_ERRORS of sublink %0d after a write", s));
+    end
   endtask
 
   // ==========================================================================
