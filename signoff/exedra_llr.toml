@@ -107,11 +107,12 @@ modes  = ["capture", "shift"]
 reason = "the tester holds every reset pin high through a pattern (capture procedure, section 2)"
 
 # In capture, capture.sdc times the scan ports against scan_clk, while the
-# last flop of each chain runs on its functional clock. The names are the
-# last flops of the chains as this layout orders them.
+# last flop of each chain runs on its functional clock. Which flop ends a
+# chain follows the scan order of the layout, so every source into
+# scan_out is taken, in capture only.
 [[crossing]]
 scheme = "other"
-from   = ["u_core.u_rx.flit_payload", "u_core.u_rx.g_sublink[0].u_state.occupancy[5]", "u_link.u_pcs_rx.check_flit[11]", "u_link.u_pcs_tx.flit[146]", "u_link.u_pcs_tx.last_tag_echo[11]", "u_link.u_pcs_tx.pcs_tx_data[17]", "u_link.u_tx_fifo.store_entry[68]", "u_regs.event_count", "u_switch.g_stage[0].rx_flit_register[31]", "u_switch.g_stage[0].tx_flit_register[264]"]
+from   = ["*"]
 to     = ["scan_out"]
 modes  = ["capture"]
 reason = "scan_out is strobed only while the chains shift on scan_clk (capture procedure, section 2); in capture the chain's last flop takes its functional clock's pulses and the tester does not read the port"
