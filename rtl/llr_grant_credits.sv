@@ -19,7 +19,10 @@ module llr_grant_credits #(
   output logic [INDEX_WIDTH-1:0] grant_index
 );
 
-  logic [8:0]             balance [ENTRIES];
+  // Packed, so that the front end keeps one register per entry and bit
+  // under the entry's name, where an unpacked array becomes a memory whose
+  // mapped flops are named by word halves.
+  logic [0:ENTRIES-1][8:0] balance;
   logic [ENTRIES-1:0]     eligible;
   logic [ENTRIES-1:0]     eligible_next;
   logic [ENTRIES-1:0]     request;
