@@ -84,7 +84,8 @@ The findings are listed below.
 ==================
 
 The findings below come from the worst paths, the clock check and the flow
-scripts of runs r2 and s1 (C1 to C13) and of run s3 (C14, C15). Each gives the fix and the run that shows its
+scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15) and of runs e5
+and s4 (C16, C17). Each gives the fix and the run that shows its
 effect so far. A finding that needs the routed database and a whole
 sign-off run to close says so.
 
@@ -143,13 +144,26 @@ sign-off run to close says so.
    C12  limits:cells and size:instances were listed as misses.     Rows removed; the planned size is the measured one.        signoff/pending.
    C13  The routed picture could not be read.                      Pictures of placement, each tree, congestion and IR drop.  runs/p7/ (placement and trees), runs/c12/
                                                                                                                               (region tree), runs/s2/ (routed layout).
-   C14  Setup -96.2 ps in s3 on 620 endpoints: the tx VC credit    Each balance forms its own sum, so no balance passes the   Trial p9, c14, r10 on the same RTL: global
-        balance update reads the addressed balance through a       read multiplexer; the replay read register holds its pair  route before repair -105.2 ps, TNS -0.45 ns
-        64-way multiplexer, adds and steers the sum back; the tx   select in eight copies, one for each 55 read data bits.    (r9: -210.8 ps, -42.8 ns). make test passes;
-        FIFO store registers follow on long nets.                  Behaviour unchanged; an RTL change after freeze with s3 as cell area +1.7%, utilization 55.9% inside the
-                                                                   its reason. The floorplan check takes up to 3 points of    frozen outline.
-                                                                   utilization above 54% inside the frozen outline.
-   C15  Shift hold -79.8 ps at core_rst_n in s3. The flow SDC      The flow SDC keeps the reset pins' hold, with the input
-        freed the reset pins from hold, while shift.sdc drives     at the domain clock's mean arrival.
-        them at scan_clk's mean arrival.
+   C14  Setup -96.2 ps in s3 on 620 endpoints: the tx VC credit    Each balance forms its own sum, so no balance passes the   p10 to r11 (make signoff at e338ca8): placed
+        balance update reads the addressed balance through a       read multiplexer; the replay read register holds its pair  -33.1 ps (p8: -64.8), global route before
+        64-way multiplexer, adds and steers the sum back; the tx   select in eight copies, one for each 55 read data bits.    repair -53.6 ps on 19 endpoints (r9: -210.8 ps
+        FIFO store registers follow on long nets.                  Behaviour unchanged (runs/equiv_c14.rst: both modules      on 804). s4: no credit balance among the
+                                                                   proved equal to their earlier versions); an RTL change     failing paths. Utilization 55.9% inside the
+                                                                   after freeze with s3 as its reason. The floorplan check    frozen outline. Closed.
+                                                                   takes up to 3 points of utilization above 54% inside the
+                                                                   frozen outline.
+   C15  Shift hold -79.8 ps at core_rst_n in s3. The flow SDC      The flow SDC keeps the reset pins' hold, with the input at s4: shift hold misses by 10.0 ps at the fast
+        freed the reset pins from hold, while shift.sdc drives     the domain clock's mean arrival; a whole global route      corner at scan inputs of event counters, no
+        them at scan_clk's mean arrival.                           follows the setup repair at global route.                  longer at core_rst_n. Closed for the reset
+                                                                                                                              pins; the scan input hold is part of the open
+                                                                                                                              slack row.
+   C16  The ECO repair timed every net that it created or changed  The repair takes the placement source, so the nets it      e6: repair -55.9 ps, routed -118.9 ps, as the
+        with no wire (run e5: repaired to -33.5 ps, routed -95.0   changes get Steiner estimates while unchanged nets keep    whole new route of the signal nets moves the
+        ps); resized cells were locked for legalization and kept   the SPEF; only unchanged cells are locked; nets under a    long nets; e7 routes only the changed nets.
+        nine overlaps, which stopped the fill stage.               router marker are cleared and routed again.                Open.
+   C17  Setup -118.9 ps in s4 on 15 endpoints: the register read   A SELECT state between decode and execute registers each   Trial p11 (placement of f8f608f): core_clk
+        multiplexer from access_kind to response_data, and the     read word beside its sources and each write target, so     +2.5 ps with ideal clocks (p10: -33.1 ps).
+        write decode to the config registers, which their loads    that execute chooses among registered words and enables    make test passes. Open until a routed run.
+        pull to the north edge, 200 um from the register block.    with registered targets; one core cycle more per register
+                                                                   access, inside the 64 cfg-cycle time-out.
    ==== ========================================================== ========================================================== ==============================================

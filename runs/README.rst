@@ -55,6 +55,15 @@ standard cells without taps and fill.
    r10  c14, trial         global route   -105.2   -448         +44.2    -27.2    0        n/a   before repair
    g1   c14, trial         global route   -87.6    n/a          n/a      -23.7    0        n/a   new route after repair
    s3   d2, e04ee2e        sign-off       -96.2    -19,220      met      -21.6    0        0     10,521 um2
+   p10  8f13d83, e338ca8   detail place   -33.1    n/a          n/a      -14.3    n/a      n/a   make signoff
+   c15  p10, e338ca8       tree, repair   -43.8    -293         +103.9   -2.1     n/a      n/a   4,379 hold buffers
+   r11  c15, e338ca8       global route   -67.0    -215         +112.2   -25.9    0        n/a   new route after repair
+   d3   r11, e338ca8       detail route   -101.9   -3,539       n/a      -36.0    0        0     extracted
+   e5   d3, e338ca8        ECO            -95.0    -1,466       n/a      +0.5     0        1     fill stopped
+   e6   d3, 0872be9        ECO            -118.9   -1,743       n/a      -2.5     0        0     1,105 hold buffers
+   s4   e6, 0872be9        sign-off       S4SETUP  S4TNS        S4LINK   -2.5     0        0     S4AREA
+   e7   d3, trial          ECO            E7SETUP  E7TNS        n/a      E7HOLD   0        E7DRC changed nets routed
+   p11  f8f608f            detail place   +2.5     0            +156.3   -16.6    n/a      n/a   trial, C17
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -190,6 +199,46 @@ s3 is the whole sign-off run on the GDS of d2 without the ECO stage
 routed clock check and layout picture). Its hold column is func at the
 fast corner; shift misses by 79.8 ps at core_rst_n.
 
+p10, c15, r11, d3 and e5 are the stages of ``make signoff THREADS=12
+ROUTE_CORES=12`` at commit e338ca8, whose RTL (8f13d83) holds the two
+changes of the trial p9, from an empty build folder on a new machine. p10
+and c15 repeat p9 and c14 exactly. r11 repaired setup on its parasitics
+from -53.6 to -37.3 ps and then routed the whole design again (C15):
+-67.0 ps on 18 endpoints, hold -25.9 ps, no overflow, in 19 minutes. d3
+routed in 29 minutes with no marker, and on extracted parasitics read
+-101.9 ps of setup on 132 endpoints and -36.0 ps of hold. e5 repaired slew
+on 139 nets, setup to -33.5 ps on 6 endpoints and hold with 1,260
+buffers, and routed every signal net again along its guide in 30 minutes.
+Extracted, it read -95.0 ps, because the repair had timed each net that it
+created or changed with no wire at all. Its legalization left nine
+overlaps at resized cells, which had been locked, so the fill stage
+stopped, and its route left one M1 short against a clock net (C16).
+
+e6 is the ECO stage of 0872be9 on d3, with changed nets timed on Steiner
+estimates, only unchanged cells locked and a new try for nets under a
+marker. It repaired slew on 139 nets, setup to -55.9 ps on 16 endpoints
+and hold with 1,105 buffers, and routed every signal net again with no
+marker. Extracted, it read -118.9 ps on 64 endpoints, worse than d3 on the
+register read path. A whole new route moves the long nets, and the path
+from ``u_regs.access_kind`` to ``u_regs.response_data`` read -95.1 ps in
+d3, -95.0 ps in e5 and -118.9 ps in e6 whatever the repair did to it (C17).
+The register block lies at the south edge, the config registers that its
+writes and reads reach are pulled to the north edge by their loads, and
+the path from the event counters back to ``response_data`` crosses the
+south-east quarter. e7 is a trial of the same stage with only the changed
+nets routed again (``ECO_ROUTE_ALL=0``) now that no overlap remains.
+
+s4 is the sign-off run of ``make signoff`` on the GDS of e6 (``signoff.rst``,
+section 9; ``s4/`` holds its summary, worst paths, routed clock check and
+layout picture). ``p10/`` holds the placement picture of p10, the trees of
+c15 and the congestion map of r11.
+
+p11 is the placement of commit f8f608f, whose register block registers
+each read word beside its sources and each write target in a new SELECT
+state (C17), run by ``make ci-flow`` at four threads in a clean clone.
+core_clk setup is met with ideal clocks (+2.5 ps against -33.1 ps in p10),
+and the floorplan check passes at 56.12% utilization.
+
 2 Records
 =========
 
@@ -211,4 +260,10 @@ The records below give cause, fix and figures of the runs above.
    ``p5/``                        report excerpts of run p5
    ``s1/``                        report excerpts of runs r2 and s1
    ``p7/``, ``c12/``              placement and clock tree pictures
+   ``equiv_c14.rst``              proof that the C14 RTL change keeps the
+                                  behaviour of the two modules
+   ``p10/``                       placement, trees and congestion of runs p10,
+                                  c15 and r11
+   ``s4/``                        report excerpts, routed layout and IR map of
+                                  run s4
    ============================== =============================================

@@ -310,3 +310,66 @@ link_clk 240.2 to 290.9 ps, cfg_clk 280.0 to 317.1 ps, scan_clk in
 capture 295.2 to 335.9 ps, port registers within 18.9 ps of their
 clock's mean. The routed clock overrun of s2 lay where r6 had
 overflowed; with no overflow it is gone. The clock_tree row is removed.
+
+9 Third pass: runs p10 to e6 and s4
+===================================
+
+``make signoff THREADS=12 ROUTE_CORES=12`` ran from an empty build folder
+at commit e338ca8, on the RTL of 8f13d83 with the credit balance and
+replay select changes of C14, and again from the ECO stage on at 0872be9
+(C16). The stages took 108 minutes to the first ECO database (synthesis
+to tree 23 minutes, global route 19, detailed route 29, ECO 37), and the
+second ECO stage, fill, GDS, sign-off and the project's checks took 68
+minutes.
+
+Run s4 is the sign-off run on the GDS of e6 (``s4/``: summary, worst
+paths, routed clock check, routed layout and IR map). It ran in a clone
+of the repository without the lock folder, so lock was not applicable,
+and it ended in SIGNOFF FAIL with 23 checks passed:
+
+.. table:: Run s4 against s3
+
+   ============ ========================================= =========================================
+   Check        Run s3                                    Run s4
+   ============ ========================================= =========================================
+   slack        setup -96.2 ps (620 endpoints), hold      setup -118.9 ps (64 endpoints), hold
+                -21.6 ps at the fast corner (738); shift  -2.5 ps at the fast corner (2); shift
+                hold -79.8 ps at core_rst_n               hold -10.0 ps at scan inputs (177)
+   electrical   slew on 442 pins (worst 1.155 ns),        slew on 32 pins (worst 534.7 ps),
+                capacitance on 4 (worst 66.8 fF)          capacitance passes
+   rtl          pass                                      10 of 13,144 registers differ
+   crossings    pass                                      11 chain ends into scan_out unlisted
+   ir           1.39% VDD, 1.65% VSS                      1.47% VDD, 1.75% VSS
+   ============ ========================================= =========================================
+
+The worst setup paths, 15 of the 64 endpoints, run from
+``u_regs.access_kind`` through the register read multiplexer to
+``u_regs.response_data`` (C17). The launch flop sits 51.6 ps later on the
+tree than the capture flop, and about 400 ps of the path is wire between
+the register block at the south edge, the event counters in the
+south-east quarter and the config registers at the north edge. The tx
+FIFO store registers follow at -86.2 ps on one endpoint, and the receive
+limit bank's read into ``event_credit_ignored`` at -40.2 ps. No tx VC
+credit balance is among the failing paths. link_clk setup passes at the
+slow corner.
+
+The rtl check paired ten flops of ``u_core.u_tx.u_vc_credits.balance``
+with the wrong RTL bits. The 64 balances were an unpacked array, which
+the front end turned into a memory, and its mapped flops came out named
+by word halves (``balance[0][0]`` to ``balance[1][287]``). Commit c608049
+makes the balances a packed array, for which no memory is inferred, and
+``scripts/check_equiv.sh`` proves the module equal to its earlier
+version; gatesim passed on the s4 netlist. The crossing entry for
+scan_out in capture named the chain ends of the s3 layout. It now takes
+every source into scan_out in capture, and crossings passes on the s4
+layout when run alone (``--only crossings``).
+
+``make signoff`` then ran the project's checks on the same layout, and
+each passed with its failing case: ``make check-reset-x`` (13 outputs
+known after reset), ``make check-occ`` (16 windows), ``make check-scan``
+(16 chains, 13,052 flops), ``scripts/check_floorplan.py`` (utilization
+55.86%, vt mix 6.7% SLVT) and the routed clock check with the sign-off
+parasitics in func and capture: core_clk 288.8 to 342.9 ps (skew 54.0
+ps), link_clk 240.3 to 290.2 ps (50.0 ps), cfg_clk 253.2 to 287.2 ps,
+scan_clk in capture 271.5 to 309.6 ps, port registers within 19.5 ps of
+their clock's mean.

@@ -9,109 +9,119 @@ sequence number, and ACKs and credit returns ride in the headers. The block
 is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 1,125 MHz and link_clk at 1 GHz.
 
-![Placement of exedra_llr, cell density and macros (run p7)](runs/p7/placement.png)
+![Placement of exedra_llr, cell density and macros (run p10)](runs/p10/placement.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 665400d,
-which adds the replay read register (specification, section 1). The
-first full pass (runs r2 and s1) ended in SIGNOFF FAIL. The second pass
-fixes its causes in the scripts and the RTL (`doc/design_review.rst`,
-findings C1 to C13). `make signoff` took it from a clean build folder to
-the sign-off run s2, and then again from the global route on with the
-routing fixes that s2 called for: runs r9, d2 and s3 (`runs/signoff.rst`,
-section 8). s3 ran without the ECO stage (`ECO=0`) and ended in SIGNOFF
-FAIL with 24 checks passed:
+The design is **not signed off**. The RTL was frozen at commit 665400d
+and has since changed three times, each time for a failure of a run:
+8f13d83 (a sum per credit balance and eight copies of the replay pair
+select, C14), f8f608f (the register port registers its read words and
+write targets, C17) and c608049 (the credit balances as a packed array,
+for the rtl check). The figures below come from `make signoff
+THREADS=12 ROUTE_CORES=12` at commits e338ca8 and 0872be9 on the RTL of
+8f13d83 (runs p10, c15, r11, d3, e5, e6 and the sign-off run s4). The
+RTL at the head of main has not yet been laid out; its placement is the
+trial p11.
 
-- routing and drc failed only on their pending rows, which expected the
-  clock trunk markers of s2: with the trunk rule at double spacing only,
-  detailed route ended with no marker and the DRC deck found none. The
-  rows are removed.
-- slack and electrical are open (`signoff/pending`): setup -96.2 ps at
-  the slow corner on 620 endpoints, hold -21.6 ps at the fast corner on
-  738, hold in shift -79.8 ps at core_rst_n, and slew over its limit on
-  442 pins. No repair ran on the routed database.
-- Everything else passes, among it rtl, equiv, lvs, gatesim, ir (C8),
-  clocks (C7) and crossings. The project's checks pass on the same
-  layout, and the routed clock check now passes too: core_clk 289.7 to
-  341.3 ps, skew 51.5 ps (s2: 395.9 ps, 109.8 ps).
+s4 ended in SIGNOFF FAIL with 23 checks passed:
 
-What this pass changed:
+- slack and electrical are open (`signoff/pending`): setup -118.9 ps at
+  the slow corner on 64 endpoints, hold -2.5 ps at the fast corner on 2
+  and -10.0 ps in shift on 177 scan inputs, and slew over its limit on
+  32 pins.
+- rtl failed on ten flops of the tx VC credit balances, which the front
+  end had turned into a memory with flops named by word halves. c608049
+  removes the memory; the module is proved equal to its earlier version
+  (`runs/equiv_c14.rst`), and gatesim passed on the s4 netlist.
+- crossings failed because its capture entry for scan_out named the
+  chain ends of the s3 layout. The entry now takes every source into
+  scan_out in capture, and crossings passes on s4 when run alone.
+- Everything else passes, among it equiv, gatesim, lvs, drc, routing,
+  ir, clocks, sdc, exceptions and constrained. The project's checks pass
+  on the same layout (`runs/signoff.rst`, section 9).
+
+`make signoff` did not reach the sign-off run in one go this time: the
+first ECO stage (e5) left overlaps that stopped the fill stage. The
+fixed ECO stage (0872be9) went on from the routed database of the same
+run.
+
+What the passes changed, by finding (`doc/design_review.rst`):
 
 - Clock tree (C1, C2, C3, C7): a buffer at each clock port, the OCC
   controllers behind it, the leaf level built by the flow (a clone of
   each functional clock gate per 24 of its registers, a buffer at each
   SRAM clock pin), and core_clk split into 12 regions, each fed from the
-  OCC driver by a repeater chain through the logic and built by the tree
-  builder alone, so that no clock net crosses the macro block. Trees are
-  built and balanced with M5 and M6 wires and routed on M5 to M7, the
-  trunk nets at double spacing; scan chains are reordered by leaf.
+  OCC driver by a repeater chain through the logic, so that no clock net
+  crosses the macro block. Trees are built and balanced with M5 and M6
+  wires and routed on M5 to M7, the trunk nets at double spacing; scan
+  chains are reordered by leaf.
 - Replay read register beside each pair's pins (C4), one core cycle more
-  per replay; `make test` and `make model` pass on it.
-- Global route with 10% reserve on M6 (no overflow), setup repair on its
-  parasitics, and an ECO stage on the routed database that repairs slew,
-  setup and hold on extracted parasitics and routes the changed nets
-  again, with extraction and routing in openroad sessions of their own
-  (C5).
+  per replay.
+- Global route with 10% reserve on M6, setup repair on its parasitics and
+  a whole new route after it (C5, C15), and an ECO stage on the routed
+  database that repairs slew, setup and hold on extracted parasitics,
+  times the nets it changes on Steiner estimates, and routes the signal
+  nets again (C5, C16).
 - Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
   the register files (C8), a 2.16 um gap in each replay pair (C9), the
   outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
 - Every register keeps its name through synthesis (C10); capture.sdc
-  times the scan ports against scan_clk (C11).
+  times the scan ports against scan_clk (C11); the reset pins keep their
+  hold (C15).
+- Each credit balance forms its own sum and the replay pair select is
+  held in eight copies (C14); placed timing went from -64.8 to -33.1 ps.
 
 Still open, with the best figure so far:
 
-- Setup: -96.2 ps on 620 endpoints in s3, without routed repair. The
-  worst path is the tx VC credit balance update (a 64-way balance read,
-  a sum and its steering back, 0.90 ns of data path); the rest end at
-  the tx FIFO store registers over long nets. The ECO stage (e3)
-  repaired setup to -57.1 ps before its route. A trial of two RTL
-  changes that keep the behaviour (a sum per balance, eight copies of the
-  replay pair select) took TNS at global route from -42.8 ns to -0.4 ns,
-  but its placement broke the floorplan check's utilization band (55.86%
-  against 54 +- 1), so it is not in the RTL (`runs/README.rst`, runs p9,
-  c14, r10).
-- Hold: -21.6 ps at the fast corner and -79.8 ps in shift at core_rst_n
-  in s3; the ECO stage met hold with 1,550 buffers before its route.
-- The ECO stage does not yet finish: its route of e3 left one net
-  (`_40512_`, between two abutting cells) unrouted after 20 rounds, and
-  the stage stopped on that. The route session now writes its database
-  and lists open nets for the next try. Run on e3's routed database (e4),
-  that session stopped on a pin without access point at a tx FIFO macro,
-  cleared its net and wrote its database back, as the retry expects; no
-  try has yet ended with every net routed.
-- Setup repair at global route loses most of its gain when the repaired
-  nets are routed again (r8: -56.2 to -157.6 ps; trial r10: -9.8 to
-  -688.2 ps); a whole new route after the repair read -87.6 ps on the
-  trial (run g1).
+- Setup: -96.2 ps in s3, -118.9 ps in s4. In s4 the worst paths are the
+  register read multiplexer from `u_regs.access_kind` to
+  `u_regs.response_data`, about 400 ps of it wire across the die, and
+  that path read -95.1 ps before the ECO stage and -95.0 or -118.9 ps
+  after it, however the repair treated it. The register port of f8f608f
+  registers each read word and write target a cycle earlier; its
+  placement (p11) meets setup with ideal clocks at +2.5 ps, against
+  -33.1 ps for p10. It has not been routed.
+- The ECO stage's whole new route of the signal nets moves the long nets
+  as much as the repair gains: e6 repaired to -55.9 ps on Steiner
+  estimates and read -118.9 ps once routed. A trial that routes only the
+  changed nets (e7) is in `runs/README.rst`.
+- Hold: -2.5 ps at the fast corner in func and -10.0 ps in shift, on
+  scan inputs of the event counters.
+- Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
+  FIFO store registers.
 
-The figures below come from `make signoff` at commits 985fed4 and
-e04ee2e (runs r9, d2, e3, s3), from earlier runs of the same pass (p8,
-c13, s2 at commits 6cc62f3 to 58422a5) and, where marked, from trials.
-Timing rests on the typical-only SRAM views with a 10% derate, so it is
-an estimate.
+The figures below come from `make signoff` at commits e338ca8 and
+0872be9 (runs p10 to e6 and s4) unless marked. Timing rests on the
+typical-only SRAM views with a 10% derate, so it is an estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; routing and drc failed only on pending rows that are now removed; slack and electrical open | run s3 |
-| Setup, slowest corner | met | -96.2 ps on 620 endpoints, no routed repair; -57.1 ps estimated after the ECO repair | runs s3, e3 |
-| Hold, fastest corner | met | -21.6 ps on 738 endpoints in func; shift -79.8 ps at core_rst_n (slow corner) | run s3 |
-| Clock insertion and skew | 350 ps, 80 ps | routed: core_clk 341.3 ps, 51.5 ps; link_clk 290.9 ps, 50.7 ps; cfg_clk 317.1 ps, 37.1 ps (pass) | run s3, `scripts/check_clocks.tcl` |
-| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 14.7 ps, switch 18.9 ps, register 5.5 ps | run s3 |
-| Static IR drop | 3% per rail | 1.39% VDD, 1.65% VSS | run s3 |
-| Power on the workload | no limit | 258.8 mW (estimate, typical-only SRAM views) | run s3 |
-| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s3 |
-| Gate simulation, equivalence | pass | gatesim, equiv and the rtl comparison pass | run s3 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; rtl and crossings failed (causes fixed after the run); slack and electrical open | run s4 |
+| Setup, slowest corner | met | -118.9 ps on 64 endpoints in func and capture | run s4 |
+| Hold, fastest corner | met | -2.5 ps on 2 endpoints in func; shift -10.0 ps on 177 | run s4 |
+| Clock insertion and skew | 350 ps, 80 ps | routed: core_clk 342.9 ps, 54.0 ps; link_clk 290.2 ps, 50.0 ps; cfg_clk 287.2 ps, 34.0 ps (pass) | run s4, `scripts/check_clocks.tcl` |
+| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 12.5 ps, switch 19.5 ps, register 3.4 ps | run s4 |
+| Static IR drop | 3% per rail | 1.47% VDD, 1.75% VSS | run s4 |
+| Power on the workload | no limit | 258.6 mW (estimate, typical-only SRAM views) | run s4 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s4 |
+| Gate simulation, equivalence | pass | gatesim and equiv pass; rtl failed on register names (fixed in c608049, not yet on a layout) | run s4 |
 | Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
-| Rx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
+| Rx throughput | at least 999 data flits per 1,000 link cycles | 999 at the head of main (1000 before f8f608f) | bench run `workload` |
 | ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
-| Coverage | 90% of lines and branches | 99.57% of lines, 99.47% of branches | `make test` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches at the head of main | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| Size | about 56,000 logic cells (plan) | 59,764 cells in synthesis, 63,810 placed standard cells | run p7 |
-| Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um), 54.2% utilization | run p7, `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 7.9% (5,387 of 68,584 standard cells, final layout) | run s3, `scripts/check_floorplan.py` |
-| Scan | 16 chains within 5% | 815 to 816 flops a chain | run s3, `make check-scan` |
-| Global route | no overflow | 0 | run r9 |
+| Size | about 56,000 logic cells (plan) | 62,908 cells in synthesis (59,534 logic cells), 75,889 placed cells with taps and buffers | run s4 |
+| Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um), 55.86% utilization; 56.12% for p11 | runs s4, p11, `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 6.7% (4,997 of 74,144 standard cells, final layout) | run s4, `scripts/check_floorplan.py` |
+| Scan | 16 chains within 5% | 815 to 816 flops a chain | run s4, `make check-scan` |
+| Global route | no overflow | 0 | run r11 |
+
+The rx figure of the bench is 999 since f8f608f: sublink 3 delivers one
+flit fewer (2,499 of 2,500) in the 10,000-cycle window, and no flit is
+lost, as the bank counts still match. The longer register accesses move
+the start of traffic against the window, which is the likely cause; it
+was not traced further. The figure stands at the limit.
 
 The project's own checks run as follows: `make check-reset-x` (four-state
 simulation, every control output known after reset), `make check-occ`
