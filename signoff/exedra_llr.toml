@@ -135,3 +135,19 @@ reason = "port_state is reset to PORT_IDLE and is only assigned the three named 
 module = "llr_sublink_state"
 text   = ["default: begin"]
 reason = "state is reset to INIT and is only assigned INIT, ACKED and RUN (codes 0, 1 and 3), so code 2 never occurs"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/exedra_llr.lef"
+built     = "build/handoff/exedra_llr.lef"
+
+[[rebuilt]]
+committed = "handoff/exedra_llr_*.lib"
+built     = "build/handoff/exedra_llr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/exedra_llr_*.sdc"
+built     = "build/handoff/exedra_llr_*.sdc"
