@@ -165,14 +165,14 @@ The test command is `make test`. It runs
 
 `build/` holds every result and may be a link to a cache folder.
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
-`.ci/run`, which calls `make test` (about 4 minutes) and `make ci-flow`
+`.ci/run`, which calls `make test` (about 5 minutes) and `make ci-flow`
 (19 to 41 minutes at four threads, depending on the machine's load). A
-clean clone of commit 985fed4 passed `.ci/run` with an empty HOME in 55
-minutes (test 287 s, flow 3,007 s, beside a sign-off run), and `make
-test` passed on a clean clone of a3a8aa1 in 425 s. Later commits change
-the ECO stage (`flow/scripts/eco.tcl`, which CI does not run), documents,
-`runs/`, `signoff/pending` and one crossing entry in
-`signoff/exedra_llr.toml`.
+clean clone of commit ffc396c passed `.ci/run` in 51 minutes. `make
+ci-flow` passed with an empty HOME on clean clones of e338ca8 (1,169 s),
+f8f608f (1,266 s) and c608049 (1,180 s), and `make test` passed at
+c608049 in 5.5 minutes at four threads. Later commits change documents,
+`runs/`, `handoff/` and the sign-off configuration's `[[rebuilt]]`
+entries, whose check neither step runs.
 
 ## Layout of the repository
 
