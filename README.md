@@ -91,6 +91,15 @@ Still open, with the best figure so far:
 - Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
   FIFO store registers.
 
+The views for the top (`handoff/`: LEF, Liberty models of func, shift
+and capture at the slow and fast corners, and the three SDCs) are built
+by `make handoff-views` from the layout of s4 and compared by sign-off
+under `[[rebuilt]]`, which passes on them. The abstract check fails by
+0.4 ps: ports of the switch interface read up to 10.6 ps more slack at
+the top than flat, against a bound of 10.2 ps (`runs/s4/check_abstract.txt`).
+Release 1.0 is not made (`doc/release_notes.rst`). Capture mode timing
+and its exceptions are recorded in `runs/capture_timing.rst`.
+
 The figures below come from `make signoff` at commits e338ca8 and
 0872be9 (runs p10 to e6 and s4) unless marked. Timing rests on the
 typical-only SRAM views with a 10% derate, so it is an estimate.
@@ -159,7 +168,7 @@ The test command is `make test`. It runs
 | `make groute` | global route and setup repair on its parasitics |
 | `make route`, `make final`, `make gds` | detailed route, ECO, fill, final database and netlist, GDS |
 | `make flow-image-place`, `-clocks`, `-congestion`, `-ir` | layout pictures (Debian's python3-matplotlib) |
-| `make handoff`, `make check-abstract` | views for the top (LEF, Liberty, SDC, GDS, netlist, SPEF, manifest) and their check |
+| `make handoff`, `make check-abstract` | views for the top (LEF, Liberty, SDC, GDS, netlist, SPEF, manifest) and their check; `make handoff-update` copies a new layout's LEF, Liberty and SDC views into `handoff/` |
 | `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI) |
 | `make check-reset-x`, `check-occ`, `check-scan` | the project's simulation checks; the last two take `NETLIST=` |
 
@@ -184,7 +193,8 @@ entries, whose check neither step runs.
 | `flow/` | ORFS settings, the project's Tcl stages and the SDC of each mode |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, design review, protocol models, capture procedure |
-| `runs/` | run table, run records, layout picture and report excerpts |
+| `doc/` | specification, interface, design review, protocol models, capture procedure, integration notes, release notes |
+| `runs/` | run table, run records, layout pictures and report excerpts |
+| `handoff/` | generated views for the top: LEF, Liberty models and SDCs of the last layout |
 | `tests/cases/` | bad inputs that the project's checks must reject |
 | `tests/benches/` | testbenches of the project's simulation checks |
