@@ -15,10 +15,15 @@ Exedra-LLR integration notes
 
 Exedra-LLR is handed to the chip as one hard block, ``exedra_llr``, with the
 views below. ``make handoff HANDOFF_RUN=<run>`` builds them from the final
-database, netlist and GDS of the flow and from the parasitics of the
-sign-off run. The manifest gives each file's size and SHA-256, the commit
-and the sign-off run. Every figure in these notes is from run s1 and will
-change with the next layout.
+database, netlist and GDS of the flow, with parasitics that are extracted
+from the final database for the views. The manifest gives each file's size
+and SHA-256, the commit and the sign-off run. The views described here are
+built by ``make handoff-views`` from the final layout of run e6, which was
+made at commit 0872be9 from the RTL of 8f13d83, and their sign-off run is
+s4. Run s4 did not pass sign-off. Its worst setup slack is -118.9 ps at
+SS, and 32 pins exceed the slew limit there. Every figure in these notes is
+from run s4 unless another run is named, and will change with the next
+layout.
 
 .. table:: Hand-off files
 
@@ -27,8 +32,7 @@ change with the next layout.
    ==================================== ===============================================
    ``exedra_llr.gds``                   layout, with the 24 SRAM macros as empty cells
    ``exedra_llr.v``                     final netlist, without tap and filler cells
-   ``exedra_llr_SS.spef``               extracted parasitics, slow corner
-   ``exedra_llr_FF.spef``               extracted parasitics, fast corner
+   ``exedra_llr.spef``                  extracted parasitics, both corners
    ``exedra_llr.lef``                   abstract with outline, pins and obstructions
    ``exedra_llr_<mode>_<corner>.lib``   timing model of func, shift or capture at SS
                                         or FF, six in all
@@ -38,8 +42,8 @@ change with the next layout.
    ``manifest.txt``                     sizes, SHA-256, commit and sign-off run
    ==================================== ===============================================
 
-The kit has one set of extraction rules, so the two SPEF files are the same
-in run s1. The LEF, Liberty and SDC views are generated, and each names its
+The kit has one set of extraction rules, so one SPEF file serves both
+corners. The LEF, Liberty and SDC views are generated, and each names its
 generator in its first lines. They are committed in ``handoff/`` by ``make
 handoff-update``, and sign-off compares the committed copies with the ones
 just built.
@@ -83,33 +87,39 @@ check first runs on damaged copies of the views (one setup arc moved by
 A port's slack at the top may differ from the flat one by 8 ps plus 0.25% of
 its clock period. This covers 5% of the port's own data path and 5% of the
 distance from its register to the mean clock arrival, which sign-off bounds
-at 5% of the period. The results of run s1 are listed below (top minus
-flat, in ps).
+at 5% of the period. The bound is 10.2 ps on core_clk, 10.5 ps on link_clk
+and 33.0 ps on cfg_clk and scan_clk. The results of run s4 are listed below
+(top minus flat, in ps).
 
-.. table:: Port slack at the top against flat timing, run s1
+.. table:: Port slack at the top against flat timing, run s4
 
    ======= ====== ============== ============= =============
    Mode    Corner Clock          Setup         Hold
    ======= ====== ============== ============= =============
-   func    SS     core_clk       +0.3 to +6.5  +2.4 to +7.1
-   func    SS     link_clk       0.0 to +6.7   +1.6 to +6.2
-   func    SS     cfg_clk        -1.3 to +0.6  +5.2 to +9.3
-   func    FF     core_clk       +0.2 to +2.1  +0.4 to +3.2
-   func    FF     link_clk       0.0 to +2.7   -0.2 to +3.4
-   func    FF     cfg_clk        -0.4 to +1.1  +2.5 to +4.8
-   shift   SS     scan_clk       -5.0 to +5.6  -4.3 to +15.8
-   shift   FF     scan_clk       -4.1 to +4.7  -6.3 to +14.1
-   capture SS     scan_clk       -1.8 to +1.8  +3.7 to +7.8
-   capture FF     scan_clk       -2.2 to +3.0  +0.4 to +6.5
+   func    SS     core_clk       -2.1 to +10.3 +3.1 to +10.6
+   func    SS     link_clk       -2.5 to +9.7  +1.6 to +7.2
+   func    SS     cfg_clk        -3.0 to +5.6  +3.7 to +9.2
+   func    FF     core_clk       -0.7 to +4.6  +0.2 to +4.4
+   func    FF     link_clk       -0.8 to +4.5  +1.3 to +4.8
+   func    FF     cfg_clk        -1.0 to +2.9  +2.2 to +4.0
+   shift   SS     scan_clk       -3.7 to +12.0 -1.2 to +11.5
+   shift   FF     scan_clk       -2.5 to +5.3  -0.3 to +7.8
+   capture SS     scan_clk       -3.1 to +5.7  +3.6 to +9.3
+   capture FF     scan_clk       -1.0 to +3.0  +2.2 to +4.0
    ======= ====== ============== ============= =============
 
-Capture gives the same figures as func for core_clk and link_clk. The top
-is mostly optimistic at hold, by up to 7.1 ps on the fast clocks and up to
-15.8 ps at ``scan_out[4]`` in shift, whose register lies 114 ps after the
-mean clock arrival (run s1). The top should keep that much hold margin at
-the block's ports. The check covers setup and hold of the port paths only. It
-does not cover clock gating checks, pulse widths, slews and capacitances at
-the pins, or paths that cross from one clock to another (section 3.4).
+Capture gives the same figures as func for core_clk and link_clk. In run s4
+the check fails on core_clk at SS, in func and in capture alike. There the
+top's slack is optimistic by up to 10.3 ps at setup, at ``sw_tx_data[160]``,
+and by up to 10.6 ps at hold, at ``sw_rx_data[175]``, which is 0.4 ps over
+the bound of 10.2 ps. One setup port and 29 hold ports of the switch
+interface exceed the bound, so the check is listed as failing for run s4.
+The top is mostly optimistic at hold, by up to 10.6 ps on the fast clocks
+and up to 11.5 ps at ``scan_out[10]`` in shift. The top should keep that
+much hold margin at the block's ports. The check covers setup and hold of
+the port paths only. It does not cover clock gating checks, pulse widths,
+slews and capacitances at the pins, or paths that cross from one clock to
+another (section 3.4).
 
 2 Outline, pins and keep-outs
 =============================
@@ -133,75 +143,77 @@ the edge, measured from the south end of the west and east edges and from
 the west end of the south edge. The pins of a bus are not in bit order:
 each pin faces its own port register.
 
-.. Generated by scripts/check_abstract.py from run s1.
+.. Generated by scripts/check_abstract.py from run s4.
 
-.. table:: Signal pins, run s1
+.. table:: Signal pins, run s4
 
    ===== ===== ======================== ==== ========= =======
    Edge  Layer Port                     Pins From (um) To (um)
    ===== ===== ======================== ==== ========= =======
-   West  M4    ``pcs_rx_data``          512  29.868    229.164
-   West  M4    ``pcs_rx_sublink``       2    211.500   212.364
-   West  M4    ``pcs_rx_valid``         1    195.660   195.660
-   West  M4    ``pcs_tx_data``          512  11.052    222.828
-   West  M4    ``pcs_tx_sublink``       2    212.844   226.956
-   West  M4    ``pcs_tx_valid``         1    223.500   223.500
-   East  M4    ``sw_rx_credit_sublink`` 2    89.772    90.156
-   East  M4    ``sw_rx_credit_valid``   1    55.308    55.308
-   East  M4    ``sw_rx_credit_vc``      4    122.316   123.756
-   East  M4    ``sw_rx_data``           512  5.676     183.468
-   East  M4    ``sw_rx_sublink``        2    120.588   125.484
-   East  M4    ``sw_rx_valid``          1    116.364   116.364
-   East  M4    ``sw_rx_vc``             4    116.652   117.324
-   East  M4    ``sw_tx_credit_sublink`` 2    133.260   134.412
-   East  M4    ``sw_tx_credit_valid``   1    135.180   135.180
-   East  M4    ``sw_tx_credit_vc``      4    132.396   137.100
-   East  M4    ``sw_tx_data``           512  0.780     210.252
-   East  M4    ``sw_tx_place_sublink``  2    131.628   133.548
-   East  M4    ``sw_tx_place_valid``    1    132.684   132.684
-   East  M4    ``sw_tx_ready``          4    122.700   125.292
-   East  M4    ``sw_tx_sublink``        2    132.876   134.892
-   East  M4    ``sw_tx_valid``          1    119.244   119.244
-   East  M4    ``sw_tx_vc``             4    107.820   109.740
-   South M5    ``cfg_clk``              1    77.964    77.964
-   South M5    ``cfg_rst_n``            1    90.732    90.732
+   West  M4    ``pcs_rx_data``          512  24.492    216.684
+   West  M4    ``pcs_rx_sublink``       2    220.236   221.484
+   West  M4    ``pcs_rx_valid``         1    169.740   169.740
+   West  M4    ``pcs_tx_data``          512  13.452    214.284
+   West  M4    ``pcs_tx_sublink``       2    195.948   224.460
+   West  M4    ``pcs_tx_valid``         1    161.292   161.292
+   East  M4    ``sw_rx_credit_sublink`` 2    96.108    98.508
+   East  M4    ``sw_rx_credit_valid``   1    29.292    29.292
+   East  M4    ``sw_rx_credit_vc``      4    122.316   126.156
+   East  M4    ``sw_rx_data``           512  4.428     251.916
+   East  M4    ``sw_rx_sublink``        2    127.116   129.516
+   East  M4    ``sw_rx_valid``          1    124.140   124.140
+   East  M4    ``sw_rx_vc``             4    106.476   108.012
+   East  M4    ``sw_tx_credit_sublink`` 2    125.100   125.196
+   East  M4    ``sw_tx_credit_valid``   1    126.348   126.348
+   East  M4    ``sw_tx_credit_vc``      4    125.484   125.772
+   East  M4    ``sw_tx_data``           512  0.780     202.188
+   East  M4    ``sw_tx_place_sublink``  2    113.676   130.764
+   East  M4    ``sw_tx_place_valid``    1    130.956   130.956
+   East  M4    ``sw_tx_ready``          4    125.004   126.252
+   East  M4    ``sw_tx_sublink``        2    137.292   138.636
+   East  M4    ``sw_tx_valid``          1    214.860   214.860
+   East  M4    ``sw_tx_vc``             4    107.148   107.724
+   South M5    ``cfg_clk``              1    83.532    83.532
+   South M5    ``cfg_rst_n``            1    84.204    84.204
    South M5    ``core_clk``             1    91.164    91.164
-   South M5    ``core_rst_n``           1    88.716    88.716
+   South M5    ``core_rst_n``           1    117.132   117.132
    South M5    ``link_clk``             1    7.596     7.596
-   South M5    ``link_rst_n``           1    61.644    61.644
-   South M5    ``occ_core_en``          1    85.644    85.644
-   South M5    ``occ_link_en``          1    13.356    13.356
-   South M5    ``reg_ack``              1    91.212    91.212
-   South M5    ``reg_addr``             16   78.732    112.428
-   South M5    ``reg_err``              1    92.844    92.844
-   South M5    ``reg_rdata``            32   79.212    89.676
-   South M5    ``reg_req``              1    90.156    90.156
-   South M5    ``reg_wdata``            32   0.780     120.012
-   South M5    ``reg_we``               1    94.956    94.956
+   South M5    ``link_rst_n``           1    47.436    47.436
+   South M5    ``occ_core_en``          1    88.716    88.716
+   South M5    ``occ_link_en``          1    14.028    14.028
+   South M5    ``reg_ack``              1    93.036    93.036
+   South M5    ``reg_addr``             16   84.972    101.580
+   South M5    ``reg_err``              1    92.364    92.364
+   South M5    ``reg_rdata``            32   85.740    91.596
+   South M5    ``reg_req``              1    92.076    92.076
+   South M5    ``reg_wdata``            32   0.780     101.772
+   South M5    ``reg_we``               1    98.124    98.124
    South M5    ``scan_clk``             1    19.980    19.980
-   South M5    ``scan_en``              1    5.868     5.868
-   South M5    ``scan_in``              16   9.900     171.084
-   South M5    ``scan_out``             16   9.996     171.180
+   South M5    ``scan_en``              1    3.948     3.948
+   South M5    ``scan_in``              16   9.996     171.084
+   South M5    ``scan_out``             16   8.076     171.180
    South M5    ``test_mode``            1    20.076    20.076
    ===== ===== ======================== ==== ========= =======
 
 2.3 Supply pins
 ---------------
 
-VDD and VSS are the block's M9 straps. Each net has nine vertical straps,
-1.6 um wide at a pitch of 21.6 um, from y = 2.151 to 250.569 um. The straps
-are listed below by the x coordinate of their left edge.
+VDD and VSS are the block's M9 straps. Each net has seventeen vertical
+straps, 1.6 um wide at a pitch of 10.8 um, from y = 2.151 to 250.569 um. The
+straps are listed below by the x coordinate of their left edge.
 
-.. table:: Supply pins, run s1
+.. table:: Supply pins, run s4
 
    ===== ===== ================================================================
    Net   Layer Straps, left edge x (um)
    ===== ===== ================================================================
-   VSS   M9    3.52, 25.12, 46.72, 68.32, 89.92, 111.52, 133.12, 154.72, 176.32
-   VDD   M9    5.52, 27.12, 48.72, 70.32, 91.92, 113.52, 135.12, 156.72, 178.32
+   VSS   M9    3.52, 14.32, 25.12, 35.92, 46.72, 57.52, 68.32, 79.12, 89.92,
+               100.72, 111.52, 122.32, 133.12, 143.92, 154.72, 165.52, 176.32
+   VDD   M9    6.12, 16.92, 27.72, 38.52, 49.32, 60.12, 70.92, 81.72, 92.52,
+               103.32, 114.12, 124.92, 135.72, 146.52, 157.32, 168.12, 178.92
    ===== ===== ================================================================
 
-In run s1 the block's grid has rails on M1 and M2 and straps on M5 to M9,
+In run s4 the block's grid has rails on M1 and M2 and straps on M5 to M9,
 and it needs no connection below M9. The top must feed every strap of both
 nets, because the static drop of section 7 assumes a source along each of
 them.
@@ -261,32 +273,33 @@ adds to the budgets (section 3.3). The columns "In setup" and "In hold" hold
 the input budgets' arrival, and "Out setup" and "Out hold" the output
 budgets'.
 
-.. Generated by scripts/check_abstract.py from run s1.
+.. Generated by scripts/check_abstract.py from run s4.
 
-.. table:: Clock arrival for the port budgets, run s1 (ps)
+.. table:: Clock arrival for the port budgets, run s4 (ps)
 
    ======= ====== ======== ===== ===== ======== ======= ========= ========
    Mode    Corner Clock    Late  Early In setup In hold Out setup Out hold
    ======= ====== ======== ===== ===== ======== ======= ========= ========
-   func    SS     cfg_clk  274.1 239.4 287.4    225.7   274.1     248.1
-   func    SS     core_clk 358.6 309.1 375.4    291.3   358.6     326.9
-   func    SS     link_clk 272.5 232.4 285.1    218.9   272.5     249.0
-   func    FF     cfg_clk  162.2 142.6 170.0    134.5   162.2     146.8
-   func    FF     core_clk 252.5 219.2 264.3    206.8   252.5     229.5
-   func    FF     link_clk 187.8 161.4 196.5    152.2   187.8     171.0
-   shift   SS     scan_clk 351.0 304.5 368.7    286.0   351.0     319.7
-   shift   FF     scan_clk 246.7 214.3 258.6    201.9   246.7     224.1
-   capture SS     core_clk 358.6 309.1 375.4    291.3   358.6     326.9
-   capture SS     link_clk 272.5 232.4 285.1    218.9   272.5     249.0
-   capture SS     scan_clk 293.8 256.3 308.9    240.5   293.8     268.0
-   capture FF     core_clk 252.5 219.2 264.3    206.8   252.5     229.5
-   capture FF     link_clk 187.8 161.4 196.5    152.2   187.8     171.0
-   capture FF     scan_clk 177.3 155.7 186.2    146.6   177.3     161.4
+   func    SS     cfg_clk  271.4 235.2 283.9    222.1   271.4     246.1
+   func    SS     core_clk 333.1 285.7 348.4    269.6   333.1     302.0
+   func    SS     link_clk 273.5 232.2 285.9    219.0   273.5     248.1
+   func    FF     cfg_clk  163.7 142.8 171.3    134.9   163.7     148.3
+   func    FF     core_clk 228.7 195.5 239.1    184.5   228.7     207.2
+   func    FF     link_clk 193.1 166.4 201.9    157.1   193.1     175.0
+   shift   SS     scan_clk 339.1 290.0 354.4    273.7   339.1     307.3
+   shift   FF     scan_clk 231.0 200.2 241.6    189.1   231.0     209.3
+   capture SS     core_clk 333.1 285.7 348.4    269.6   333.1     302.0
+   capture SS     link_clk 273.5 232.2 285.9    219.0   273.5     248.1
+   capture SS     scan_clk 291.7 252.4 305.1    238.3   291.7     264.5
+   capture FF     core_clk 228.7 195.5 239.1    184.5   228.7     207.2
+   capture FF     link_clk 193.1 166.4 201.9    157.1   193.1     175.0
+   capture FF     scan_clk 178.6 155.5 186.9    146.9   178.6     161.9
    ======= ====== ======== ===== ===== ======== ======= ========= ========
 
 Note that the models' own clock tree figures are no guide for balancing.
-Their minimum for core_clk and link_clk is under 1 ps, because the OCC
-controllers' flops are clocked straight from those pins.
+Their minimum for core_clk and link_clk is under 31 ps at SS and under 19 ps
+at FF, because the OCC controllers' flops are clocked ahead of the OCC,
+close to those pins.
 
 3.3 Timing the top with the models
 ----------------------------------
@@ -351,12 +364,14 @@ every reset pin (capture procedure, section 3).
 5 Scan and on-chip clock control
 ================================
 
-The block holds 16 scan chains of 759 or 760 flops, 12,158 flops in all
-(run r2). Every flop is on a chain except the ten flops of the two OCC
-controllers and the first stage of each of the three reset synchronizers.
-Two chains pass a lockup latch where they cross from one clock domain into
-another. The scan flops have an inverting output only, so a chain of 759
-flops delivers its bits inverted.
+The block holds 16 scan chains of 815 or 816 flops, 13,052 flops in all, as
+``make check-scan`` finds them in the final netlist of run s4. Chains 0 to
+11 hold 816 flops and chains 12 to 15 hold 815. Every flop is on a chain
+except the ten flops of the two OCC controllers and the first stage of each
+of the three reset synchronizers.
+Chains 0 and 4 each pass one lockup latch where they cross from one clock
+domain into another. The scan flops have an inverting output only, so the
+chains of 815 flops, chains 12 to 15, deliver their bits inverted.
 
 The hook-up is listed below. In functional operation the top ties the test
 inputs to the values of the func column, which the func SDC assumes.
@@ -396,29 +411,30 @@ the outputs open.
 7 Power and IR drop
 ===================
 
-The workload draws 258.2 mW in func at the typical corner (run s1). The
+The workload draws 258.6 mW in func at the typical corner (run s4). The
 parts are listed below.
 
-.. table:: Power on the workload, run s1
+.. table:: Power on the workload, run s4
 
    ========================= ========
    Part                      mW
    ========================= ========
-   SRAM macros               204.5
-   Sequential cells          21.1
-   Combinational cells       19.4
-   Clock tree                13.2
-   Total                     258.2
+   SRAM macros               204.4
+   Sequential cells          22.6
+   Combinational cells       17.9
+   Clock tree                13.8
+   Total                     258.6
    ========================= ========
 
-The SRAM figure is an estimate. The macros' Liberty views give 132.5 mW of
+The SRAM figure is an estimate. The macros' Liberty views give 132.4 mW of
 it. The rest is the power that the sign-off limits assume for each macro,
 8 mW for each of the four fakeram7_256x256 macros and 2 mW for each of the
-twenty fakeregfile_64x64 macros, 72 mW in all. Leakage is 3.2 mW of the
+twenty fakeregfile_64x64 macros, 72 mW in all. Leakage is 3.3 mW of the
 total.
 
-With an ideal supply at each of the nine M9 straps of a net, the static
-drop is 3.94% on VDD (27.6 mV) and 3.65% on VSS (25.5 mV), at tx FIFO macro 1
-near (39.7, 44.1) um (run s1). Both exceed the 3% limit, and the miss stands
-in the pending list. The top's own drop to the straps comes on top of these
+With an ideal supply at each of the seventeen M9 straps of a net, the
+static drop is 1.47% of 0.7 V on VDD (10.3 mV), at
+``clock_core_region_6_delay_22`` near (47, 142) um, and 1.75% on VSS
+(12.2 mV), at ``clock_sram_162`` near (46, 140) um (run s4). Both are within
+the 3% limit. The top's own drop to the straps comes on top of these
 figures.

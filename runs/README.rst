@@ -61,9 +61,12 @@ standard cells without taps and fill.
    d3   r11, e338ca8       detail route   -101.9   -3,539       n/a      -36.0    0        0     extracted
    e5   d3, e338ca8        ECO            -95.0    -1,466       n/a      +0.5     0        1     fill stopped
    e6   d3, 0872be9        ECO            -118.9   -1,743       n/a      -2.5     0        0     1,105 hold buffers
-   s4   e6, 0872be9        sign-off       S4SETUP  S4TNS        S4LINK   -2.5     0        0     S4AREA
+   s4   e6, 0872be9        sign-off       -118.9   -1,743       +107.8   -2.5     0        0     11,099 um2
    e7   d3, trial          ECO            E7SETUP  E7TNS        n/a      E7HOLD   0        E7DRC changed nets routed
    p11  f8f608f            detail place   +2.5     0            +156.3   -16.6    n/a      n/a   trial, C17
+   c16  p11, trial         tree, repair   -28.5    -29          +117.2   -2.6     n/a      n/a   trial
+   r12  c16, trial         global route   -163.6   -1,953       +76.2    -25.3    0        n/a   before repair, stopped
+   p12  c608049            detail place   +3.5     0            +150.4   n/a      n/a      n/a   make ci-flow
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -237,7 +240,15 @@ p11 is the placement of commit f8f608f, whose register block registers
 each read word beside its sources and each write target in a new SELECT
 state (C17), run by ``make ci-flow`` at four threads in a clean clone.
 core_clk setup is met with ideal clocks (+2.5 ps against -33.1 ps in p10),
-and the floorplan check passes at 56.12% utilization.
+and the floorplan check passes at 56.12% utilization. c16 built and
+repaired its tree in the same clone (-28.5 ps on one endpoint against
+-43.8 ps on 16 in c15), and r12 routed it globally with no overflow, but
+read -163.6 ps on 85 endpoints before repair, the worst at a tx FIFO
+store register (r11: -53.6 ps on 19). Setup repair took it to -33.5 ps on two
+endpoints, and the run was stopped there to free the machine for the
+whole flow on the next commit. p12 is the placement of c608049 (the
+credit balances as a packed array) by ``make ci-flow``: +3.5 ps, 55.98%
+utilization.
 
 2 Records
 =========
