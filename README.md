@@ -86,8 +86,8 @@ Still open, with the best figure so far:
   as much as the repair gains: e6 repaired to -55.9 ps on Steiner
   estimates and read -118.9 ps once routed. A trial that routes only the
   changed nets (e7) is in `runs/README.rst`.
-- Hold: -2.5 ps at the fast corner in func and -10.0 ps in shift, on
-  scan inputs of the event counters.
+- Hold: -2.5 ps at the fast corner in func, at two tx FIFO macro data
+  inputs, and -10.0 ps in shift, at scan inputs of the event counters.
 - Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
   FIFO store registers.
 
