@@ -151,19 +151,26 @@ sign-off run to close says so.
                                                                    proved equal to their earlier versions); an RTL change     failing paths. Utilization 55.9% inside the
                                                                    after freeze with s3 as its reason. The floorplan check    frozen outline. Closed.
                                                                    takes up to 3 points of utilization above 54% inside the
-                                                                   frozen outline.
+                                                                   frozen outline. The balances are a packed array since
+                                                                   c608049, so that synthesis keeps their names (rtl check of
+                                                                   s4).
    C15  Shift hold -79.8 ps at core_rst_n in s3. The flow SDC      The flow SDC keeps the reset pins' hold, with the input at s4: shift hold misses by 10.0 ps at the fast
         freed the reset pins from hold, while shift.sdc drives     the domain clock's mean arrival; a whole global route      corner at scan inputs of event counters, no
         them at scan_clk's mean arrival.                           follows the setup repair at global route.                  longer at core_rst_n. Closed for the reset
-                                                                                                                              pins; the scan input hold is part of the open
-                                                                                                                              slack row.
-   C16  The ECO repair timed every net that it created or changed  The repair takes the placement source, so the nets it      e6: repair -55.9 ps, routed -118.9 ps, as the
-        with no wire (run e5: repaired to -33.5 ps, routed -95.0   changes get Steiner estimates while unchanged nets keep    whole new route of the signal nets moves the
-        ps); resized cells were locked for legalization and kept   the SPEF; only unchanged cells are locked; nets under a    long nets; e7 routes only the changed nets.
-        nine overlaps, which stopped the fill stage.               router marker are cleared and routed again.                Open.
-   C17  Setup -118.9 ps in s4 on 15 endpoints: the register read   A SELECT state between decode and execute registers each   Trial p11 (placement of f8f608f): core_clk
-        multiplexer from access_kind to response_data, and the     read word beside its sources and each write target, so     +2.5 ps with ideal clocks (p10: -33.1 ps).
-        write decode to the config registers, which their loads    that execute chooses among registered words and enables    make test passes. Open until a routed run.
-        pull to the north edge, 200 um from the register block.    with registered targets; one core cycle more per register
-                                                                   access, inside the 64 cfg-cycle time-out.
+                                                                                                                              pins. The whole new route is not: r11 gave
+                                                                                                                              -67.0 ps after it, but r13 went from -4.4 to
+                                                                                                                              -179.1 ps with detours on the tx FIFO store
+                                                                                                                              nets. Open.
+   C16  The ECO repair timed every net that it created or changed  The repair takes the placement source, so the nets it      e6: no overlap, no marker; repair -55.9 ps,
+        with no wire (run e5: repaired to -33.5 ps, routed -95.0   changes get Steiner estimates while unchanged nets keep    routed -118.9 ps, as the whole new route of
+        ps); resized cells were locked for legalization and kept   the SPEF; only unchanged cells are locked; nets under a    the signal nets moves the long nets. e7 (only
+        nine overlaps, which stopped the fill stage.               router marker are cleared and routed again.                the changed nets routed) stopped on pins
+                                                                                                                              without access point in its first two tries,
+                                                                                                                              as e3 and e4 had. Open.
+   C17  Setup -118.9 ps in s4 on 15 endpoints: the register read   A SELECT state between decode and execute registers each   p11, p13: core_clk +2.5 and +3.5 ps placed
+        multiplexer from access_kind to response_data, and the     read word beside its sources and each write target, so     with ideal clocks (p10: -33.1 ps). d4: the
+        write decode to the config registers, which their loads    that execute chooses among registered words and enables    read path -69.9 ps over six gates not yet
+        pull to the north edge, 200 um from the register block.    with registered targets; one core cycle more per register  sized, config_read -30.6 ps, no write path
+                                                                   access, inside the 64 cfg-cycle time-out.                  failing. make test passes. Open until an ECO
+                                                                                                                              and sign-off run.
    ==== ========================================================== ========================================================== ==============================================

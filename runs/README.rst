@@ -67,6 +67,10 @@ standard cells without taps and fill.
    c16  p11, trial         tree, repair   -28.5    -29          +117.2   -2.6     n/a      n/a   trial
    r12  c16, trial         global route   -163.6   -1,953       +76.2    -25.3    0        n/a   before repair, stopped
    p12  c608049            detail place   +3.5     0            +150.4   n/a      n/a      n/a   make ci-flow
+   p13  c608049, 537daf2   detail place   +3.5     n/a          n/a      -15.2    n/a      n/a   make route
+   c17  p13, 537daf2       tree, repair   -1.2     -1           +125.2   -1.3     n/a      n/a   make route
+   r13  c17, 537daf2       global route   -179.1   n/a          n/a      -28.5    0        n/a   new route after repair
+   d4   r13, 537daf2       detail route   -272.9   -1,660       n/a      -23.4    0        0     extracted
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -249,6 +253,20 @@ endpoints, and the run was stopped there to free the machine for the
 whole flow on the next commit. p12 is the placement of c608049 (the
 credit balances as a packed array) by ``make ci-flow``: +3.5 ps, 55.98%
 utilization.
+
+p13, c17, r13 and d4 are ``make route THREADS=12 ROUTE_CORES=12`` at
+commit 537daf2 (RTL of c608049) from an empty build folder, in 56
+minutes. The placement repeats p12, and the repaired tree misses by
+1.2 ps on one endpoint. r13 read -70.4 ps on 28 endpoints before repair
+and -4.4 ps on one after it, but the whole new route that follows the
+repair (C15) gave -179.1 ps, with slew up to 879 ps on the nets from the
+write entry logic to the tx FIFO store registers, as r10 had shown. d4
+routed those detours: -272.9 ps from ``write2_source`` and -150.5 ps on
+12 endpoints from the replay pair select, both into tx FIFO store
+registers. The register read path of C17 reads -69.9 ps on 10 endpoints
+in d4, now over six unrepaired gates (an OR3x1 into 14 loads, an OA222x2
+into 34 fF) with the launch leaf 58.8 ps after the capture leaf, which
+the ECO stage sizes.
 
 2 Records
 =========
