@@ -62,7 +62,7 @@ standard cells without taps and fill.
    e5   d3, e338ca8        ECO            -95.0    -1,466       n/a      +0.5     0        1     fill stopped
    e6   d3, 0872be9        ECO            -118.9   -1,743       n/a      -2.5     0        0     1,105 hold buffers
    s4   e6, 0872be9        sign-off       -118.9   -1,743       +107.8   -2.5     0        0     11,099 um2
-   e7   d3, trial          ECO            E7SETUP  E7TNS        n/a      E7HOLD   0        E7DRC changed nets routed
+   e7   d3, trial          ECO            -55.9    -379         n/a      +5.0     0        n/a   route stopped
    p11  f8f608f            detail place   +2.5     0            +156.3   -16.6    n/a      n/a   trial, C17
    c16  p11, trial         tree, repair   -28.5    -29          +117.2   -2.6     n/a      n/a   trial
    r12  c16, trial         global route   -163.6   -1,953       +76.2    -25.3    0        n/a   before repair, stopped
@@ -233,7 +233,13 @@ The register block lies at the south edge, the config registers that its
 writes and reads reach are pulled to the north edge by their loads, and
 the path from the event counters back to ``response_data`` crosses the
 south-east quarter. e7 is a trial of the same stage with only the changed
-nets routed again (``ECO_ROUTE_ALL=0``) now that no overlap remains.
+nets routed again (``ECO_ROUTE_ALL=0``) now that no overlap remains. Its
+repair equals e6's (the figures in its row are the repair's estimates),
+and its route stopped on pins without access point in each of three
+tries (DRT-1231 at scan and data inputs of flops next to repaired cells,
+among them ``u_switch.g_stage[1].tx_flit_register[333]/SE`` and
+``u_core.u_tx.held_flit[95]/SE``), each try clearing the named nets, so
+it gave no routed figure and was stopped.
 
 s4 is the sign-off run of ``make signoff`` on the GDS of e6 (``signoff.rst``,
 section 9; ``s4/`` holds its summary, worst paths, routed clock check and

@@ -82,10 +82,17 @@ Still open, with the best figure so far:
   registers each read word and write target a cycle earlier; its
   placement (p11) meets setup with ideal clocks at +2.5 ps, against
   -33.1 ps for p10. It has not been routed.
-- The ECO stage's whole new route of the signal nets moves the long nets
-  as much as the repair gains: e6 repaired to -55.9 ps on Steiner
-  estimates and read -118.9 ps once routed. A trial that routes only the
-  changed nets (e7) is in `runs/README.rst`.
+- The whole new routes move the long nets as much as the repairs gain.
+  The ECO stage e6 repaired to -55.9 ps on Steiner estimates and read
+  -118.9 ps once routed; routing only the changed nets (trial e7) stopped
+  on pins without access point in each of three tries, as e3 and e4 had.
+  At global route, r13 (RTL of c608049) repaired to -4.4 ps, and the
+  whole new route after it gave -179.1 ps, with slew up to 879 ps on the
+  nets from the write entry logic to the tx FIFO store registers; its
+  detailed route d4 read -272.9 ps. The next step is a global route that
+  takes the timing-critical nets first (`-critical_nets_percentage`) and
+  keeps the routes of the unchanged nets after the repair, in place of a
+  whole new route.
 - Hold: -2.5 ps at the fast corner in func, at two tx FIFO macro data
   inputs, and -10.0 ps in shift, at scan inputs of the event counters.
 - Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
