@@ -165,8 +165,9 @@ sign-off run to close says so.
         with no wire (run e5: repaired to -33.5 ps, routed -95.0   changes get Steiner estimates while unchanged nets keep    routed -118.9 ps, as the whole new route of
         ps); resized cells were locked for legalization and kept   the SPEF; only unchanged cells are locked; nets under a    the signal nets moves the long nets. e7 (only
         nine overlaps, which stopped the fill stage.               router marker are cleared and routed again.                the changed nets routed) stopped on pins
-                                                                                                                              without access point in its first two tries,
-                                                                                                                              as e3 and e4 had. Open.
+                                                                                                                              without access point in each of three tries,
+                                                                                                                              as e3 and e4 had. e8 stopped at the start of
+                                                                                                                              its setup repair with GRT-0703. Open.
    C17  Setup -118.9 ps in s4 on 15 endpoints: the register read   A SELECT state between decode and execute registers each   p11, p13: core_clk +2.5 and +3.5 ps placed
         multiplexer from access_kind to response_data, and the     read word beside its sources and each write target, so     with ideal clocks (p10: -33.1 ps). d4: the
         write decode to the config registers, which their loads    that execute chooses among registered words and enables    read path -69.9 ps over six gates not yet

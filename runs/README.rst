@@ -71,6 +71,7 @@ standard cells without taps and fill.
    c17  p13, 537daf2       tree, repair   -1.2     -1           +125.2   -1.3     n/a      n/a   make route
    r13  c17, 537daf2       global route   -179.1   n/a          n/a      -28.5    0        n/a   new route after repair
    d4   r13, 537daf2       detail route   -272.9   -1,660       n/a      -23.4    0        0     extracted
+   e8   d4, 537daf2        ECO            -150.5   -1,233       n/a      n/a      0        n/a   stopped, GRT-0703
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -273,6 +274,18 @@ registers. The register read path of C17 reads -69.9 ps on 10 endpoints
 in d4, now over six unrepaired gates (an OR3x1 into 14 loads, an OA222x2
 into 34 fF) with the launch leaf 58.8 ps after the capture leaf, which
 the ECO stage sizes.
+
+e8 is the ECO stage of ``make signoff`` on d4. It repaired slew on 117
+nets with 75 buffers, which took setup from -272.9 to -150.5 ps on 57
+endpoints, and then stopped in the first step of the setup repair with
+GRT-0703 (no segment of the net's global route reaches the pin), so
+``make signoff`` ended without a sign-off run. The cause is not yet
+known. The incremental global route of that session starts from the
+guides saved with the routed database, while the slew repair had just
+changed 117 nets, and e6 had run the same script on d3 without the
+error. A trial that routes the whole design
+globally in the ECO session before the incremental mode starts (e9) was
+begun; it has no result in this record.
 
 2 Records
 =========

@@ -21,8 +21,10 @@ write targets, C17) and c608049 (the credit balances as a packed array,
 for the rtl check). The figures below come from `make signoff
 THREADS=12 ROUTE_CORES=12` at commits e338ca8 and 0872be9 on the RTL of
 8f13d83 (runs p10, c15, r11, d3, e5, e6 and the sign-off run s4). The
-RTL at the head of main has not yet been laid out; its placement is the
-trial p11.
+RTL at the head of main reached detailed route in `make route` at
+537daf2 (runs p13, c17, r13, d4), and the ECO stage (e8) of the `make
+signoff` that followed at 393a6d5 stopped with an error of the
+incremental global route (GRT-0703) before any sign-off run.
 
 s4 ended in SIGNOFF FAIL with 23 checks passed:
 
@@ -93,6 +95,9 @@ Still open, with the best figure so far:
   takes the timing-critical nets first (`-critical_nets_percentage`) and
   keeps the routes of the unchanged nets after the repair, in place of a
   whole new route.
+- The ECO stage stopped on the layout of the head's RTL (e8): GRT-0703
+  at the start of the setup repair, after the slew repair had taken d4
+  from -272.9 to -150.5 ps. The cause is not yet known.
 - Hold: -2.5 ps at the fast corner in func, at two tx FIFO macro data
   inputs, and -10.0 ps in shift, at scan inputs of the event counters.
 - Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
