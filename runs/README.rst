@@ -283,9 +283,10 @@ GRT-0703 (no segment of the net's global route reaches the pin), so
 known. The incremental global route of that session starts from the
 guides saved with the routed database, while the slew repair had just
 changed 117 nets, and e6 had run the same script on d3 without the
-error. A trial that routes the whole design
-globally in the ECO session before the incremental mode starts (e9) was
-begun; it has no result in this record.
+error. A trial that routes the whole design globally in the ECO session
+before the incremental mode starts (e9) stopped at the same step with the
+same error. The session prints no message of the global router, so its
+log does not show that the whole global route ran.
 
 2 Records
 =========
