@@ -81,9 +81,11 @@ Still open, with the best figure so far:
   `u_regs.response_data`, about 400 ps of it wire across the die, and
   that path read -95.1 ps before the ECO stage and -95.0 or -118.9 ps
   after it, however the repair treated it. The register port of f8f608f
-  registers each read word and write target a cycle earlier; its
+  registers each read word and write target in a SELECT state; its
   placement (p11) meets setup with ideal clocks at +2.5 ps, against
-  -33.1 ps for p10. It has not been routed.
+  -33.1 ps for p10. Routed (d4, before any repair), that path reads
+  -69.9 ps over six gates not yet sized, and the worst paths are the tx
+  FIFO store nets below.
 - The whole new routes move the long nets as much as the repairs gain.
   The ECO stage e6 repaired to -55.9 ps on Steiner estimates and read
   -118.9 ps once routed; routing only the changed nets (trial e7) stopped
