@@ -167,7 +167,8 @@ sign-off run to close says so.
         nine overlaps, which stopped the fill stage.               router marker are cleared and routed again.                the changed nets routed) stopped on pins
                                                                                                                               without access point in each of three tries,
                                                                                                                               as e3 and e4 had. e8 stopped at the start of
-                                                                                                                              its setup repair with GRT-0703. Open.
+                                                                                                                              its setup repair with GRT-0703, which e10
+                                                                                                                              shows comes with the placement source. Open.
    C17  Setup -118.9 ps in s4 on 15 endpoints: the register read   A SELECT state between decode and execute registers each   p11, p13: core_clk +2.5 and +3.5 ps placed
         multiplexer from access_kind to response_data, and the     read word beside its sources and each write target, so     with ideal clocks (p10: -33.1 ps). d4: the
         write decode to the config registers, which their loads    that execute chooses among registered words and enables    read path -69.9 ps over six gates not yet

@@ -72,6 +72,7 @@ standard cells without taps and fill.
    r13  c17, 537daf2       global route   -179.1   n/a          n/a      -28.5    0        n/a   new route after repair
    d4   r13, 537daf2       detail route   -272.9   -1,660       n/a      -23.4    0        0     extracted
    e8   d4, 537daf2        ECO            -150.5   -1,233       n/a      n/a      0        n/a   stopped, GRT-0703
+   e10  d4, trial          ECO repair     -67.3    -112         n/a      n/a      n/a      n/a   no placement source
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -286,7 +287,12 @@ changed 117 nets, and e6 had run the same script on d3 without the
 error. A trial that routes the whole design globally in the ECO session
 before the incremental mode starts (e9) stopped at the same step with the
 same error. The session prints no message of the global router, so its
-log does not show that the whole global route ran.
+log does not show that the whole global route ran. e10 repeats e8's
+session without the placement source (``est::set_parasitics_src``) and
+stops after the setup repair: it ran without the error (its estimate,
+-67.3 ps on 2 endpoints, again times changed nets without wire). The
+error therefore comes with the placement source inside the incremental
+global route on this layout.
 
 2 Records
 =========

@@ -99,7 +99,10 @@ Still open, with the best figure so far:
   whole new route.
 - The ECO stage stopped on the layout of the head's RTL (e8): GRT-0703
   at the start of the setup repair, after the slew repair had taken d4
-  from -272.9 to -150.5 ps. The cause is not yet known.
+  from -272.9 to -150.5 ps. The same session without the placement
+  parasitics source runs past that step (trial e10), so the error comes
+  with that source inside the incremental global route; why it hits this
+  layout and not d3 is not yet known.
 - Hold: -2.5 ps at the fast corner in func, at two tx FIFO macro data
   inputs, and -10.0 ps in shift, at scan inputs of the event counters.
 - Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
