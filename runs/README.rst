@@ -292,7 +292,8 @@ session without the placement source (``est::set_parasitics_src``) and
 stops after the setup repair: it ran without the error (its estimate,
 -67.3 ps on 2 endpoints, again times changed nets without wire). The
 error therefore comes with the placement source inside the incremental
-global route on this layout.
+global route on this layout. e11, with the source set after the
+incremental mode starts, stopped the same way.
 
 2 Records
 =========
