@@ -73,6 +73,7 @@ standard cells without taps and fill.
    d4   r13, 537daf2       detail route   -272.9   -1,660       n/a      -23.4    0        0     extracted
    e8   d4, 537daf2        ECO            -150.5   -1,233       n/a      n/a      0        n/a   stopped, GRT-0703
    e10  d4, trial          ECO repair     -67.3    -112         n/a      n/a      n/a      n/a   no placement source
+   e12  d4, trial          ECO repair     +0.05    0            n/a      n/a      n/a      n/a   no incremental route
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -293,7 +294,12 @@ stops after the setup repair: it ran without the error (its estimate,
 -67.3 ps on 2 endpoints, again times changed nets without wire). The
 error therefore comes with the placement source inside the incremental
 global route on this layout. e11, with the source set after the
-incremental mode starts, stopped the same way.
+incremental mode starts, stopped the same way. e12 keeps the placement
+source and leaves the incremental mode out: its setup repair ran through
+and reported +0.05 ps (an estimate, with Steiner estimates on the 5 new
+buffers' and 22 resized cells' nets and the SPEF elsewhere). Without the
+incremental mode the new nets have no guides, so the stage would need a
+whole global route before its detailed route; that has not been run.
 
 2 Records
 =========

@@ -102,7 +102,12 @@ Still open, with the best figure so far:
   from -272.9 to -150.5 ps. The same session without the placement
   parasitics source runs past that step (trial e10), so the error comes
   with that source inside the incremental global route; why it hits this
-  layout and not d3 is not yet known.
+  layout and not d3 is not yet known. Without the incremental mode, the
+  same repair reaches +0.05 ps on its estimates (trial e12); the stage
+  would then need a whole global route before its detailed route, which
+  has not been run.
+- CI: a clean clone of 726b4e8 passed `.ci/run` with an empty HOME in
+  933 s (test 131 s, flow 802 s).
 - Hold: -2.5 ps at the fast corner in func, at two tx FIFO macro data
   inputs, and -10.0 ps in shift, at scan inputs of the event counters.
 - Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
