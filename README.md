@@ -106,8 +106,6 @@ Still open, with the best figure so far:
   same repair reaches +0.05 ps on its estimates (trial e12); the stage
   would then need a whole global route before its detailed route, which
   has not been run.
-- CI: a clean clone of 726b4e8 passed `.ci/run` with an empty HOME in
-  933 s (test 131 s, flow 802 s).
 - Hold: -2.5 ps at the fast corner in func, at two tx FIFO macro data
   inputs, and -10.0 ps in shift, at scan inputs of the event counters.
 - Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
@@ -196,14 +194,14 @@ The test command is `make test`. It runs
 
 `build/` holds every result and may be a link to a cache folder.
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
-`.ci/run`, which calls `make test` (about 5 minutes) and `make ci-flow`
+`.ci/run`, which calls `make test` (2 to 5 minutes) and `make ci-flow`
 (19 to 41 minutes at four threads, depending on the machine's load). A
-clean clone of commit ffc396c passed `.ci/run` in 51 minutes. `make
+clean clone of commit 726b4e8 passed `.ci/run` with an empty HOME in 933
+s (test 131 s, flow 802 s), and the CI run of ffc396c took 51 minutes. `make
 ci-flow` passed with an empty HOME on clean clones of e338ca8 (1,169 s),
 f8f608f (1,266 s) and c608049 (1,180 s), and `make test` passed at
-c608049 in 5.5 minutes at four threads. Later commits change documents,
-`runs/`, `handoff/` and the sign-off configuration's `[[rebuilt]]`
-entries, whose check neither step runs.
+c608049 in 5.5 minutes at four threads. Commits after 726b4e8 change
+only this file and `runs/`.
 
 ## Layout of the repository
 
