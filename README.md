@@ -201,7 +201,7 @@ s (test 131 s, flow 802 s), and the CI run of ffc396c took 51 minutes. `make
 ci-flow` passed with an empty HOME on clean clones of e338ca8 (1,169 s),
 f8f608f (1,266 s) and c608049 (1,180 s), and `make test` passed at
 c608049 in 5.5 minutes at four threads. Commits after 726b4e8 change
-only this file and `runs/`.
+only documents and `runs/`.
 
 ## Layout of the repository
 
