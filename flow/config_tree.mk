@@ -50,6 +50,13 @@ export CTS_HOLD_BUFFER_PCT    = 30
 # Global route
 # ----------------------------------------------------------------------------
 
+# Options of every global route, in the global route and ECO stages. The
+# resistance-aware layer assignment puts long nets on the upper layers:
+# on the tree of run c17 the first route read -16.4 ps with it (run r14)
+# and -70.4 ps without (r13). Taking the 10% most critical nets first
+# changed nothing beside it, and alone read -98.4 ps (trials of r14).
+export GLOBAL_ROUTE_OPTIONS   = -resistance_aware
+
 # Repair on the routed parasitics, with hold margin for extraction.
 export ROUTED_SETUP_MARGIN    = 0
 export ROUTED_SETUP_PASSES    = 2

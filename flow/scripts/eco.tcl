@@ -172,24 +172,32 @@ proc extract_and_time {database} {
 load_stage
 set block [ord::get_db_block]
 
+# The port budgets of the SDC stand at the mean clock arrival, measured
+# when the SDC is read, so it is read again once the extracted parasitics
+# are in. Run s4 read -10.0 ps of hold in shift at scan inputs after this
+# stage, which had read the SDC before its parasitics; budgets measured
+# without wires are the likely cause.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 extract_and_time $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
-# Repair and incremental route
+# Repair and whole global route
 # ----------------------------------------------------------------------------
 
-# The repair runs inside an incremental global route. A net gets a new
-# guide when a cell on it is new, resized or moved, or when its pins
-# changed: pin swaps and buffer removal change a net's pins and leave its
-# cells where they were. Every other net keeps its guide from the global
-# route stage.
-set_routing_layers -clock M5-M7
-
+# The repair times the nets it creates or changes on Steiner estimates
+# (the placement source), and every other net keeps its extracted value.
+# Without a parasitics source it timed changed nets with no wire at all:
+# run e5 repaired setup to -33.5 ps that way and routed at -95.0 ps.
+# Inside an incremental global route the placement source stopped the
+# setup repair with GRT-0703 on the layout of run d4 (runs e8, e9, e11),
+# while the same repair outside it reached +0.05 ps on its estimates
+# (trial e12). So the repair runs outside the incremental mode, and a
+# whole global route with the global route stage's settings gives every
+# net a new guide afterwards.
 proc cell_states {block} {
   set states {}
   foreach inst [$block getInsts] {
@@ -198,34 +206,9 @@ proc cell_states {block} {
   return $states
 }
 
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend list [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-
 set cells_before [cell_states $block]
-set pins_before  [net_pins $block]
 
-# Without a parasitics source the repair times every net it creates or
-# changes with no wire at all, while the rest keep their extracted values.
-# Run e5 repaired setup to -33.5 ps that way and routed at -95.0 ps. With
-# the placement source, changed nets get Steiner estimates and unchanged
-# nets keep the SPEF.
 est::set_parasitics_src placement
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
@@ -249,36 +232,26 @@ foreach name $locked {
     $inst setPlacementStatus PLACED
   }
 }
-
-set nets {}
 set changed 0
 dict for {name state} [cell_states $block] {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-    continue
-  }
-  incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] 1
-    }
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    incr changed
   }
 }
-set repinned 0
-dict for {name list} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
-    incr repinned
-    dict set nets $name 1
-  }
-}
-puts "eco: $changed cells new or changed, $repinned nets with new pins, [dict size $nets] nets to route again"
-foreach name [dict keys $nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco: $changed cells new or changed"
+
+# The same layers, reserves and router options as the global route stage.
+set_routing_layers -clock M5-M7
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M6 0.10
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  {*}$::env(GLOBAL_ROUTE_OPTIONS)
+estimate_parasitics -global_routing
+puts "eco: global route parasitics"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # The repaired database with its new guides is routed in its own session,
 # up to ECO_ROUTE_TRIES times when the router names pins without access.
@@ -286,9 +259,8 @@ set unrouted 5_3_eco_unrouted.odb
 if {![info exists ::env(ECO_ROUTE_TRIES)]} {
   set ::env(ECO_ROUTE_TRIES) 6
 }
-if {![info exists ::env(ECO_ROUTE_ALL)]} {
-  set ::env(ECO_ROUTE_ALL) 1
-}
+# Every guide is new, so every signal net is routed again.
+set ::env(ECO_ROUTE_ALL) 1
 write_db $::env(RESULTS_DIR)/$unrouted
 set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_route_retry.txt
 set tries 0
@@ -315,6 +287,7 @@ puts "eco: routed in $tries tries"
 # The routed database is extracted in its own session and timed here: its
 # netlist is this session's.
 extract_and_time $::env(STAGE_OUTPUT)
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -91,7 +91,13 @@ proc reroute {report_name} {
   route_and_check $report_name -end_incremental
 }
 
-route_and_check congestion -congestion_iterations 30
+# Whether the resistance-aware route reads slack is not known here, so the
+# tree's constraints and placement parasitics are in place before it, as in
+# the run that chose it (r14).
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+route_and_check congestion -congestion_iterations 30 {*}$::env(GLOBAL_ROUTE_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Clock balance on routed wires
@@ -113,16 +119,20 @@ clock_slack routed
 # stage on the extracted parasitics: on these parasitics repair_design
 # had not passed its first net group after 20 minutes (run r4), nor hold
 # repair its first buffer after 17 (run r5).
+#
+# Every route of this stage is resistance-aware. Without it the incremental
+# route put repaired two-pin nets of 80 to 90 um on M2 and M3 (run r10:
+# -688.2 ps from a repair that estimated -9.8 ps), so a whole new route
+# followed the repair (C15), and that new route detoured other long nets
+# (r13: -4.4 ps after the repair, -179.1 ps after the new route). With it,
+# on the same tree as r13, the first route read -16.4 ps and the
+# incremental route after the repair -2.8 ps (run r14), while a whole new
+# route after that, in the same session, read -344.7 ps. So the repaired
+# nets keep the incremental route and there is no whole new route.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -max_passes $::env(ROUTED_SETUP_PASSES)
 detailed_placement
-route_and_check congestion_repair_timing -end_incremental
-
-# The incremental route put repaired two-pin nets of 80 to 90 um on M2 and
-# M3 with detours: run r10 read -688.2 ps after it, from a repair that
-# estimated -9.8 ps. Run g1, the same steps and then a whole new route,
-# read -87.6 ps. The detailed route follows the guides of the whole route.
-route_and_check congestion_full -congestion_iterations 30
+route_and_check congestion_repair_timing -end_incremental {*}$::env(GLOBAL_ROUTE_OPTIONS)
 estimate_parasitics -global_routing
 
 report_worst_slack -max
