@@ -96,7 +96,7 @@ define stage
 	@mkdir -p $(FLOW_DIR)/reports
 	start=$$(date +%s) && \
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
-	  STAGE_INPUT=$(notdir $<) STAGE_OUTPUT=$(notdir $@) run && \
+	  STAGE_INPUT=$(notdir $<) STAGE_OUTPUT=$(notdir $@) $(2) run && \
 	echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/stage_times.txt
 endef
 
@@ -262,7 +262,7 @@ export ROUTE_END_ITERATION ?= 20
 # Global and detailed routing and the ECO run on ROUTE_CORES threads, the
 # count at which their results repeat.
 ROUTE_CORES ?= 8
-$(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb: private FLOW_CORES = $(ROUTE_CORES)
+$(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_2.odb: private FLOW_CORES = $(ROUTE_CORES)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.sha
 	$(call stage,detail_route)
@@ -272,9 +272,19 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/d
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
 	$(call stage,eco)
 
+# A second round repairs what the new routes of the first took back, on
+# the first round's extracted parasitics, with a setup margin for its own
+# new routes: run e13's first round repaired to +0.3 ps on its estimates
+# and read -22.0 ps once routed. The margin lives here, not in
+# config_tree.mk, so that changing it reruns this round only.
+ECO_LATER_SETUP_MARGIN ?= 20
+$(FLOW_DIR)/5_3_eco_2.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/eco.sha
+	$(call stage,eco,ECO_SETUP_MARGIN=$(ECO_LATER_SETUP_MARGIN))
+
 # ECO=0 leaves the ECO out and fills the routed database as it is.
+# Otherwise the fill stage takes the second round's database.
 ECO ?= 1
-FILL_INPUT = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_3_eco.odb)
+FILL_INPUT = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_3_eco_2.odb)
 
 $(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) $(FLOW_DIR)/stamps/fill.sha
 	$(call stage,fill)

@@ -74,6 +74,8 @@ standard cells without taps and fill.
    e8   d4, 537daf2        ECO            -150.5   -1,233       n/a      n/a      0        n/a   stopped, GRT-0703
    e10  d4, trial          ECO repair     -67.3    -112         n/a      n/a      n/a      n/a   no placement source
    e12  d4, trial          ECO repair     +0.05    0            n/a      n/a      n/a      n/a   no incremental route
+   r14  c17, trial         global route   -2.8     n/a          n/a      n/a      0        n/a   resistance-aware
+   r15  c17, trial         global route   -25.8    n/a          n/a      n/a      0        n/a   critical nets 10%
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -300,6 +302,21 @@ and reported +0.05 ps (an estimate, with Steiner estimates on the 5 new
 buffers' and 22 resized cells' nets and the SPEF elsewhere). Without the
 incremental mode the new nets have no guides, so the stage would need a
 whole global route before its detailed route; that has not been run.
+
+r14 and r15 are trials of the global route stage on the tree of c17 (the
+database of ``make route`` at 537daf2), at 5 threads each, with the SDC and
+placement parasitics loaded before the first route. r14 adds
+``-resistance_aware`` to every route: the first route read -16.4 ps on 13
+endpoints (r13: -70.4 ps on 28), and the setup repair with its incremental
+route -2.8 ps. The same options with ``-critical_nets_percentage 10`` gave
+the same figures at each step. r15 has ``-critical_nets_percentage 10``
+alone: -98.4 ps after the first route and -25.8 ps after the repair. In
+both, the whole new route that C15 added after the repair made timing far
+worse in the same session: -344.7 ps in r14, -429.8 ps in r15, so that
+route, and not the repair, gave r13's -179.1 ps. Commit 2638072 takes
+r14's form (resistance-aware routes, the incremental route kept, no whole
+new route). d5 is the detailed route of r14's repaired database at 7
+threads: no marker and no antenna violation.
 
 2 Records
 =========
