@@ -262,7 +262,8 @@ export ROUTE_END_ITERATION ?= 20
 # Global and detailed routing and the ECO run on ROUTE_CORES threads, the
 # count at which their results repeat.
 ROUTE_CORES ?= 8
-$(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_2.odb: private FLOW_CORES = $(ROUTE_CORES)
+$(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_2.odb \
+  $(FLOW_DIR)/5_3_eco_3.odb: private FLOW_CORES = $(ROUTE_CORES)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.sha
 	$(call stage,detail_route)
@@ -281,10 +282,16 @@ ECO_LATER_SETUP_MARGIN ?= 20
 $(FLOW_DIR)/5_3_eco_2.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/eco.sha
 	$(call stage,eco,ECO_SETUP_MARGIN=$(ECO_LATER_SETUP_MARGIN))
 
+# A third round repairs hold with the shift and capture SDCs and slew
+# below its limit (flow/scripts/eco_modes.tcl).
+$(eval $(call stamp,eco_modes,flow/scripts/eco_modes.tcl flow/scripts/eco.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc $(FLOW_TREE)))
+$(FLOW_DIR)/5_3_eco_3.odb: $(FLOW_DIR)/5_3_eco_2.odb $(FLOW_DIR)/stamps/eco_modes.sha
+	$(call stage,eco_modes)
+
 # ECO=0 leaves the ECO out and fills the routed database as it is.
-# Otherwise the fill stage takes the second round's database.
+# Otherwise the fill stage takes the third round's database.
 ECO ?= 1
-FILL_INPUT = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_3_eco_2.odb)
+FILL_INPUT = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_3_eco_3.odb)
 
 $(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) $(FLOW_DIR)/stamps/fill.sha
 	$(call stage,fill)
