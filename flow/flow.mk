@@ -263,7 +263,7 @@ export ROUTE_END_ITERATION ?= 20
 # count at which their results repeat.
 ROUTE_CORES ?= 8
 $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_2.odb \
-  $(FLOW_DIR)/5_3_eco_3.odb: private FLOW_CORES = $(ROUTE_CORES)
+  $(FLOW_DIR)/5_3_eco_3.odb $(FLOW_DIR)/5_3_eco_4.odb: private FLOW_CORES = $(ROUTE_CORES)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.sha
 	$(call stage,detail_route)
@@ -288,10 +288,16 @@ $(eval $(call stamp,eco_modes,flow/scripts/eco_modes.tcl flow/scripts/eco.tcl fl
 $(FLOW_DIR)/5_3_eco_3.odb: $(FLOW_DIR)/5_3_eco_2.odb $(FLOW_DIR)/stamps/eco_modes.sha
 	$(call stage,eco_modes)
 
+# A last round fixes the remaining few hold and slew misses and routes
+# only the nets that it changed (flow/scripts/eco_fix.tcl).
+$(eval $(call stamp,eco_fix,flow/scripts/eco_fix.tcl flow/scripts/eco.tcl $(FLOW_TREE)))
+$(FLOW_DIR)/5_3_eco_4.odb: $(FLOW_DIR)/5_3_eco_3.odb $(FLOW_DIR)/stamps/eco_fix.sha
+	$(call stage,eco_fix)
+
 # ECO=0 leaves the ECO out and fills the routed database as it is.
-# Otherwise the fill stage takes the third round's database.
+# Otherwise the fill stage takes the last round's database.
 ECO ?= 1
-FILL_INPUT = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_3_eco_3.odb)
+FILL_INPUT = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_3_eco_4.odb)
 
 $(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) $(FLOW_DIR)/stamps/fill.sha
 	$(call stage,fill)
