@@ -95,6 +95,72 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
 
+# On extracted parasitics repair_design finds the slew misses and changes
+# nothing (a first try of this round: 4 nets found, none resized or
+# buffered). The driver of each pin over the limit less the margin gets
+# the next stronger cell of its kind and Vt instead: run s6's miss is a
+# BUFx2 driving one long net into a tx FIFO store register.
+proc next_stronger {master_name} {
+  if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} $master_name -> stem drive tail vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $stem](\\d+)f?$vt\$" [$master getName] -> other]
+          && $other > $drive && ($best eq "" || $other < $best_drive)} {
+        set best [$master getName]
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+proc find_inst {block name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+set slew_limit [expr {320.0 * (100 - $slew_margin) / 100}]
+set_max_transition $slew_limit [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set text [utl::teeStringEnd]
+set upsized 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [find_inst $block $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_fix: no instance $inst_name in the database"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set old [[$driver getMaster] getName]
+    set new [next_stronger $old]
+    if {$new eq ""} {
+      puts "eco_fix: no stronger cell for [$driver getName] ($old)"
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $new]
+    puts "eco_fix: [$driver getName] $old -> $new for the slew at $inst_name/$pin_name"
+    incr upsized
+  }
+}
+puts "eco_fix: $upsized drivers upsized for slew"
+
 set locked {}
 dict for {name state} [cell_states $block] {
   set inst [$block findInst $name]
