@@ -154,25 +154,25 @@ sign-off run to close says so.
                                                                    frozen outline. The balances are a packed array since
                                                                    c608049, so that synthesis keeps their names (rtl check of
                                                                    s4).
-   C15  Shift hold -79.8 ps at core_rst_n in s3. The flow SDC      The flow SDC keeps the reset pins' hold, with the input at s4: shift hold misses by 10.0 ps at the fast
-        freed the reset pins from hold, while shift.sdc drives     the domain clock's mean arrival; a whole global route      corner at scan inputs of event counters, no
-        them at scan_clk's mean arrival.                           follows the setup repair at global route.                  longer at core_rst_n. Closed for the reset
-                                                                                                                              pins. The whole new route is not: r11 gave
-                                                                                                                              -67.0 ps after it, but r13 went from -4.4 to
-                                                                                                                              -179.1 ps with detours on the tx FIFO store
-                                                                                                                              nets. Open.
-   C16  The ECO repair timed every net that it created or changed  The repair takes the placement source, so the nets it      e6: no overlap, no marker; repair -55.9 ps,
-        with no wire (run e5: repaired to -33.5 ps, routed -95.0   changes get Steiner estimates while unchanged nets keep    routed -118.9 ps, as the whole new route of
-        ps); resized cells were locked for legalization and kept   the SPEF; only unchanged cells are locked; nets under a    the signal nets moves the long nets. e7 (only
-        nine overlaps, which stopped the fill stage.               router marker are cleared and routed again.                the changed nets routed) stopped on pins
-                                                                                                                              without access point in each of three tries,
-                                                                                                                              as e3 and e4 had. e8 stopped at the start of
-                                                                                                                              its setup repair with GRT-0703, which e10
-                                                                                                                              shows comes with the placement source. Open.
+   C15  Shift hold -79.8 ps at core_rst_n in s3. The flow SDC      The flow SDC keeps the reset pins' hold, with the input at s4: shift hold misses by 10.0 ps at scan
+        freed the reset pins from hold, while shift.sdc drives     the domain clock's mean arrival. A whole global route      inputs of event counters, no longer at
+        them at scan_clk's mean arrival.                           followed the setup repair at global route until 2638072;   core_rst_n. The whole new route: r13 went from
+                                                                   since then every global route is resistance-aware and the  -4.4 to -179.1 ps. r14 (resistance-aware, no
+                                                                   repaired nets keep their incremental route.                whole new route): -16.4 ps first route, -2.8
+                                                                                                                              ps after repair; r16 -4.9 ps. s5: setup met at
+                                                                                                                              every corner. Closed.
+   C16  The ECO repair timed every net that it created or changed  The repair takes the placement source, so the nets it      e6: -118.9 ps routed. e8 stopped with GRT-0703
+        with no wire (run e5: repaired to -33.5 ps, routed -95.0   changes get Steiner estimates while unchanged nets keep    inside the incremental route (e10, e12 show
+        ps); resized cells were locked for legalization and kept   the SPEF; only unchanged cells are locked; nets under a    the cause). e13: -22.0 ps, hold +1.9 ps; e14
+        nine overlaps, which stopped the fill stage.               router marker are cleared and routed again. Since 2638072  (second round) +14.7 ps, hold +3.4 ps. In make
+                                                                   the repair runs outside the incremental route, one whole   signoff: e15 -19.4 ps, e16 +17.8 ps, hold +3.4
+                                                                   global route follows, and every signal net is routed       ps, no marker; s5: setup met. Closed.
+                                                                   again; since 64e7a00 a second round follows with a 20 ps
+                                                                   setup margin.
    C17  Setup -118.9 ps in s4 on 15 endpoints: the register read   A SELECT state between decode and execute registers each   p11, p13: core_clk +2.5 and +3.5 ps placed
         multiplexer from access_kind to response_data, and the     read word beside its sources and each write target, so     with ideal clocks (p10: -33.1 ps). d4: the
         write decode to the config registers, which their loads    that execute chooses among registered words and enables    read path -69.9 ps over six gates not yet
-        pull to the north edge, 200 um from the register block.    with registered targets; one core cycle more per register  sized, config_read -30.6 ps, no write path
-                                                                   access, inside the 64 cfg-cycle time-out.                  failing. make test passes. Open until an ECO
-                                                                                                                              and sign-off run.
+        pull to the north edge, 200 um from the register block.    with registered targets; one core cycle more per register  sized. e13: -22.0 ps, the worst path; s5:
+                                                                   access, inside the 64 cfg-cycle time-out.                  setup met at every corner, +17.8 ps at the
+                                                                                                                              slow corner. make test passes. Closed.
    ==== ========================================================== ========================================================== ==============================================

@@ -76,6 +76,18 @@ standard cells without taps and fill.
    e12  d4, trial          ECO repair     +0.05    0            n/a      n/a      n/a      n/a   no incremental route
    r14  c17, trial         global route   -2.8     n/a          n/a      n/a      0        n/a   resistance-aware
    r15  c17, trial         global route   -25.8    n/a          n/a      n/a      0        n/a   critical nets 10%
+   e13  d5, trial          ECO round 1    -22.0    -73          n/a      +1.9     0        0     916 hold buffers
+   e14  e13, trial         ECO round 2    +14.7    0            n/a      +3.4     0        0     margin 20 ps
+   p14  c608049, 2638072   detail place   +3.5     n/a          n/a      -15.2    n/a      n/a   make signoff
+   c18  p14, 2638072       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   4,272 hold buffers
+   r16  c18, 2638072       global route   -4.9     -5           +119.6   -28.9    0        n/a   first route -15.5
+   d6   r16, 2638072       detail route   -73.7    -346         n/a      -22.9    0        0     extracted
+   e15  d6, 2638072        ECO round 1    -19.4    -35          n/a      -5.1     0        0     make signoff
+   e16  e15, 64e7a00       ECO round 2    +17.8    0            n/a      +3.4     0        0     make signoff
+   s5   e16, 64e7a00       sign-off       +17.8    0            met      -7.0     0        0     shift, capture hold
+   e17  e16, bb2208b       ECO round 3    +17.6    0            n/a      -0.4     0        0     test-mode hold, slew
+   s6   e17, bb2208b       sign-off       +17.6    0            met      -0.4     0        0     1 hold, 1 slew miss
+   e18  e17, 6bfc42a       ECO last round +17.6    0            n/a      +3.6     0        0     10 nets routed
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -317,6 +329,72 @@ route, and not the repair, gave r13's -179.1 ps. Commit 2638072 takes
 r14's form (resistance-aware routes, the incremental route kept, no whole
 new route). d5 is the detailed route of r14's repaired database at 7
 threads: no marker and no antenna violation.
+
+e13 and e14 are the ECO stage of 2638072 on d5, at 7 threads. The stage
+repairs outside the incremental route (e12's form), routes the whole
+design globally once with the global route stage's settings, and routes
+every signal net again. e13 read d5 at -47.6 ps (TNS -559.7 ps) and hold
+-22.9 ps; it repaired slew on 62 nets, setup to +0.3 ps on its estimates
+and hold with 916 buffers, and routed in one try with no marker: -22.0 ps
+(TNS -73.1 ps), hold +1.9 ps. The worst path is the register read of
+C17, ``u_regs.access_kind`` to ``u_regs.response_data``, with an OA222x2
+into 27.8 fF and a launch leaf 61 ps after the capture leaf. e14 is a
+second round on e13's result with a 20 ps setup margin: 94 cells changed,
++14.7 ps and hold +3.4 ps, routed in one try with no marker. The
+global-route figures that the stage prints between repair and detailed
+route (+75.4 ps, hold -58.3 ps, TNS 0) were the same on all four
+databases of e13 to e16, so they do not measure the design and are not
+read.
+
+p14 to e16 are ``make signoff THREADS=8 ROUTE_CORES=8`` from an empty
+build folder in a clean clone: p14 to e15 at 2638072 (one ECO round),
+stopped after e15's fill and final stages, and then the same build
+folder at 64e7a00, which added the second round, so that make ran e16
+and the stages after it. Stage times: synthesis to the tree 17 minutes,
+global route 14, detailed route 28, ECO round 1 38. r16's first route
+read -15.5 ps on 9 endpoints, and -4.9 ps after the repair; d6, extracted,
+read -73.7 ps (TNS -346 ps) and hold -22.9 ps. e15 took that to -19.4 ps
+and hold -5.1 ps, and e16 to +17.8 ps and hold +3.4 ps, with TNS 0.
+
+s5 is the sign-off run of that ``make signoff`` (its make ran with the
+clone's build folder at 64e7a00, in a clone without the lock folder):
+SIGNOFF FAIL with 25 checks passed. rebuilt failed, as the committed views
+were still those of s4. Setup passed at every corner and mode (+17.8 ps
+at the slow corner). Hold missed in the test modes only: -7.0 ps in shift
+at the fast corner on 245 switch inputs (``sw_tx_data`` into the first
+switch stage), and -6.3 ps in capture at one scan input; slew missed on
+3 pins by up to 17.4 ps. The flow's SDC times those ports at the
+functional clocks' mean arrival, and shift.sdc and capture.sdc at
+scan_clk's, a few ps earlier.
+
+e17 is a third ECO round (bb2208b, ``flow/scripts/eco_modes.tcl``), run
+by ``make signoff`` in the same build folder: hold repair with
+shift.sdc (442 endpoints, 453 buffers) and with capture.sdc (14
+endpoints, 15 buffers), each in a session of its own, then slew 10%
+below its limit with flow.sdc (39 nets, 41 buffers), one whole global
+route and every signal net routed again, in one try. Its own timing read
++17.6 ps and hold -0.4 ps with flow.sdc. s6, its sign-off run, left one
+hold miss (-0.4 ps at ``wd_in[234]`` of a replay macro, every mode at the
+fast corner) and one slew miss (323.8 ps at
+``u_link.u_tx_fifo.store_entry[167]/D``, a BUFx2 driving one long net),
+with setup +17.6 ps. The make of s6 was stopped after its sign-off run
+had started, so that the next round could run in the same build folder;
+the run itself went on to its end.
+
+e18 is the last ECO round (``flow/scripts/eco_fix.tcl``, 6bfc42a), run by
+``make`` in the same build folder. Inside an incremental global route and
+without a parasitics source, hold repair with a 2 ps margin added one
+buffer (at the replay macro input of s6's miss); ``repair_design`` found 4
+slew misses 3% below the limit and changed nothing, so the drivers of the
+4 pins were swapped for the next stronger buffer (4 BUFx2 to BUFx3, among
+them s6's miss). The incremental route ended without error, and only the
+10 changed nets lost their wires. The first detailed route try stopped on
+a pin without access point at a tx FIFO macro (``waddr_in[2]``, a net the
+round had not touched); that net was cleared and the second try ended
+with no marker. Its own timing read +17.6 ps and hold +3.6 ps with
+flow.sdc, and no pin over 310.4 ps of slew. A first version of the round,
+before the driver swap, was stopped once its log showed that
+``repair_design`` had changed nothing.
 
 2 Records
 =========
