@@ -84,10 +84,10 @@ The findings are listed below.
 ==================
 
 The findings below come from the worst paths, the clock check and the flow
-scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15) and of runs e5
-and s4 (C16, C17). Each gives the fix and the run that shows its
-effect so far. A finding that needs the routed database and a whole
-sign-off run to close says so.
+scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
+and s4 (C16, C17) and of run s5 (C18). Each gives the fix and the run that
+shows its effect so far. A finding that needs the routed database and a
+whole sign-off run to close says so.
 
 .. table:: Closure findings
 
@@ -175,4 +175,11 @@ sign-off run to close says so.
         pull to the north edge, 200 um from the register block.    with registered targets; one core cycle more per register  sized. e13: -22.0 ps, the worst path; s5:
                                                                    access, inside the 64 cfg-cycle time-out.                  setup met at every corner, +17.8 ps at the
                                                                                                                               slow corner. make test passes. Closed.
+   C18  Hold in the test modes after the ECO rounds, in s5: -7.0   A third ECO round repairs hold with shift.sdc and          e17: 468 hold buffers, 41 slew buffers; s6:
+        ps in shift on 245 switch inputs and -6.3 ps in capture at capture.sdc, each in a session of its own, and slew 10%    one hold miss of 0.4 ps and one slew miss of
+        one scan input, and slew over its limit on 3 pins. The ECO below the limit (bb2208b). A last round repairs what is    3.8 ps left. e18: one hold buffer, 4 drivers
+        rounds time the ports with flow.sdc at the functional      left with small margins inside an incremental route, swaps upsized, 10 nets routed again, in two tries.
+        clocks' mean arrival; shift.sdc and capture.sdc time them  the driver of each pin over the slew limit less 3% for the s8: SIGNOFF PASS, hold +3.4 ps, no slew miss.
+        at scan_clk's. repair_design changes nothing on extracted  next stronger cell, and routes only the changed nets       Closed.
+        parasitics.                                                (6bfc42a).
    ==== ========================================================== ========================================================== ==============================================

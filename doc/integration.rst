@@ -18,12 +18,11 @@ views below. ``make handoff HANDOFF_RUN=<run>`` builds them from the final
 database, netlist and GDS of the flow, with parasitics that are extracted
 from the final database for the views. The manifest gives each file's size
 and SHA-256, the commit and the sign-off run. The views described here are
-built by ``make handoff-views`` from the final layout of run e6, which was
-made at commit 0872be9 from the RTL of 8f13d83, and their sign-off run is
-s4. Run s4 did not pass sign-off. Its worst setup slack is -118.9 ps at
-SS, and 32 pins exceed the slew limit there. Every figure in these notes is
-from run s4 unless another run is named, and will change with the next
-layout.
+built by ``make handoff-views`` at commit 275fc47 from the final layout of
+run e18 (RTL of c608049), and their sign-off run is s8 (commit 4ed5396),
+which ended in SIGNOFF PASS. Its worst setup slack is +17.6 ps at SS and
+its worst hold slack +3.4 ps at FF. Every figure in these notes is from
+run s8 unless another run is named.
 
 .. table:: Hand-off files
 
@@ -88,38 +87,39 @@ A port's slack at the top may differ from the flat one by 8 ps plus 0.25% of
 its clock period. This covers 5% of the port's own data path and 5% of the
 distance from its register to the mean clock arrival, which sign-off bounds
 at 5% of the period. The bound is 10.2 ps on core_clk, 10.5 ps on link_clk
-and 33.0 ps on cfg_clk and scan_clk. The results of run s4 are listed below
+and 33.0 ps on cfg_clk and scan_clk. The results of run s8 are listed below
 (top minus flat, in ps).
 
-.. table:: Port slack at the top against flat timing, run s4
+.. table:: Port slack at the top against flat timing, run s8
 
    ======= ====== ============== ============= =============
    Mode    Corner Clock          Setup         Hold
    ======= ====== ============== ============= =============
-   func    SS     core_clk       -2.1 to +10.3 +3.1 to +10.6
-   func    SS     link_clk       -2.5 to +9.7  +1.6 to +7.2
-   func    SS     cfg_clk        -3.0 to +5.6  +3.7 to +9.2
-   func    FF     core_clk       -0.7 to +4.6  +0.2 to +4.4
-   func    FF     link_clk       -0.8 to +4.5  +1.3 to +4.8
-   func    FF     cfg_clk        -1.0 to +2.9  +2.2 to +4.0
-   shift   SS     scan_clk       -3.7 to +12.0 -1.2 to +11.5
-   shift   FF     scan_clk       -2.5 to +5.3  -0.3 to +7.8
-   capture SS     scan_clk       -3.1 to +5.7  +3.6 to +9.3
-   capture FF     scan_clk       -1.0 to +3.0  +2.2 to +4.0
+   func    SS     core_clk       -2.5 to +10.7 +2.2 to +12.0
+   func    SS     link_clk       -2.2 to +8.7  +1.7 to +6.9
+   func    SS     cfg_clk        -2.8 to +4.3  +5.2 to +8.7
+   func    FF     core_clk       -0.8 to +4.8  +1.7 to +5.6
+   func    FF     link_clk       -0.7 to +4.0  +1.0 to +5.0
+   func    FF     cfg_clk        -1.1 to +2.2  +2.8 to +4.5
+   shift   SS     scan_clk       -3.2 to +11.8 -1.2 to +12.7
+   shift   FF     scan_clk       -1.9 to +5.4  -0.4 to +7.2
+   capture SS     scan_clk       -3.2 to +6.4  +4.9 to +9.1
+   capture FF     scan_clk       -1.2 to +2.9  +2.7 to +4.6
    ======= ====== ============== ============= =============
 
-Capture gives the same figures as func for core_clk and link_clk. In run s4
+Capture gives the same figures as func for core_clk and link_clk. In run s8
 the check fails on core_clk at SS, in func and in capture alike. There the
-top's slack is optimistic by up to 10.3 ps at setup, at ``sw_tx_data[160]``,
-and by up to 10.6 ps at hold, at ``sw_rx_data[175]``, which is 0.4 ps over
-the bound of 10.2 ps. One setup port and 29 hold ports of the switch
-interface exceed the bound, so the check is listed as failing for run s4.
-The top is mostly optimistic at hold, by up to 10.6 ps on the fast clocks
-and up to 11.5 ps at ``scan_out[10]`` in shift. The top should keep that
-much hold margin at the block's ports. The check covers setup and hold of
-the port paths only. It does not cover clock gating checks, pulse widths,
-slews and capacitances at the pins, or paths that cross from one clock to
-another (section 3.4).
+top's slack is optimistic by up to 10.7 ps at setup, at ``sw_tx_data[146]``,
+and by up to 12.0 ps at hold, at ``sw_rx_data[106]``, against the bound of
+10.2 ps: 120 port items of the switch interface exceed it, so the check is
+listed as failing for run s8, as it failed by 0.4 ps for run s4
+(``runs/s8/check_abstract.txt``). The top is mostly optimistic at hold, by
+up to 12.0 ps on core_clk and up to 12.7 ps at ``scan_out[13]`` in shift.
+The top should keep 12 ps of hold margin at the switch ports at SS, and
+13 ps at the scan ports in shift, until the check passes. The check covers
+setup and hold of the port paths only. It does not cover clock gating
+checks, pulse widths, slews and capacitances at the pins, or paths that
+cross from one clock to another (section 3.4).
 
 2 Outline, pins and keep-outs
 =============================
@@ -143,55 +143,55 @@ the edge, measured from the south end of the west and east edges and from
 the west end of the south edge. The pins of a bus are not in bit order:
 each pin faces its own port register.
 
-.. Generated by scripts/check_abstract.py from run s4.
+.. Generated by scripts/check_abstract.py from run s8.
 
-.. table:: Signal pins, run s4
+.. table:: Signal pins, run s8
 
    ===== ===== ======================== ==== ========= =======
    Edge  Layer Port                     Pins From (um) To (um)
    ===== ===== ======================== ==== ========= =======
-   West  M4    ``pcs_rx_data``          512  24.492    216.684
-   West  M4    ``pcs_rx_sublink``       2    220.236   221.484
-   West  M4    ``pcs_rx_valid``         1    169.740   169.740
-   West  M4    ``pcs_tx_data``          512  13.452    214.284
-   West  M4    ``pcs_tx_sublink``       2    195.948   224.460
-   West  M4    ``pcs_tx_valid``         1    161.292   161.292
-   East  M4    ``sw_rx_credit_sublink`` 2    96.108    98.508
-   East  M4    ``sw_rx_credit_valid``   1    29.292    29.292
-   East  M4    ``sw_rx_credit_vc``      4    122.316   126.156
-   East  M4    ``sw_rx_data``           512  4.428     251.916
-   East  M4    ``sw_rx_sublink``        2    127.116   129.516
-   East  M4    ``sw_rx_valid``          1    124.140   124.140
-   East  M4    ``sw_rx_vc``             4    106.476   108.012
-   East  M4    ``sw_tx_credit_sublink`` 2    125.100   125.196
-   East  M4    ``sw_tx_credit_valid``   1    126.348   126.348
-   East  M4    ``sw_tx_credit_vc``      4    125.484   125.772
-   East  M4    ``sw_tx_data``           512  0.780     202.188
-   East  M4    ``sw_tx_place_sublink``  2    113.676   130.764
-   East  M4    ``sw_tx_place_valid``    1    130.956   130.956
-   East  M4    ``sw_tx_ready``          4    125.004   126.252
-   East  M4    ``sw_tx_sublink``        2    137.292   138.636
-   East  M4    ``sw_tx_valid``          1    214.860   214.860
-   East  M4    ``sw_tx_vc``             4    107.148   107.724
-   South M5    ``cfg_clk``              1    83.532    83.532
-   South M5    ``cfg_rst_n``            1    84.204    84.204
+   West  M4    ``pcs_rx_data``          512  23.340    235.404
+   West  M4    ``pcs_rx_sublink``       2    212.748   216.396
+   West  M4    ``pcs_rx_valid``         1    197.580   197.580
+   West  M4    ``pcs_tx_data``          512  11.628    224.076
+   West  M4    ``pcs_tx_sublink``       2    220.044   227.724
+   West  M4    ``pcs_tx_valid``         1    210.732   210.732
+   East  M4    ``sw_rx_credit_sublink`` 2    101.292   101.580
+   East  M4    ``sw_rx_credit_valid``   1    34.860    34.860
+   East  M4    ``sw_rx_credit_vc``      4    116.364   127.404
+   East  M4    ``sw_rx_data``           512  2.604     251.244
+   East  M4    ``sw_rx_sublink``        2    123.468   125.484
+   East  M4    ``sw_rx_valid``          1    121.836   121.836
+   East  M4    ``sw_rx_vc``             4    105.420   108.780
+   East  M4    ``sw_tx_credit_sublink`` 2    128.844   129.516
+   East  M4    ``sw_tx_credit_valid``   1    129.612   129.612
+   East  M4    ``sw_tx_credit_vc``      4    129.036   129.324
+   East  M4    ``sw_tx_data``           512  0.780     208.044
+   East  M4    ``sw_tx_place_sublink``  2    131.052   131.532
+   East  M4    ``sw_tx_place_valid``    1    130.188   130.188
+   East  M4    ``sw_tx_ready``          4    124.908   126.828
+   East  M4    ``sw_tx_sublink``        2    134.412   136.044
+   East  M4    ``sw_tx_valid``          1    217.644   217.644
+   East  M4    ``sw_tx_vc``             4    107.724   108.108
+   South M5    ``cfg_clk``              1    88.332    88.332
+   South M5    ``cfg_rst_n``            1    103.500   103.500
    South M5    ``core_clk``             1    91.164    91.164
-   South M5    ``core_rst_n``           1    117.132   117.132
+   South M5    ``core_rst_n``           1    114.156   114.156
    South M5    ``link_clk``             1    7.596     7.596
-   South M5    ``link_rst_n``           1    47.436    47.436
-   South M5    ``occ_core_en``          1    88.716    88.716
-   South M5    ``occ_link_en``          1    14.028    14.028
-   South M5    ``reg_ack``              1    93.036    93.036
-   South M5    ``reg_addr``             16   84.972    101.580
-   South M5    ``reg_err``              1    92.364    92.364
-   South M5    ``reg_rdata``            32   85.740    91.596
-   South M5    ``reg_req``              1    92.076    92.076
-   South M5    ``reg_wdata``            32   0.780     101.772
-   South M5    ``reg_we``               1    98.124    98.124
+   South M5    ``link_rst_n``           1    57.324    57.324
+   South M5    ``occ_core_en``          1    89.484    89.484
+   South M5    ``occ_link_en``          1    13.356    13.356
+   South M5    ``reg_ack``              1    108.204   108.204
+   South M5    ``reg_addr``             16   115.596   123.372
+   South M5    ``reg_err``              1    108.012   108.012
+   South M5    ``reg_rdata``            32   103.212   109.452
+   South M5    ``reg_req``              1    113.772   113.772
+   South M5    ``reg_wdata``            32   0.780     124.620
+   South M5    ``reg_we``               1    116.364   116.364
    South M5    ``scan_clk``             1    19.980    19.980
-   South M5    ``scan_en``              1    3.948     3.948
-   South M5    ``scan_in``              16   9.996     171.084
-   South M5    ``scan_out``             16   8.076     171.180
+   South M5    ``scan_en``              1    2.988     2.988
+   South M5    ``scan_in``              16   9.900     171.084
+   South M5    ``scan_out``             16   9.996     171.180
    South M5    ``test_mode``            1    20.076    20.076
    ===== ===== ======================== ==== ========= =======
 
@@ -202,7 +202,7 @@ VDD and VSS are the block's M9 straps. Each net has seventeen vertical
 straps, 1.6 um wide at a pitch of 10.8 um, from y = 2.151 to 250.569 um. The
 straps are listed below by the x coordinate of their left edge.
 
-.. table:: Supply pins, run s4
+.. table:: Supply pins, run s8
 
    ===== ===== ================================================================
    Net   Layer Straps, left edge x (um)
@@ -213,7 +213,7 @@ straps are listed below by the x coordinate of their left edge.
                103.32, 114.12, 124.92, 135.72, 146.52, 157.32, 168.12, 178.92
    ===== ===== ================================================================
 
-In run s4 the block's grid has rails on M1 and M2 and straps on M5 to M9,
+In run s8 the block's grid has rails on M1 and M2 and straps on M5 to M9,
 and it needs no connection below M9. The top must feed every strap of both
 nets, because the static drop of section 7 assumes a source along each of
 them.
@@ -273,33 +273,34 @@ adds to the budgets (section 3.3). The columns "In setup" and "In hold" hold
 the input budgets' arrival, and "Out setup" and "Out hold" the output
 budgets'.
 
-.. Generated by scripts/check_abstract.py from run s4.
+.. Generated by scripts/check_abstract.py from run s8.
 
-.. table:: Clock arrival for the port budgets, run s4 (ps)
+.. table:: Clock arrival for the port budgets, run s8 (ps)
 
    ======= ====== ======== ===== ===== ======== ======= ========= ========
    Mode    Corner Clock    Late  Early In setup In hold Out setup Out hold
    ======= ====== ======== ===== ===== ======== ======= ========= ========
-   func    SS     cfg_clk  271.4 235.2 283.9    222.1   271.4     246.1
-   func    SS     core_clk 333.1 285.7 348.4    269.6   333.1     302.0
-   func    SS     link_clk 273.5 232.2 285.9    219.0   273.5     248.1
-   func    FF     cfg_clk  163.7 142.8 171.3    134.9   163.7     148.3
-   func    FF     core_clk 228.7 195.5 239.1    184.5   228.7     207.2
-   func    FF     link_clk 193.1 166.4 201.9    157.1   193.1     175.0
-   shift   SS     scan_clk 339.1 290.0 354.4    273.7   339.1     307.3
-   shift   FF     scan_clk 231.0 200.2 241.6    189.1   231.0     209.3
-   capture SS     core_clk 333.1 285.7 348.4    269.6   333.1     302.0
-   capture SS     link_clk 273.5 232.2 285.9    219.0   273.5     248.1
-   capture SS     scan_clk 291.7 252.4 305.1    238.3   291.7     264.5
-   capture FF     core_clk 228.7 195.5 239.1    184.5   228.7     207.2
-   capture FF     link_clk 193.1 166.4 201.9    157.1   193.1     175.0
-   capture FF     scan_clk 178.6 155.5 186.9    146.9   178.6     161.9
+   func    SS     cfg_clk  274.6 238.5 287.3    225.2   274.6     249.0
+   func    SS     core_clk 327.8 280.6 342.8    264.7   327.8     297.2
+   func    SS     link_clk 275.2 234.5 287.7    221.1   275.2     249.5
+   func    FF     cfg_clk  166.7 145.4 174.5    137.4   166.7     151.1
+   func    FF     core_clk 221.9 191.8 232.1    181.1   221.9     201.0
+   func    FF     link_clk 193.6 167.3 202.5    157.9   193.6     175.4
+   shift   SS     scan_clk 342.7 293.7 358.3    277.2   342.7     310.6
+   shift   FF     scan_clk 232.5 201.8 243.2    190.7   232.5     210.6
+   capture SS     core_clk 327.8 280.6 342.8    264.7   327.8     297.2
+   capture SS     link_clk 275.2 234.5 287.7    221.1   275.2     249.5
+   capture SS     scan_clk 299.0 259.4 312.8    245.0   299.0     271.1
+   capture FF     core_clk 221.9 191.8 232.1    181.1   221.9     201.0
+   capture FF     link_clk 193.6 167.3 202.5    157.9   193.6     175.4
+   capture FF     scan_clk 185.7 161.7 194.2    152.8   185.7     168.2
    ======= ====== ======== ===== ===== ======== ======= ========= ========
 
 Note that the models' own clock tree figures are no guide for balancing.
-Their minimum for core_clk and link_clk is under 31 ps at SS and under 19 ps
-at FF, because the OCC controllers' flops are clocked ahead of the OCC,
-close to those pins.
+In the models of run s4 their minimum for core_clk and link_clk was under
+31 ps at SS and under 19 ps at FF, because the OCC controllers' flops are
+clocked ahead of the OCC, close to those pins; the models of run s8 were
+not read for this figure.
 
 3.3 Timing the top with the models
 ----------------------------------
@@ -364,14 +365,14 @@ every reset pin (capture procedure, section 3).
 5 Scan and on-chip clock control
 ================================
 
-The block holds 16 scan chains of 815 or 816 flops, 13,052 flops in all, as
-``make check-scan`` finds them in the final netlist of run s4. Chains 0 to
-11 hold 816 flops and chains 12 to 15 hold 815. Every flop is on a chain
+The block holds 16 scan chains of 827 or 828 flops, 13,239 flops in all, as
+``make check-scan`` finds them in the final netlist of run s8. Chains 0 to
+6 hold 828 flops and chains 7 to 15 hold 827. Every flop is on a chain
 except the ten flops of the two OCC controllers and the first stage of each
 of the three reset synchronizers.
-Chains 0 and 4 each pass one lockup latch where they cross from one clock
-domain into another. The scan flops have an inverting output only, so the
-chains of 815 flops, chains 12 to 15, deliver their bits inverted.
+Chain 0 passes one lockup latch where it crosses from one clock domain
+into another. The scan flops have an inverting output only, so the chains
+of 827 flops, chains 7 to 15, deliver their bits inverted.
 
 The hook-up is listed below. In functional operation the top ties the test
 inputs to the values of the func column, which the func SDC assumes.
@@ -411,30 +412,30 @@ the outputs open.
 7 Power and IR drop
 ===================
 
-The workload draws 258.6 mW in func at the typical corner (run s4). The
+The workload draws 258.2 mW in func at the typical corner (run s8). The
 parts are listed below.
 
-.. table:: Power on the workload, run s4
+.. table:: Power on the workload, run s8
 
    ========================= ========
    Part                      mW
    ========================= ========
-   SRAM macros               204.4
-   Sequential cells          22.6
-   Combinational cells       17.9
-   Clock tree                13.8
-   Total                     258.6
+   SRAM macros               204.2
+   Sequential cells          22.8
+   Combinational cells       16.9
+   Clock tree                14.4
+   Total                     258.2
    ========================= ========
 
-The SRAM figure is an estimate. The macros' Liberty views give 132.4 mW of
-it. The rest is the power that the sign-off limits assume for each macro,
-8 mW for each of the four fakeram7_256x256 macros and 2 mW for each of the
+The SRAM figure is an estimate. The rest of it beyond the macros' Liberty
+views is the power that the sign-off limits assume for each macro, 8 mW
+for each of the four fakeram7_256x256 macros and 2 mW for each of the
 twenty fakeregfile_64x64 macros, 72 mW in all. Leakage is 3.3 mW of the
 total.
 
 With an ideal supply at each of the seventeen M9 straps of a net, the
-static drop is 1.47% of 0.7 V on VDD (10.3 mV), at
-``clock_core_region_6_delay_22`` near (47, 142) um, and 1.75% on VSS
-(12.2 mV), at ``clock_sram_162`` near (46, 140) um (run s4). Both are within
-the 3% limit. The top's own drop to the straps comes on top of these
+static drop is 1.51% of 0.7 V on VDD (10.6 mV), at
+``clkbuf_0_clock_core_region_net_6`` near (47, 135) um, and 1.51% on VSS
+(10.6 mV), at ``u_link.u_rx_fifo.g_macro[6].u_ram.u_macro`` near (31, 184)
+um (run s8). Both are within the 3% limit. The top's own drop to the straps comes on top of these
 figures.

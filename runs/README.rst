@@ -88,6 +88,8 @@ standard cells without taps and fill.
    e17  e16, bb2208b       ECO round 3    +17.6    0            n/a      -0.4     0        0     test-mode hold, slew
    s6   e17, bb2208b       sign-off       +17.6    0            met      -0.4     0        0     1 hold, 1 slew miss
    e18  e17, 6bfc42a       ECO last round +17.6    0            n/a      +3.6     0        0     10 nets routed
+   s7   e18, 275fc47       sign-off       met      0            met      met      0        n/a   stopped, stale rows
+   s8   e18, 4ed5396       sign-off       +17.6    0            met      +3.4     0        0     SIGNOFF PASS
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -396,6 +398,25 @@ flow.sdc, and no pin over 310.4 ps of slew. A first version of the round,
 before the driver swap, was stopped once its log showed that
 ``repair_design`` had changed nothing.
 
+s7 is the sign-off run of ``make signoff`` at 275fc47 on the layout of e18,
+with the views of that layout committed and the lock compared. Slack and
+electrical met every item and failed only on their pending rows, which
+must go once nothing fails under them; the run was stopped there, the rows
+were removed (4ed5396), and ``make signoff`` ran again in the same build
+folder. s8 is that run: SIGNOFF PASS with 29 checks passed (lock, rebuilt,
+slack, electrical, clocks, drc, lvs, ir, rtl, equiv, gatesim and the
+rest), setup +17.6 ps at the slow corner, hold +3.4 ps at the fast corner,
+IR drop 1.51% on each rail, 258.2 mW on the workload. The project's
+checks passed after it on the same layout: check-reset-x (13 outputs),
+check-occ (16 windows), check-scan (16 chains, 13,239 flops),
+check_floorplan (55.98% utilization, 6.1% SLVT) and the routed clock
+check (core_clk 284.4 to 328.9 ps, skew 44.5 ps). The make took 1,669 s
+from the committed views to the end of the checks. ``make check-abstract``
+on the same views failed on 120 port items (``s8/check_abstract.txt``).
+``s8/`` holds the summary, worst paths, check excerpts, the placement of
+p14, the trees of c18, the congestion of r16, the routed layout and the
+IR map.
+
 2 Records
 =========
 
@@ -423,4 +444,8 @@ The records below give cause, fix and figures of the runs above.
                                   c15 and r11
    ``s4/``                        report excerpts, routed layout and IR map of
                                   run s4
+   ``s5/``, ``s6/``               sign-off summaries and worst paths of runs
+                                  s5 and s6
+   ``s8/``                        report excerpts, pictures and check
+                                  excerpts of the signed-off run s8
    ============================== =============================================

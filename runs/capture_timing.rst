@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   capture_timing.rst : capture mode timing of run s4
+   capture_timing.rst : capture mode timing of run s8
    ============================================================================
 
 ##############################
-Capture timing, run s4
+Capture timing, run s8
 ##############################
 
 1 Mode
@@ -14,9 +14,8 @@ In capture, each OCC gives two pulses of its functional clock, so
 core_clk is timed at 888.8 ps and link_clk at 1,000 ps, as in func. The
 cfg registers run on scan_clk at 10,000 ps, and the scan ports are timed
 against scan_clk (``flow/sdc/capture.sdc``). The figures come from the
-sign-off run s4 on the layout of run e6 (commit 0872be9, RTL of 8f13d83),
-with extracted parasitics. That run did not pass sign-off, so this is
-the record of the best layout so far, not of a signed-off one.
+sign-off run s8 (commit 4ed5396) on the layout of run e18 (RTL of
+c608049), with extracted parasitics. s8 ended in SIGNOFF PASS.
 
 2 Worst slack per clock
 =======================
@@ -30,25 +29,22 @@ of the run.
    ========== ====== ======== ================================================ ==========================================
    Clock      Corner Slack    Startpoint                                       Endpoint
    ========== ====== ======== ================================================ ==========================================
-   core_clk   SS     -118.9   u_regs.access_kind[0] (setup)                    u_regs.response_data[8]
-   link_clk   SS     +107.8   pcs_rx_data[286] (setup)                         u_link.u_pcs_rx.port_data[286]
-   scan_clk   SS     +4,523.2 u_regs_cfg.reg_rdata[8] (setup)                  reg_rdata[8]
-   core_clk   FF     +122.9   u_regs.access_kind[0] (setup)                    u_regs.response_data[8]
-   link_clk   FF     +205.9   pcs_rx_data[39] (setup)                          u_link.u_pcs_rx.port_data[39]
-   scan_clk   FF     +4,608.8 reg_wdata[9] (setup)                             u_regs_cfg.pin_wdata[9]
-   core_clk   SS     +20.0    u_core.u_tx.u_replay.g_pair[1].pair_read_data    u_core.u_tx.skid_flit[265]
-                              [265] (hold)
-   link_clk   SS     +21.0    u_link.u_pcs_tx.stage_flit[79] (hold)            u_link.u_pcs_rx.check_flit[39]
-   scan_clk   SS     +7.8     scan_in[0] (hold)                                u_regs_cfg.pin_wdata[10]
-   core_clk   FF     -2.5     u_link.u_tx_fifo.store_entry[351] (hold)         u_link.u_tx_fifo.g_macro[5] (wdata_in[31])
-   link_clk   FF     +0.9     u_link.u_pcs_rx.check_flit[115] (hold)           u_link.u_rx_fifo.g_macro[1]
-   scan_clk   FF     +1.4     reg_addr[10] (hold)                              u_regs_cfg.pin_addr[10]
+   core_clk   SS     +17.6    u_core.u_tx.credit_limit_delta[4] (setup)        u_core.u_tx.u_vc_credits.balance[169]
+   link_clk   SS     +110.7   u_link.u_pcs_tx.pcs_tx_data[65] (setup)          pcs_tx_data[65]
+   scan_clk   SS     +4,508.0 scan_in[0] (setup)                               u_cfg_reset_sync.hold_count[2]
+   core_clk   FF     +261.2   u_core.u_tx.u_sent_bank.u_bank.u_macro (setup)   u_core.u_tx.u_sent_bank.u_bank.u_macro
+   link_clk   FF     +207.8   u_link.u_pcs_tx.pcs_tx_data[65] (setup)          pcs_tx_data[65]
+   scan_clk   FF     +4,598.8 scan_in[0] (setup)                               u_cfg_reset_sync.hold_count[2]
+   core_clk   SS     +17.8    u_core.u_tx.skid_flit[12] (hold)                 u_core.u_tx.skid_flit[8]
+   link_clk   SS     +24.2    pcs_rx_data[412] (hold)                          u_link.u_pcs_rx.port_data[412]
+   scan_clk   SS     +28.3    reg_we (hold)                                    u_regs_cfg.pin_we
+   core_clk   FF     +4.0     u_core.u_tx.u_freed_bank.last_value[7] (hold)    u_core.u_tx.u_freed_bank.u_bank.u_macro
+   link_clk   FF     +3.4     pcs_rx_data[412] (hold)                          u_link.u_pcs_rx.port_data[412]
+   scan_clk   FF     +5.1     reg_wdata[5] (hold)                              u_regs_cfg.pin_wdata[5]
    ========== ====== ======== ================================================ ==========================================
 
-Setup misses at the slow corner on the register read path of C17 (64
-endpoints, 1.743 ns in all), and hold misses at the fast corner on two
-tx FIFO macro inputs by 2.5 ps, as in func. The bounded crossings
-(``path delay`` group) keep at least 608 ps of margin.
+Every clock meets setup and hold in capture at both corners. The bounded
+crossings (``path delay`` group) keep at least 631.9 ps of margin.
 
 3 Exceptions
 ============
@@ -56,7 +52,7 @@ tx FIFO macro inputs by 2.5 ps, as in func. The bounded crossings
 capture.sdc holds the exceptions below and no other. Each bounds a
 crossing between unrelated clocks or from an asynchronous reset pin, and
 none lies inside one clock. Sign-off's exceptions check passed on them
-in s4 (3 of 3 items).
+in s8 (3 of 3 items).
 
 .. table:: Exceptions of capture.sdc
 

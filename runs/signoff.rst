@@ -373,3 +373,37 @@ parasitics in func and capture: core_clk 288.8 to 342.9 ps (skew 54.0
 ps), link_clk 240.3 to 290.2 ps (50.0 ps), cfg_clk 253.2 to 287.2 ps,
 scan_clk in capture 271.5 to 309.6 ps, port registers within 19.5 ps of
 their clock's mean.
+
+10 Fourth pass: runs p14 to e18 and s8
+======================================
+
+``make signoff THREADS=8 ROUTE_CORES=8`` ran from an empty build folder
+in a clean clone at commit 2638072, on the RTL of c608049, through the
+first ECO round (synthesis to tree 17 minutes, global route 14, detailed
+route 28, ECO round 1 38). The later ECO rounds were added one at a time
+and ``make signoff`` went on in the same build folder: the second round
+at 64e7a00 (sign-off run s5), the third at bb2208b (s6), the last at
+6bfc42a, the views committed at 275fc47 (s7, stopped on stale pending
+rows) and the pending rows removed at 4ed5396 (s8). The runs are listed
+in ``README.rst``; the excerpts of s8 are in ``s8/``.
+
+.. table:: Runs s4 to s8
+
+   ============ ======================= ======================= ======================= =======================
+   Check        Run s4                  Run s5                  Run s6                  Run s8
+   ============ ======================= ======================= ======================= =======================
+   verdict      FAIL, 23 passed         FAIL, 25 passed         FAIL, 25 passed         PASS, 29 passed
+   setup        -118.9 ps (64)          +17.8 ps                +17.6 ps                +17.6 ps
+   hold         -2.5 ps func, -10.0 ps  -7.0 ps shift (245),    -0.4 ps (1)             +3.4 ps
+                shift (177)             -6.3 ps capture (1)
+   slew         32 pins, 534.7 ps       3 pins, 337.4 ps        1 pin, 323.8 ps         none over 320 ps
+   rebuilt      not listed              views of s4             views of s4             pass
+   lock         not compared            not compared            not compared            pass
+   ir           1.47% VDD, 1.75% VSS    pass                    pass                    1.51% VDD, 1.51% VSS
+   ============ ======================= ======================= ======================= =======================
+
+s5, s6 and s8 passed rtl and crossings, the two checks that failed in s4
+for causes fixed after it (the packed credit balances and the crossing
+entry). The project's checks passed on the layout of s8
+(``s8/check_*.txt``), and the abstract check of its views failed on 120
+port items (``s8/check_abstract.txt``).

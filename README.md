@@ -9,44 +9,43 @@ sequence number, and ACKs and credit returns ride in the headers. The block
 is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 1,125 MHz and link_clk at 1 GHz.
 
-![Placement of exedra_llr, cell density and macros (run p10)](runs/p10/placement.png)
+![Placement of exedra_llr, cell density and macros (run p14)](runs/s8/placement.png)
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 665400d
-and has since changed three times, each time for a failure of a run:
-8f13d83 (a sum per credit balance and eight copies of the replay pair
-select, C14), f8f608f (the register port registers its read words and
-write targets, C17) and c608049 (the credit balances as a packed array,
-for the rtl check). The figures below come from `make signoff
-THREADS=12 ROUTE_CORES=12` at commits e338ca8 and 0872be9 on the RTL of
-8f13d83 (runs p10, c15, r11, d3, e5, e6 and the sign-off run s4). The
-RTL at the head of main reached detailed route in `make route` at
-537daf2 (runs p13, c17, r13, d4), and the ECO stage (e8) of the `make
-signoff` that followed at 393a6d5 stopped with an error of the
-incremental global route (GRT-0703) before any sign-off run.
+The design is **signed off**: sign-off run s8, a whole `signoff run
+signoff/exedra_llr.toml --record` by `make signoff` at commit 4ed5396 on
+the layout of runs p14 to e18, ended in SIGNOFF PASS in func, shift and
+capture at the slow, typical and fast corners, with the lock compared
+and the committed views rebuilt. Setup is met by 17.6 ps at the slow
+corner and hold by 3.4 ps at the fast corner. The project's checks pass
+on the same layout: check-reset-x, check-occ, check-scan,
+check_floorplan and check_clocks (`runs/s8/`). Release 1.0 is not made:
+the abstract check of the views still fails (below), and `make signoff`
+has not been run on this commit in one go from a clean clone.
 
-s4 ended in SIGNOFF FAIL with 23 checks passed:
+The RTL was frozen at commit 665400d and has since changed three times,
+each time for a failure of a run: 8f13d83 (a sum per credit balance and
+eight copies of the replay pair select, C14), f8f608f (the register port
+registers its read words and write targets, C17) and c608049 (the credit
+balances as a packed array, for the rtl check). The layout is of the RTL
+of c608049, which is the RTL at the head of main.
 
-- slack and electrical are open (`signoff/pending`): setup -118.9 ps at
-  the slow corner on 64 endpoints, hold -2.5 ps at the fast corner on 2
-  and -10.0 ps in shift on 177 scan inputs, and slew over its limit on
-  32 pins.
-- rtl failed on ten flops of the tx VC credit balances, which the front
-  end had turned into a memory with flops named by word halves. c608049
-  removes the memory; the module is proved equal to its earlier version
-  (`runs/equiv_c14.rst`), and gatesim passed on the s4 netlist.
-- crossings failed because its capture entry for scan_out named the
-  chain ends of the s3 layout. The entry now takes every source into
-  scan_out in capture, and crossings passes on s4 when run alone.
-- Everything else passes, among it equiv, gatesim, lvs, drc, routing,
-  ir, clocks, sdc, exceptions and constrained. The project's checks pass
-  on the same layout (`runs/signoff.rst`, section 9).
-
-`make signoff` did not reach the sign-off run in one go this time: the
-first ECO stage (e5) left overlaps that stopped the fill stage. The
-fixed ECO stage (0872be9) went on from the routed database of the same
-run.
+How the final layout was made: `make signoff THREADS=8 ROUTE_CORES=8`
+started from an empty build folder in a clean clone of 2638072 and ran
+synthesis, placement, tree, global route, detailed route and the first
+ECO round (runs p14, c18, r16, d6, e15). Each later ECO round was added
+after the run before it had shown what was left, and `make signoff` went
+on in the same build folder, rerunning only the new stages: 64e7a00
+(second round e16, sign-off run s5), bb2208b (third round e17, run s6),
+6bfc42a (last round e18, fill, GDS and views), 275fc47 (the views
+committed; sign-off run s7 was stopped once slack and electrical had
+failed only on their pending rows) and 4ed5396 (the rows removed,
+sign-off run s8 and the project's checks). Every stage is a committed
+script, and `make signoff` on 4ed5396 from an empty build folder runs
+the same stages in the same order at the same thread counts; that run
+from a clean clone has not been made, so it is not shown that it gives
+the same layout.
 
 What the passes changed, by finding (`doc/design_review.rst`):
 
@@ -60,11 +59,19 @@ What the passes changed, by finding (`doc/design_review.rst`):
   chains are reordered by leaf.
 - Replay read register beside each pair's pins (C4), one core cycle more
   per replay.
-- Global route with 10% reserve on M6, setup repair on its parasitics and
-  a whole new route after it (C5, C15), and an ECO stage on the routed
-  database that repairs slew, setup and hold on extracted parasitics,
-  times the nets it changes on Steiner estimates, and routes the signal
-  nets again (C5, C16).
+- Global route with 10% reserve on M6, resistance-aware layer
+  assignment, and setup repair on its parasitics inside an incremental
+  route (C5, C15). The whole new route that used to follow the repair
+  detoured long nets (r13: -4.4 to -179.1 ps) and is gone; with the
+  resistance-aware routes r16 read -4.9 ps.
+- ECO on the routed database in four rounds (C5, C16, C18): two rounds
+  repair slew, setup and hold on extracted parasitics, outside an
+  incremental route, then route the whole design globally once and every
+  signal net again; the second round keeps a 20 ps setup margin. A third
+  repairs hold with the shift and capture SDCs and slew 10% below its
+  limit. The last fixes what is left with small margins and routes only
+  the nets it changed. Setup went from -73.7 ps (d6) to -19.4, +17.8,
+  +17.6 and +17.6 ps.
 - Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
   the register files (C8), a 2.16 um gap in each replay pair (C9), the
   outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
@@ -72,79 +79,56 @@ What the passes changed, by finding (`doc/design_review.rst`):
   times the scan ports against scan_clk (C11); the reset pins keep their
   hold (C15).
 - Each credit balance forms its own sum and the replay pair select is
-  held in eight copies (C14); placed timing went from -64.8 to -33.1 ps.
+  held in eight copies (C14); the register port registers its read words
+  and write targets (C17).
 
-Still open, with the best figure so far:
+Still open:
 
-- Setup: -96.2 ps in s3, -118.9 ps in s4. In s4 the worst paths are the
-  register read multiplexer from `u_regs.access_kind` to
-  `u_regs.response_data`, about 400 ps of it wire across the die, and
-  that path read -95.1 ps before the ECO stage and -95.0 or -118.9 ps
-  after it, however the repair treated it. The register port of f8f608f
-  registers each read word and write target in a SELECT state; its
-  placement (p11) meets setup with ideal clocks at +2.5 ps, against
-  -33.1 ps for p10. Routed (d4, before any repair), that path reads
-  -69.9 ps over six gates not yet sized, and the worst paths are the tx
-  FIFO store nets below.
-- The whole new routes move the long nets as much as the repairs gain.
-  The ECO stage e6 repaired to -55.9 ps on Steiner estimates and read
-  -118.9 ps once routed; routing only the changed nets (trial e7) stopped
-  on pins without access point in each of three tries, as e3 and e4 had.
-  At global route, r13 (RTL of c608049) repaired to -4.4 ps, and the
-  whole new route after it gave -179.1 ps, with slew up to 879 ps on the
-  nets from the write entry logic to the tx FIFO store registers; its
-  detailed route d4 read -272.9 ps. The next step is a global route that
-  takes the timing-critical nets first (`-critical_nets_percentage`) and
-  keeps the routes of the unchanged nets after the repair, in place of a
-  whole new route.
-- The ECO stage stopped on the layout of the head's RTL (e8): GRT-0703
-  at the start of the setup repair, after the slew repair had taken d4
-  from -272.9 to -150.5 ps. The same session without the placement
-  parasitics source runs past that step (trial e10), so the error comes
-  with that source inside the incremental global route; why it hits this
-  layout and not d3 is not yet known. Without the incremental mode, the
-  same repair reaches +0.05 ps on its estimates (trial e12); the stage
-  would then need a whole global route before its detailed route, which
-  has not been run.
-- Hold: -2.5 ps at the fast corner in func, at two tx FIFO macro data
-  inputs, and -10.0 ps in shift, at scan inputs of the event counters.
-- Slew: 32 pins over 320 ps at the slow corner, on long nets into the tx
-  FIFO store registers.
+- `make check-abstract` fails on the views of the final layout: at the
+  slow corner, ports of the switch interface read up to 12.0 ps more
+  hold slack and 10.7 ps more setup slack at the top than flat, against
+  a bound of 10.2 ps, on 120 port items in func and capture
+  (`runs/s8/check_abstract.txt`; s4's views failed the same way by
+  0.4 ps). The fast corner, link_clk, cfg_clk and shift pass. Until it
+  passes, the top should keep 12 ps of hold margin at the switch ports
+  at the slow corner (`doc/integration.rst`, section 1.3).
+- `make signoff` from a clean clone in one go on the final commit, as
+  above.
+- The rx throughput of the bench is 999 flits per 1,000 link cycles,
+  exactly the limit (below).
 
 The views for the top (`handoff/`: LEF, Liberty models of func, shift
 and capture at the slow and fast corners, and the three SDCs) are built
-by `make handoff-views` from the layout of s4 and compared by sign-off
-under `[[rebuilt]]`, which passes on them. The abstract check fails by
-0.4 ps: ports of the switch interface read up to 10.6 ps more slack at
-the top than flat, against a bound of 10.2 ps (`runs/s4/check_abstract.txt`).
-Release 1.0 is not made (`doc/release_notes.rst`). Capture mode timing
-and its exceptions are recorded in `runs/capture_timing.rst`.
+by `make handoff-views` from the final layout and compared by sign-off
+under `[[rebuilt]]`. The abstract check fails, as above. Capture mode
+timing and its exceptions are recorded in `runs/capture_timing.rst`.
+Release 1.0 is not made (`doc/release_notes.rst`).
 
-The figures below come from `make signoff` at commits e338ca8 and
-0872be9 (runs p10 to e6 and s4) unless marked. Timing rests on the
-typical-only SRAM views with a 10% derate, so it is an estimate.
+The figures below come from sign-off run s8 and the project's checks
+on the final layout (commit 4ed5396) unless marked. Timing rests on
+the typical-only SRAM views with a 10% derate, so it is an estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; rtl and crossings failed (causes fixed after the run); slack and electrical open | run s4 |
-| Setup, slowest corner | met | -118.9 ps on 64 endpoints in func and capture | run s4 |
-| Hold, fastest corner | met | -2.5 ps on 2 endpoints in func; shift -10.0 ps on 177 | run s4 |
-| Clock insertion and skew | 350 ps, 80 ps | routed: core_clk 342.9 ps, 54.0 ps; link_clk 290.2 ps, 50.0 ps; cfg_clk 287.2 ps, 34.0 ps (pass) | run s4, `scripts/check_clocks.tcl` |
-| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 12.5 ps, switch 19.5 ps, register 3.4 ps | run s4 |
-| Static IR drop | 3% per rail | 1.47% VDD, 1.75% VSS | run s4 |
-| Power on the workload | no limit | 258.6 mW (estimate, typical-only SRAM views) | run s4 |
-| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s4 |
-| Gate simulation, equivalence | pass | gatesim and equiv pass; rtl failed on register names (fixed in c608049, not yet on a layout) | run s4 |
-| Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | bench run `workload` |
-| Rx throughput | at least 999 data flits per 1,000 link cycles | 999 at the head of main (1000 before f8f608f) | bench run `workload` |
-| ACK turnaround | at most 24 ns | 15 ns | bench run `ack_turnaround` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches at the head of main | `make test` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; frozen, antenna, levels, faults and record not applicable | run s8 |
+| Setup, slowest corner | met | +17.6 ps in func and capture; shift +4,370.7 ps | run s8 |
+| Hold, fastest corner | met | +3.4 ps in func, shift and capture | run s8 |
+| Clock insertion and skew | 350 ps, 80 ps | routed, func: core_clk 284.4 to 328.9 ps, skew 44.5 ps; link_clk 242.1 to 271.8 ps, 29.7 ps; cfg_clk 258.1 to 294.0 ps, 35.9 ps (pass; capture passes too) | `scripts/check_clocks.tcl` on the final layout with the parasitics of s8 |
+| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 17.5 ps, switch 19.2 ps, register 3.1 ps (slow corner) | run s8 |
+| Static IR drop | 3% per rail | 1.51% VDD, 1.51% VSS | run s8 |
+| Power on the workload | no limit | 258.2 mW (estimate, typical-only SRAM views) | run s8 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s8 |
+| Gate simulation, equivalence, RTL comparison | pass | gatesim, equiv and rtl pass | run s8 |
+| Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | run s8, bench run `workload` |
+| Rx throughput | at least 999 data flits per 1,000 link cycles | 999 (1000 before f8f608f) | run s8, bench run `workload` |
+| ACK turnaround | at most 24 ns | 15 ns | run s8, bench run `ack_turnaround` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| Size | about 56,000 logic cells (plan) | 62,908 cells in synthesis (59,534 logic cells), 75,889 placed cells with taps and buffers | run s4 |
-| Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um), 55.86% utilization; 56.12% for p11 | runs s4, p11, `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 6.7% (4,997 of 74,144 standard cells, final layout) | run s4, `scripts/check_floorplan.py` |
-| Scan | 16 chains within 5% | 815 to 816 flops a chain | run s4, `make check-scan` |
-| Global route | no overflow | 0 | run r11 |
+| Size | about 56,000 logic cells (plan) | 63,361 cells in synthesis; 74,502 standard cells in the final layout, as the vt mix item of `scripts/check_floorplan.py` counts them | run s8 |
+| Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um); 55.98% utilization | run s8, `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 6.1% (4,553 of 74,502 standard cells) | `scripts/check_floorplan.py` on the final layout |
+| Scan | 16 chains within 5% | 827 to 828 flops a chain, 13,239 in all | `make check-scan` on the final netlist |
+| Global route | no overflow | 0 | run r16 |
 
 The rx figure of the bench is 999 since f8f608f: sublink 3 delivers one
 flit fewer (2,499 of 2,500) in the 10,000-cycle window, and no flit is
@@ -186,7 +170,7 @@ The test command is `make test`. It runs
 | `make ci-flow` | `place` plus the flow checks and `signoff run --early` |
 | `make cts` | clock tree, repair and the clock check |
 | `make groute` | global route and setup repair on its parasitics |
-| `make route`, `make final`, `make gds` | detailed route, ECO, fill, final database and netlist, GDS |
+| `make route`, `make final`, `make gds` | detailed route, the four ECO rounds, fill, final database and netlist, GDS |
 | `make flow-image-place`, `-clocks`, `-congestion`, `-ir` | layout pictures (Debian's python3-matplotlib) |
 | `make handoff`, `make check-abstract` | views for the top (LEF, Liberty, SDC, GDS, netlist, SPEF, manifest) and their check; `make handoff-update` copies a new layout's LEF, Liberty and SDC views into `handoff/` |
 | `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI) |
@@ -195,13 +179,10 @@ The test command is `make test`. It runs
 `build/` holds every result and may be a link to a cache folder.
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
 `.ci/run`, which calls `make test` (2 to 5 minutes) and `make ci-flow`
-(19 to 41 minutes at four threads, depending on the machine's load). A
-clean clone of commit 726b4e8 passed `.ci/run` with an empty HOME in 933
-s (test 131 s, flow 802 s), and the CI run of ffc396c took 51 minutes. `make
-ci-flow` passed with an empty HOME on clean clones of e338ca8 (1,169 s),
-f8f608f (1,266 s) and c608049 (1,180 s), and `make test` passed at
-c608049 in 5.5 minutes at four threads. Commits after 726b4e8 change
-only documents and `runs/`.
+(13 to 41 minutes at four threads, depending on the machine's load). A
+clean clone of commit 275fc47 passed `.ci/run` with an empty HOME in
+1,233 s, and one of 64e7a00 in 1,043 s. Commits after 275fc47 change
+only documents, `runs/` and `signoff/pending`.
 
 ## Layout of the repository
 
