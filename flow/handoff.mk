@@ -19,17 +19,13 @@ handoff_role = $(if $(filter SS,$(1)),slow,fast)
 # so one SPEF serves both corners.
 HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN).spef
 
-# Input slew of the timing models at each corner: what the mode SDCs' port
-# driver, BUFx4_ASAP7_75t_R, gives at the clock pins in run s1.
-HANDOFF_SLEW_SS = 30
-HANDOFF_SLEW_FF = 15
-
 # Each session is an ORFS run for the platform's settings and the corner
 # library lists, with its log in the hand-off folder.
 HANDOFF_ORFS = $(ORFS) LOG_DIR=$(abspath $(HANDOFF_DIR))/logs
 
 HANDOFF_LEF    = $(HANDOFF_DIR)/$(DESIGN).lef
-HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                   $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner)_min.lib))
 HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS  = $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 HANDOFF_COPIES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SPEF)
@@ -71,18 +67,58 @@ $(HANDOFF_LEF): $(HANDOFF_ODB) flow/scripts/handoff_lef.tcl
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_VIEW=$(abspath $@) \
 	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef run
 
-# A model is written in a session of its own corner, from the mode SDC
-# without its port drivers.
+# Copies of each corner's libraries with the mode SDCs' derates in their
+# delay tables, which the model sessions read (handoff_derate.py).
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(CURDIR)/flow/sdc/$(mode).sdc)
+
+define handoff_libs
+$(HANDOFF_DIR)/libs/$(1)/derates.txt: $(HANDOFF_SDC_FILES) flow/scripts/handoff_libs.tcl \
+    flow/scripts/handoff_derate.py $(TIMING_VIEWS)
+	@mkdir -p $$(@D)
+	rm -f $$(@D)/*.lib
+	HANDOFF_CORNER=$(call handoff_role,$(1)) HANDOFF_LIBS=$(abspath $(HANDOFF_DIR))/libs/$(1) \
+	HANDOFF_SDCS="$(HANDOFF_SDC_FILES)" \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_libs.tcl RUN_LOG_NAME_STEM=handoff_libs_$(1) run
+	test -s $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_libs,$(corner))))
+
+# The slews that the mode SDCs' port driver gives into each input's net at
+# each corner, with which the models are written (handoff_slews.tcl).
+define handoff_slews
+$(HANDOFF_DIR)/work/slews_$(1).txt: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SDC_FILES) \
+    flow/scripts/handoff_slews.tcl $(TIMING_VIEWS)
+	@mkdir -p $$(@D)
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
+	HANDOFF_CORNER=$(call handoff_role,$(1)) HANDOFF_SDCS="$(HANDOFF_SDC_FILES)" HANDOFF_VIEW=$$(abspath $$@) \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_slews.tcl RUN_LOG_NAME_STEM=handoff_slews_$(1) run
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_slews,$(corner))))
+
+# Each mode and corner has two models, each written in a session of its
+# own corner from the mode SDC without its port drivers: the late model
+# (exedra_llr_<mode>_<corner>.lib) from the late pass, and the early model
+# (exedra_llr_<mode>_<corner>_min.lib) from the early pass with the late
+# pass's input arcs.
 define handoff_model
-$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/sdc/$(1).sdc \
-    flow/scripts/handoff_timing.tcl $(TIMING_VIEWS)
+$(3)/$(DESIGN)_$(1)_$(2)$(4).lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/sdc/$(1).sdc \
+    flow/scripts/handoff_timing.tcl $(HANDOFF_DIR)/libs/$(2)/derates.txt $(HANDOFF_DIR)/work/slews_$(2).txt
 	@mkdir -p $$(@D)
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
 	HANDOFF_SDC=$(CURDIR)/flow/sdc/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_role,$(2)) \
-	HANDOFF_KIT_CORNER=$(2) HANDOFF_SLEW=$(HANDOFF_SLEW_$(2)) HANDOFF_WORK=$(abspath $(HANDOFF_DIR))/work HANDOFF_VIEW=$$(abspath $$@) \
-	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$(1)_$(2) run
+	HANDOFF_KIT_CORNER=$(2) HANDOFF_SLEWS=$(abspath $(HANDOFF_DIR))/work/slews_$(2).txt HANDOFF_WORK=$(abspath $(HANDOFF_DIR))/work \
+	HANDOFF_LIBS=$(abspath $(HANDOFF_DIR))/libs/$(2) HANDOFF_PASS=$(5) HANDOFF_LIBRARY=$(DESIGN)_$(1)_$(2)$(4) \
+	HANDOFF_VIEW=$$(abspath $$@) \
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$(1)_$(2)_$(5) run
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(mode),$(corner),$(HANDOFF_DIR),,late))\
+  $(eval $(call handoff_model,$(mode),$(corner),$(HANDOFF_DIR)/work,_min,early))))
+
+$(HANDOFF_DIR)/$(DESIGN)_%_min.lib: $(HANDOFF_DIR)/work/$(DESIGN)_%_min.lib $(HANDOFF_DIR)/$(DESIGN)_%.lib \
+    flow/scripts/handoff_min_model.py
+	python3 flow/scripts/handoff_min_model.py $(wordlist 1,2,$^) $@ \
+	  $(firstword $(subst _, ,$*)) $(lastword $(subst _, ,$*))
 
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/sdc/%.sdc \
     flow/scripts/handoff_sdc.tcl $(TIMING_VIEWS)

@@ -294,29 +294,34 @@ def derates(sdc):
 def tolerances(sdc):
     """Allowed difference of top and flat slack for each clock (ps).
 
-    The model carries no derate, so the top misses 5% of each port's own
-    data path, and 5% of its register's distance from the mean clock
-    arrival, which sign-off bounds at 5% of the period."""
+    The bound dates from models with nominal delays, whose top missed 5%
+    of each port's own data path and 5% of its register's distance from
+    the mean clock arrival, which sign-off bounds at 5% of the period. The
+    models now carry the derates, and the bound is kept. What is left
+    between top and flat: the block's port net is one lumped capacitance
+    at the top, where the flat timing sees its resistance; net delays are
+    not derated in the models; and each arc is written at one input slew."""
     periods = re.findall(r"^create_clock -name (\S+) -period ([\d.]+)", sdc, re.M)
     if not periods:
         raise ValueError("no clock")
     return {name: TOLERANCE_PS + TOLERANCE_PERIOD * float(period) for name, period in periods}
 
 
-def insertion(clock, derate):
+def insertion(clock):
     """Clock arrival from the block's clock pin to add to each budget at the top.
 
-    The model holds no derate, so its arcs hold the block's tree at its
-    nominal delay. Input checks get back the derated share of the capture
-    clock, and output hold the early share of the late launch clock that
-    the model's one clock-to-output arc holds."""
+    The models carry the derates of the block's own paths, its clock tree
+    among them, so each budget gets the derated arrival at its reference
+    register as sign-off times it: the late one for late paths, the early
+    one for early paths, less the clock port driver's share, which the top
+    times itself."""
     late = clock["late"] - clock["port_late"]
     early = clock["early"] - clock["port_early"]
     return {
-        ("input", "max"):  late + clock["nominal_early"] - clock["early"],
-        ("input", "min"):  early - clock["late"] + clock["nominal_late"],
+        ("input", "max"):  late,
+        ("input", "min"):  early,
         ("output", "max"): late,
-        ("output", "min"): early + derate["early"] * (clock["nominal_late"] - clock["nominal_early"]),
+        ("output", "min"): early,
     }
 
 
@@ -329,9 +334,11 @@ def commands(sdc):
 
 
 def top_script(path, sdc, found, clocks, derate, driver_lib, model, wrapper, slacks):
+    """The top: the late model for late paths, the early model for early ones."""
+    early_model = re.sub(r"\.lib$", "_min.lib", model)
     lines = [f"source {os.path.join(os.path.dirname(os.path.abspath(__file__)), 'check_abstract_slacks.tcl')}",
-             f"read_liberty {driver_lib}", f"read_liberty {model}", f"read_verilog {wrapper}",
-             "link_design abstract_top"]
+             f"read_liberty {driver_lib}", f"read_liberty -max {model}", f"read_liberty -min {early_model}",
+             f"read_verilog {wrapper}", "link_design abstract_top"]
     skipped = 0
     for line in commands(sdc):
         if line.startswith(("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis")):
@@ -350,12 +357,15 @@ def top_script(path, sdc, found, clocks, derate, driver_lib, model, wrapper, sla
     lines.append("set_operating_conditions -analysis_type on_chip_variation")
     lines.append(f"set_timing_derate -early {derate['early']}")
     lines.append(f"set_timing_derate -late {derate['late']}")
+    # The models hold derated delays already.
+    lines.append("set_timing_derate -cell_delay -early 1.0 [get_cells u_block]")
+    lines.append("set_timing_derate -cell_delay -late 1.0 [get_cells u_block]")
     for port, sides in sorted(found.items()):
         for (kind, side, clock), (value, pin) in sorted(sides.items()):
             if pin is not None and pin != clocks[clock]["pin"]:
                 raise ValueError(f"{port} counts from {pin}, not from {clocks[clock]['pin']}")
             driver_share = clocks[clock]["port_late" if side == "max" else "port_early"] if pin else 0.0
-            shift = driver_share + insertion(clocks[clock], derate)[(kind, side)] if pin else 0.0
+            shift = driver_share + insertion(clocks[clock])[(kind, side)] if pin else 0.0
             delay = value + shift if kind == "input" else value - shift
             lines.append(f"set_{kind}_delay {delay:.4f} -clock {clock} -{side} -add_delay [get_ports {{{port}}}]")
     lines.append(f"port_slacks {slacks}")
@@ -409,11 +419,8 @@ def check_timing(report, args, views, design, mode, corner, wrapper, clock_rows)
     found = budgets(sdc)
     derate = derates(sdc)
     for clock in sorted(clocks):
-        shifts = insertion(clocks[clock], derate)
-        arrivals = [clocks[clock]["late"] - clocks[clock]["port_late"],
-                    clocks[clock]["early"] - clocks[clock]["port_early"]]
-        clock_rows.append((mode, corner, clock, arrivals + [shifts[key] for key in
-                           (("input", "max"), ("input", "min"), ("output", "max"), ("output", "min"))]))
+        shifts = insertion(clocks[clock])
+        clock_rows.append((mode, corner, clock, [shifts[("input", "max")], shifts[("input", "min")]]))
 
     script = os.path.join(args.out, f"top_{mode}_{corner}.tcl")
     slacks = os.path.join(args.out, f"top_{mode}_{corner}.slacks")
@@ -477,8 +484,7 @@ def write_tables(out, pin_rows, clock_rows):
             for mode, corner, clock, values in clock_rows]
     with open(os.path.join(out, "clocks.rst"), "w") as sink:
         sink.write(header + rst_table("Clock arrival for the port budgets (ps)",
-                                      ("Mode", "Corner", "Clock", "Late", "Early", "In setup", "In hold",
-                                       "Out setup", "Out hold"), rows))
+                                      ("Mode", "Corner", "Clock", "Late", "Early"), rows))
 
 # ----------------------------------------------------------------------------
 # Main
@@ -524,9 +530,8 @@ def main():
 
     write_tables(args.out, pin_rows, clock_rows)
     print()
-    print("Clock arrival from the clock pin at the reference register, and as added to the budgets (ps)")
-    print(f"{'mode':8s} {'corner':6s} {'clock':10s} {'late':>9s} {'early':>9s} "
-          f"{'in setup':>9s} {'in hold':>9s} {'out setup':>9s} {'out hold':>9s}")
+    print("Clock arrival from the clock pin at the reference register, with the derates (ps)")
+    print(f"{'mode':8s} {'corner':6s} {'clock':10s} {'late':>9s} {'early':>9s}")
     for mode, corner, clock, values in clock_rows:
         print(f"{mode:8s} {corner:6s} {clock:10s} " + " ".join(f"{value:9.1f}" for value in values))
     print()

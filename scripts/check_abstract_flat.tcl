@@ -67,8 +67,8 @@ port_slacks ${out}.slacks.new
 # ----------------------------------------------------------------------------
 
 # The budgets count from the clock arrival at one register for each clock.
-# Its arrivals are kept with the derates of the SDC and without, since the
-# timing model carries no derate. The arrival at the first cell of the
+# Its arrivals are kept with the derates of the SDC, which the check reads,
+# and without them, for reference. The arrival at the first cell of the
 # clock port's net is the port driver's share.
 proc port_arrival {clock property} {
   set first ""
