@@ -85,7 +85,8 @@ The findings are listed below.
 
 The findings below come from the worst paths, the clock check and the flow
 scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
-and s4 (C16, C17) and of run s5 (C18). Each gives the fix and the run that
+and s4 (C16, C17), of run s5 (C18), of the abstract check of runs s4 and
+s8 (C19) and of the clean-clone run m0 (C20). Each gives the fix and the run that
 shows its effect so far. A finding that needs the routed database and a
 whole sign-off run to close says so.
 
@@ -182,4 +183,19 @@ whole sign-off run to close says so.
         clocks' mean arrival; shift.sdc and capture.sdc time them  the driver of each pin over the slew limit less 3% for the s8: SIGNOFF PASS, hold +3.4 ps, no slew miss.
         at scan_clk's. repair_design changes nothing on extracted  next stronger cell, and routes only the changed nets       Closed.
         parasitics.                                                (6bfc42a).
+   C19  The abstract check failed on the views of s4 and s8: the   Each mode and corner gets a late model (read -max) and an  a1, views of e18's layout at 2f1de75: the check
+        top read up to 12.0 ps more hold slack than flat at the    early model (read -min), written from copies of the        passes, top minus flat within 5.8 ps except at
+        switch outputs and 10.7 ps more setup slack at the switch  corner's libraries whose delay tables carry the SDC's      link_rst_n in shift (19.7 ps hold at SS).
+        inputs at SS. write_timing_model leaves out the SDC's      derates. The early model holds the early clock-to-output   Closed.
+        derates, so the models held nominal delays, and its one    paths and the low pin capacitances. Each input is written
+        clock-to-output arc holds the late path, which the pin     at the slew that the port driver gives into its lumped pin
+        capacitance ranges put 29.8 ps above the early one at      capacitance (2f1de75).
+        sw_rx_data[106].
+   C20  make signoff from a clean clone of 345dffb (m0) did not    Not changed in this release. The release layout is that of det1, det2 (4 threads, one input): 30,110 and
+        give the layout of e18: optimize_mirroring in the tree     m1, a clean-clone make signoff at 2f1de75, taken as it     30,111 instances mirrored, HPWL 728,431.4 and
+        repair stage mirrored 30,112 instances against 30,110, and came. The tree repair stage on one thread gave equal       728,432.1 um, all else in the logs equal.
+        global route read -4.46 ps against -4.91 ps. On four       databases twice; running optimize_mirroring on one thread  det3, det4 (1 thread): 30,111 both, databases
+        threads it gives different results from one input.         is the likely fix, not yet run through a whole flow.       equal. m1 and m2 (two clean clones of
+                                                                                                                              2f1de75): 30,109 and 30,110 mirrored, detailed
+                                                                                                                              route -23.4 and -82.4 ps extracted. Open.
    ==== ========================================================== ========================================================== ==============================================

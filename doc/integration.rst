@@ -18,28 +18,32 @@ views below. ``make handoff HANDOFF_RUN=<run>`` builds them from the final
 database, netlist and GDS of the flow, with parasitics that are extracted
 from the final database for the views. The manifest gives each file's size
 and SHA-256, the commit and the sign-off run. The views described here are
-built by ``make handoff-views`` at commit 275fc47 from the final layout of
-run e18 (RTL of c608049), and their sign-off run is s8 (commit 4ed5396),
+built by ``make handoff-views`` from the final layout of run e18 (RTL of
+c608049): the LEF and SDC views at commit 275fc47 and the Liberty models at
+2f1de75, checked by ``make check-abstract`` in run a1. Their sign-off run
+is s8 (commit 4ed5396),
 which ended in SIGNOFF PASS. Its worst setup slack is +17.6 ps at SS and
 its worst hold slack +3.4 ps at FF. Every figure in these notes is from
 run s8 unless another run is named.
 
 .. table:: Hand-off files
 
-   ==================================== ===============================================
-   File                                 Contents
-   ==================================== ===============================================
-   ``exedra_llr.gds``                   layout, with the 24 SRAM macros as empty cells
-   ``exedra_llr.v``                     final netlist, without tap and filler cells
-   ``exedra_llr.spef``                  extracted parasitics, both corners
-   ``exedra_llr.lef``                   abstract with outline, pins and obstructions
-   ``exedra_llr_<mode>_<corner>.lib``   timing model of func, shift or capture at SS
-                                        or FF, six in all
-   ``exedra_llr_<mode>.sdc``            constraints of each mode as sign-off reads
-                                        them, with every port budget resolved to its
-                                        reference register
-   ``manifest.txt``                     sizes, SHA-256, commit and sign-off run
-   ==================================== ===============================================
+   ====================================== ===============================================
+   File                                   Contents
+   ====================================== ===============================================
+   ``exedra_llr.gds``                     layout, with the 24 SRAM macros as empty cells
+   ``exedra_llr.v``                       final netlist, without tap and filler cells
+   ``exedra_llr.spef``                    extracted parasitics, both corners
+   ``exedra_llr.lef``                     abstract with outline, pins and obstructions
+   ``exedra_llr_<mode>_<corner>.lib``     late timing model of func, shift or capture at
+                                          SS or FF, six in all
+   ``exedra_llr_<mode>_<corner>_min.lib`` early timing model of func, shift or capture at
+                                          SS or FF, six in all
+   ``exedra_llr_<mode>.sdc``              constraints of each mode as sign-off reads
+                                          them, with every port budget resolved to its
+                                          reference register
+   ``manifest.txt``                       sizes, SHA-256, commit and sign-off run
+   ====================================== ===============================================
 
 The kit has one set of extraction rules, so one SPEF file serves both
 corners. The LEF, Liberty and SDC views are generated, and each names its
@@ -50,24 +54,50 @@ just built.
 1.2 Timing models
 -----------------
 
-Each model is written by OpenSTA's ``write_timing_model`` in a session that
-holds one corner only, with that corner's parasitics. With both corners in
-one session the fast model would get the slow clock-to-output. The mode SDC
-is read with its port driving cell replaced by an input transition of 30 ps
-at SS and 15 ps at FF, which is what that driver gives at the block's clock
-pins in run s1. A driving cell would be counted into every arc of its port,
-and the top would then count its own driver a second time.
+Each mode and corner has two models, written by OpenSTA's
+``write_timing_model``:
+
+- ``exedra_llr_<mode>_<corner>.lib``, the late model, for the top's late
+  paths (``read_liberty -max``). Its setup arcs hold the block's late data
+  path against its early clock, and its clock-to-output arcs the late
+  paths.
+- ``exedra_llr_<mode>_<corner>_min.lib``, the early model, for the top's
+  early paths (``read_liberty -min``). Its hold arcs hold the early data
+  path against the late clock, its clock-to-output arcs the early paths,
+  and its pin capacitances the low end of the kit's capacitance ranges.
+
+Both models carry the block's timing derates: 0.95 early and 1.05 late on
+the standard cells, 0.90 and 1.10 on the SRAM macros. ``write_timing_model``
+leaves out an SDC's derates, so the sessions read copies of the corner's
+libraries in which each cell delay table carries its derate
+(``flow/scripts/handoff_derate.py``, in the build folder). The late pass
+reads the late copies for late paths and the early copies for early ones,
+and writes the late model. The early pass reads the early copies alone,
+with every pin capacitance at the low end of its range as OpenSTA takes it
+on early paths. Its clock-to-output arcs and pin capacitances make the
+early model, with the input pins' arcs of the late pass
+(``flow/scripts/handoff_min_model.py``). The copies leave net delays
+not derated, a few ps on a port path.
+
+Each pass holds one corner only, with that corner's parasitics. With both
+corners in one session the fast model would get the slow clock-to-output.
+The mode SDC is read with its port driving cell replaced by input slews. A
+driving cell would be counted into every arc of its port, and the top
+would then count its own driver a second time. Each setup and hold arc is a
+single value at that slew, so each input gets the slew that the SDC's
+driver, BUFx4_ASAP7_75t_R, gives into the input's pin as the top sees it:
+the whole capacitance of the block's port net, lumped, late and early
+(``flow/scripts/handoff_slews.tcl``). In run a1 the slews run from 11.3 to
+132.4 ps at SS and from 5.6 to 57.8 ps at FF; the clock pins get 15.1 to
+19.3 ps at SS and 7.5 to 9.4 ps at FF.
 
 The parasitics are read a second time after the SDC. Once the SDC has
 asked for an arrival, OpenSTA keeps each net's reduced model, and the output
 loads that the SDC sets after that are lost until the parasitics are read
-again.
-
-The models carry no timing derate. ``write_timing_model`` drops the SDC's
-5% early and late derates, so every arc holds the block's nominal delays,
-and each clock-to-output arc holds the late path only. The figures of
-section 3.2, used as section 3.3 describes, restore the derates of the
-block's own clock tree at the top.
+again. Nothing is timed in a model session before ``write_timing_model``:
+with a timing report before it (func, SS), the clock-to-output arc of
+``sw_rx_data[106]`` came out 10.6 ps above the session's own arrival at
+that port, and without the report 0.7 ps below it.
 
 1.3 Check of the abstract
 -------------------------
@@ -75,51 +105,60 @@ block's own clock tree at the top.
 ``make check-abstract`` reads the LEF beside the kit's technology LEF in
 OpenROAD and checks the outline, the pin edges and layers, the supply pins
 and the obstructions. It then times a small top in OpenSTA, in which the
-block is a cell of each timing model, with the port budgets of section 3.1
-and the figures of section 3.2. The port slacks at the top are compared with
-those of the flat layout, timed in OpenROAD on the final database with the
-same SDC and parasitics, one mode and corner a session as sign-off does.
-Only paths that start and end on the port's own clock are compared. The
-check first runs on damaged copies of the views (one setup arc moved by
-20 ps, one pin moved to another edge), and must fail there.
+block is a cell of each mode's and corner's two timing models, read as
+section 3.3 describes, with the port budgets of section 3.1 and the
+arrivals of section 3.2. The port slacks at the top are compared with those
+of the flat layout, timed in OpenROAD on the final database with the same
+SDC and parasitics, one mode and corner a session as sign-off does. Only
+paths that start and end on the port's own clock are compared. The check
+first runs on damaged copies of the views (one setup arc moved by 20 ps,
+one pin moved to another edge), and must fail there.
 
 A port's slack at the top may differ from the flat one by 8 ps plus 0.25% of
-its clock period. This covers 5% of the port's own data path and 5% of the
-distance from its register to the mean clock arrival, which sign-off bounds
-at 5% of the period. The bound is 10.2 ps on core_clk, 10.5 ps on link_clk
-and 33.0 ps on cfg_clk and scan_clk. The results of run s8 are listed below
-(top minus flat, in ps).
+its clock period: 10.2 ps on core_clk, 10.5 ps on link_clk and 33.0 ps on
+cfg_clk and scan_clk. The bound was set for models with nominal delays, to
+cover 5% of a port's own data path and of its register's distance from the
+mean clock arrival. The models now carry the derates, and the bound is kept
+as it was. The results of run a1 are listed below (top minus
+flat, in ps).
 
-.. table:: Port slack at the top against flat timing, run s8
+.. table:: Port slack at the top against flat timing, run a1
 
-   ======= ====== ============== ============= =============
-   Mode    Corner Clock          Setup         Hold
-   ======= ====== ============== ============= =============
-   func    SS     core_clk       -2.5 to +10.7 +2.2 to +12.0
-   func    SS     link_clk       -2.2 to +8.7  +1.7 to +6.9
-   func    SS     cfg_clk        -2.8 to +4.3  +5.2 to +8.7
-   func    FF     core_clk       -0.8 to +4.8  +1.7 to +5.6
-   func    FF     link_clk       -0.7 to +4.0  +1.0 to +5.0
-   func    FF     cfg_clk        -1.1 to +2.2  +2.8 to +4.5
-   shift   SS     scan_clk       -3.2 to +11.8 -1.2 to +12.7
-   shift   FF     scan_clk       -1.9 to +5.4  -0.4 to +7.2
-   capture SS     scan_clk       -3.2 to +6.4  +4.9 to +9.1
-   capture FF     scan_clk       -1.2 to +2.9  +2.7 to +4.6
-   ======= ====== ============== ============= =============
+   ======= ====== ======== ============= =============
+   Mode    Corner Clock    Setup         Hold
+   ======= ====== ======== ============= =============
+   func    SS     cfg_clk  +0.3 to +0.7  +0.3 to +1.7
+   func    SS     core_clk -0.7 to +3.4  +0.0 to +4.9
+   func    SS     link_clk +0.9 to +4.2  +1.0 to +4.1
+   func    FF     cfg_clk  +0.4 to +0.9  +0.4 to +1.1
+   func    FF     core_clk +0.1 to +3.6  +0.1 to +5.1
+   func    FF     link_clk +1.5 to +4.5  +1.3 to +4.1
+   shift   SS     scan_clk -12.7 to +4.2 +0.6 to +19.7
+   shift   FF     scan_clk -5.1 to +4.6  +0.6 to +14.0
+   capture SS     core_clk -0.7 to +3.4  +0.0 to +4.9
+   capture SS     link_clk +0.9 to +4.2  +1.0 to +4.1
+   capture SS     scan_clk +0.8 to +1.6  +1.1 to +2.3
+   capture FF     core_clk +0.1 to +3.6  +0.1 to +5.1
+   capture FF     link_clk +1.5 to +4.5  +1.3 to +4.1
+   capture FF     scan_clk +1.0 to +1.7  +1.2 to +2.0
+   ======= ====== ======== ============= =============
 
-Capture gives the same figures as func for core_clk and link_clk. In run s8
-the check fails on core_clk at SS, in func and in capture alike. There the
-top's slack is optimistic by up to 10.7 ps at setup, at ``sw_tx_data[146]``,
-and by up to 12.0 ps at hold, at ``sw_rx_data[106]``, against the bound of
-10.2 ps: 120 port items of the switch interface exceed it, so the check is
-listed as failing for run s8, as it failed by 0.4 ps for run s4
-(``runs/s8/check_abstract.txt``). The top is mostly optimistic at hold, by
-up to 12.0 ps on core_clk and up to 12.7 ps at ``scan_out[13]`` in shift.
-The top should keep 12 ps of hold margin at the switch ports at SS, and
-13 ps at the scan ports in shift, until the check passes. The check covers
-setup and hold of the port paths only. It does not cover clock gating
-checks, pulse widths, slews and capacitances at the pins, or paths that
-cross from one clock to another (section 3.4).
+The check passes. Apart from one port, the top's slack is within 5.8 ps of
+the flat one, and mostly above it: by up to 5.1 ps at hold on core_clk
+(``sw_tx_data[149]``) and up to 4.5 ps at setup on link_clk. What is left
+comes from the port net, which the top sees as one lumped capacitance where
+the flat timing sees its resistance, from the net delays, which the models
+leave not derated, and from the one input slew at which each arc is written.
+The one port is ``link_rst_n`` in shift, whose net inside the block is
+34.8 fF with a wire buffer: there the top's hold slack is 19.7 ps above the
+flat one at SS and 14.0 ps at FF, and its setup slack 12.7 ps below at SS.
+The top should keep 20 ps of hold margin at ``link_rst_n`` in shift. The
+models of run s8, which held nominal delays, read up to 12.0 ps above the
+flat hold slack on the switch ports and failed this check on 120 items
+(``runs/s8/check_abstract.txt``). The check covers setup and hold of the
+port paths only. It does not cover clock gating checks, pulse widths, slews
+and capacitances at the pins, or paths that cross from one clock to
+another (section 3.4).
 
 2 Outline, pins and keep-outs
 =============================
@@ -268,48 +307,51 @@ link_clk, 300 ps on cfg_clk and scan_clk, and 8 ps for hold on every clock.
 
 The top balances its clock tree to the arrival at the block's reference
 registers. The table below gives that arrival from the block's clock pin,
-late and early, with the block's derates, and the four figures that the top
-adds to the budgets (section 3.3). The columns "In setup" and "In hold" hold
-the input budgets' arrival, and "Out setup" and "Out hold" the output
-budgets'.
+late and early, with the block's derates. The top adds the late arrival to
+the budgets of its late paths and the early one to those of its early
+paths (section 3.3).
 
-.. Generated by scripts/check_abstract.py from run s8.
+.. Generated by scripts/check_abstract.py in run a1.
 
-.. table:: Clock arrival for the port budgets, run s8 (ps)
+.. table:: Clock arrival for the port budgets, run a1 (ps)
 
-   ======= ====== ======== ===== ===== ======== ======= ========= ========
-   Mode    Corner Clock    Late  Early In setup In hold Out setup Out hold
-   ======= ====== ======== ===== ===== ======== ======= ========= ========
-   func    SS     cfg_clk  274.6 238.5 287.3    225.2   274.6     249.0
-   func    SS     core_clk 327.8 280.6 342.8    264.7   327.8     297.2
-   func    SS     link_clk 275.2 234.5 287.7    221.1   275.2     249.5
-   func    FF     cfg_clk  166.7 145.4 174.5    137.4   166.7     151.1
-   func    FF     core_clk 221.9 191.8 232.1    181.1   221.9     201.0
-   func    FF     link_clk 193.6 167.3 202.5    157.9   193.6     175.4
-   shift   SS     scan_clk 342.7 293.7 358.3    277.2   342.7     310.6
-   shift   FF     scan_clk 232.5 201.8 243.2    190.7   232.5     210.6
-   capture SS     core_clk 327.8 280.6 342.8    264.7   327.8     297.2
-   capture SS     link_clk 275.2 234.5 287.7    221.1   275.2     249.5
-   capture SS     scan_clk 299.0 259.4 312.8    245.0   299.0     271.1
-   capture FF     core_clk 221.9 191.8 232.1    181.1   221.9     201.0
-   capture FF     link_clk 193.6 167.3 202.5    157.9   193.6     175.4
-   capture FF     scan_clk 185.7 161.7 194.2    152.8   185.7     168.2
-   ======= ====== ======== ===== ===== ======== ======= ========= ========
+   ======= ====== ======== ===== =====
+   Mode    Corner Clock    Late  Early
+   ======= ====== ======== ===== =====
+   func    SS     cfg_clk  274.6 238.5
+   func    SS     core_clk 327.8 280.6
+   func    SS     link_clk 275.2 234.5
+   func    FF     cfg_clk  166.7 145.4
+   func    FF     core_clk 221.9 191.8
+   func    FF     link_clk 193.6 167.3
+   shift   SS     scan_clk 342.7 293.7
+   shift   FF     scan_clk 232.5 201.8
+   capture SS     core_clk 327.8 280.6
+   capture SS     link_clk 275.2 234.5
+   capture SS     scan_clk 299.0 259.4
+   capture FF     core_clk 221.9 191.8
+   capture FF     link_clk 193.6 167.3
+   capture FF     scan_clk 185.7 161.7
+   ======= ====== ======== ===== =====
 
 Note that the models' own clock tree figures are no guide for balancing.
-In the models of run s4 their minimum for core_clk and link_clk was under
-31 ps at SS and under 19 ps at FF, because the OCC controllers' flops are
-clocked ahead of the OCC, close to those pins; the models of run s8 were
-not read for this figure.
+In the models of run a1 their minimum for core_clk and link_clk is under
+23 ps at SS and under 15 ps at FF, because the OCC controllers' flops are
+clocked ahead of the OCC, close to those pins. The early models keep the
+late models' clock tree figures, since each input pin's arcs come from the
+late pass (section 1.2).
 
 3.3 Timing the top with the models
 ----------------------------------
 
 The top is timed with propagated clocks. With ideal clocks, OpenSTA takes
 the model's clock tree figures off the block's checks, and the hold checks
-at the block's inputs move by hundreds of picoseconds. The top applies the
-block's derates, 0.95 early and 1.05 late, to the model's arcs as to any
-cell's. Each port delay at the top is then set as listed below, where T is
+at the block's inputs move by hundreds of picoseconds. The top reads the
+late model of the mode and corner with ``read_liberty -max`` and the early
+model with ``read_liberty -min``. The models hold derated delays, so the
+top sets no derate on the block's instance (``set_timing_derate
+-cell_delay -early 1.0`` and ``-late 1.0`` on it) while it derates its own
+cells. Each port delay at the top is then set as listed below, where T is
 the top's own clock arrival at the block's clock pin (late for a maximum
 delay, early for a minimum delay).
 
@@ -318,19 +360,19 @@ delay, early for a minimum delay).
    =============== =================================
    Delay           Value
    =============== =================================
-   input maximum   budget + T + "In setup"
-   input minimum   budget + T + "In hold"
-   output maximum  budget - T - "Out setup"
-   output minimum  budget - T - "Out hold"
+   input maximum   budget + T + "Late"
+   input minimum   budget + T + "Early"
+   output maximum  budget - T - "Late"
+   output minimum  budget - T - "Early"
    =============== =================================
 
-"In setup" and "In hold" are the late and early arrival widened by the
-derate of the block's capture clock, which the model leaves out. "Out hold"
-adds the spread between the late and the early launch clock, because the
-model's one clock-to-output arc holds the late path. The capacitance of a
-model's output pin stands for the block's own wire. OpenSTA adds it to the
-top's load before it reads the arc's table, which is indexed by the whole
-load.
+The capacitance of a model's output pin stands for the block's own wire.
+OpenSTA adds it to the top's load before it reads the arc's table, which is
+indexed by the whole load. The capacitance of an input pin is the whole
+capacitance of the block's port net, which the top's driver sees lumped.
+Each setup and hold arc holds the slew that section 1.2 gives; a top
+driver that gives another slew at the pin moves the block's side of the
+check, which the model does not show.
 
 3.4 Ports without a budget
 --------------------------

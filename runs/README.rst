@@ -90,6 +90,14 @@ standard cells without taps and fill.
    e18  e17, 6bfc42a       ECO last round +17.6    0            n/a      +3.6     0        0     10 nets routed
    s7   e18, 275fc47       sign-off       met      0            met      met      0        n/a   stopped, stale rows
    s8   e18, 4ed5396       sign-off       +17.6    0            met      +3.4     0        0     SIGNOFF PASS
+   p15  c608049, 2f1de75   detail place   +3.5     n/a          n/a      -15.2    n/a      n/a   m1, clean clone
+   c19  p15, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m1, 30,109 mirrored
+   r17  c19, 2f1de75       global route   +3.1     0            +116.0   -28.9    0        n/a   m1, first route -16.5
+   d7   r17, 2f1de75       detail route   -23.4    -158.9       n/a      -22.6    0        0     m1, extracted
+   e19  d7, 2f1de75        ECO round 1    +4.7     0            n/a      -7.5     0        0     m1, 970 hold buffers
+   c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
+   r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
+   d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
    ==== ================== ============== ======== ============ ======== ======== ======== ===== ================
 
 Times are in ps. The RTL of p2 is de3f1d8 with transmit-core edits that were
@@ -416,6 +424,49 @@ on the same views failed on 120 port items (``s8/check_abstract.txt``).
 ``s8/`` holds the summary, worst paths, check excerpts, the placement of
 p14, the trees of c18, the congestion of r16, the routed layout and the
 IR map.
+
+a1 is ``make check-abstract`` at 2f1de75 on the views of e18's layout,
+with the Liberty models written again by that commit's scripts (a late
+and an early model for each mode and corner, from derated library copies;
+design review, C19) and the LEF and SDCs of 275fc47. It passed with no
+failing item. Top minus flat ran from -0.7 to +3.4 ps at setup and +0.0
+to +4.9 ps at hold on core_clk at SS, up to +5.1 ps at FF and +4.5 ps on
+link_clk; the one port beyond 5.8 ps is ``link_rst_n`` in shift, +19.7 ps
+at hold and -12.7 ps at setup at SS (``doc/integration.rst``, section
+1.3). The damaged views failed, as they must. Its build folder was lost
+with the machine, and no excerpt of it was kept.
+
+m0 is ``make signoff THREADS=8 ROUTE_CORES=8`` in a clean clone of
+345dffb with an empty build folder, the first try at the clean-clone run.
+It did not give the layout of e18: the tree repair stage mirrored 30,112
+instances where c18 had mirrored 30,110, global route read -4.46 ps where
+r16 read -4.91 ps, the detailed route read -50.3 ps extracted where d6
+read -73.7 ps, and the ECO rounds read -31.6, +14.3 and +16.2 ps. The
+machine stopped in its fourth ECO round, and its build folder was lost
+with the machine; the figures above were read from its logs while it ran.
+det1 to det4 run the tree repair stage again from one placed database:
+det1 and det2 on four threads mirrored 30,110 and 30,111 instances (HPWL
+728,431.4 and 728,432.1 um), with everything else in their logs equal;
+det3 and det4 on one thread both mirrored 30,111 and wrote equal
+databases (design review, C20).
+
+p15 to e22 are the stages of m1, ``make signoff THREADS=8 ROUTE_CORES=8``
+in a clean clone of 2f1de75 with an empty build folder (on a new machine:
+no build folder of an earlier session was left). p16 to d8 are m2, the
+same at ``THREADS=6 ROUTE_CORES=6`` in a second clean clone, run beside
+m1. Both run synthesis, placement and the tree on four threads. p15 and
+p16 equal p14; the tree repair stage mirrored 30,109 instances in c19 and
+30,110 in c20 (HPWL 728,431.6 and 728,431.4 um), and the runs part from
+there. r17 read -16.5 ps on its first route and +3.1 ps after repair; r18
+read -4.0 ps after repair. Extracted after detailed route, d7 read
+-23.4 ps (TNS -158.9 ps) and d8 -82.4 ps (TNS -234.7 ps), hold -22.6 and
+-22.5 ps. m2 was stopped in its first ECO round, so that m1 had the
+cores to itself. e19, m1's first ECO round, repaired slew on 74 nets,
+setup on 14 endpoints and hold with 970 buffers, and routed in one try
+with no marker: +4.7 ps, hold -7.5 ps. ECO rounds 2 to 4
+of m1 were running when this record was written.
+Stage times of m1, with m2 beside it until e19: synthesis to the tree 28
+minutes, global route 25, detailed route 50, ECO round 1 71.
 
 2 Records
 =========

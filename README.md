@@ -21,8 +21,8 @@ and the committed views rebuilt. Setup is met by 17.6 ps at the slow
 corner and hold by 3.4 ps at the fast corner. The project's checks pass
 on the same layout: check-reset-x, check-occ, check-scan,
 check_floorplan and check_clocks (`runs/s8/`). Release 1.0 is not made:
-the abstract check of the views still fails (below), and `make signoff`
-has not been run on this commit in one go from a clean clone.
+`make signoff` has not yet given a signed-off layout in one go from a
+clean clone (below).
 
 The RTL was frozen at commit 665400d and has since changed three times,
 each time for a failure of a run: 8f13d83 (a sum per credit balance and
@@ -84,14 +84,16 @@ What the passes changed, by finding (`doc/design_review.rst`):
 
 Still open:
 
-- `make check-abstract` fails on the views of the final layout: at the
-  slow corner, ports of the switch interface read up to 12.0 ps more
-  hold slack and 10.7 ps more setup slack at the top than flat, against
-  a bound of 10.2 ps, on 120 port items in func and capture
-  (`runs/s8/check_abstract.txt`; s4's views failed the same way by
-  0.4 ps). The fast corner, link_clk, cfg_clk and shift pass. Until it
-  passes, the top should keep 12 ps of hold margin at the switch ports
-  at the slow corner (`doc/integration.rst`, section 1.3).
+- `make check-abstract` passes since 2f1de75 on the views of the final
+  layout (run a1), with a late and an early Liberty model for each mode
+  and corner that carry the block's derates (design review, C19). One
+  port stands beyond 5.8 ps: at `link_rst_n` in shift the top reads up
+  to 19.7 ps more hold slack than flat, so the top should keep 20 ps of
+  hold margin there (`doc/integration.rst`, section 1.3).
+- The flow does not repeat exactly: the tree repair stage mirrors a
+  different number of cells from one input on four threads, so two
+  clean-clone runs of one commit give different layouts (design review,
+  C20).
 - `make signoff` from a clean clone in one go on the final commit, as
   above.
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
@@ -100,7 +102,7 @@ Still open:
 The views for the top (`handoff/`: LEF, Liberty models of func, shift
 and capture at the slow and fast corners, and the three SDCs) are built
 by `make handoff-views` from the final layout and compared by sign-off
-under `[[rebuilt]]`. The abstract check fails, as above. Capture mode
+under `[[rebuilt]]`. The abstract check passes, as above. Capture mode
 timing and its exceptions are recorded in `runs/capture_timing.rst`.
 Release 1.0 is not made (`doc/release_notes.rst`).
 
