@@ -86,7 +86,8 @@ The findings are listed below.
 The findings below come from the worst paths, the clock check and the flow
 scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
 and s4 (C16, C17), of run s5 (C18), of the abstract check of runs s4 and
-s8 (C19) and of the clean-clone run m0 (C20). Each gives the fix and the run that
+s8 (C19), of the clean-clone run m0 (C20) and of the clean-clone run m1
+(C21). Each gives the fix and the run that
 shows its effect so far. A finding that needs the routed database and a
 whole sign-off run to close says so.
 
@@ -198,4 +199,13 @@ whole sign-off run to close says so.
         threads it gives different results from one input.         is the likely fix, not yet run through a whole flow.       equal. m1 and m2 (two clean clones of
                                                                                                                               2f1de75): 30,109 and 30,110 mirrored, detailed
                                                                                                                               route -23.4 and -82.4 ps extracted. Open.
+   C21  In m1 the second ECO round, repaired with a 20 ps setup    Not yet made. Routing only the nets that a round changed,  e20: -40.4 ps, hold +3.9 ps. e21 repaired to
+        margin, read -40.4 ps after its whole new route (TNS -61.2 as the last round does, would keep a repaired path's       +17.4 ps on its estimate before its new route.
+        ps), where the first round had read +4.7 ps and e16 had    wires; the register read path needs its read mux placed    Open.
+        kept +17.8 ps. The path is the register read of C17,       nearer the response registers, or more margin in the
+        u_regs.access_kind[0] to u_regs.response_data[0]: an       rounds. Neither has been run.
+        OA222x2 into 28.2 fF (193.7 ps) and a BUFx3 into 19.3 fF
+        (159.8 ps), launched 59.7 ps after its capture leaf. A
+        round that routes every signal net again can move such a
+        long-wire path by more than its margin.
    ==== ========================================================== ========================================================== ==============================================

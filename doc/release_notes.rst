@@ -11,13 +11,15 @@ Exedra-LLR release notes
 =============
 
 Release 1.0 is not yet made. The last sign-off run, s8, ended in
-SIGNOFF PASS, and the views for the top are built from its layout. Two
-items stand in the way: the abstract check of those views fails (section
-3), and ``make signoff`` has not been run on the signed-off commit in one
-go from a clean clone, as the layout was made by ``make signoff`` in one
-build folder across the commits that added the ECO rounds (README,
-Status). The views are listed below, so that integration can start on
-them.
+SIGNOFF PASS, and the views for the top are built from its layout. The
+abstract check of those views passes since 2f1de75 (run a1). What stands
+in the way is that ``make signoff`` does not give the signed-off layout
+again from a clean clone: the tree repair stage mirrors a different number
+of cells from one input on four threads (design review, C20), and the ECO
+rounds that route every signal net again can move a repaired path by more
+than its margin (C21). The clean-clone run m1 at 2f1de75 read -40.4 ps of
+setup after its second ECO round. Its later ECO rounds were running when this was written. The views are listed below, so
+that integration can start on them.
 
 .. table:: State at the last sign-off run
 
@@ -31,35 +33,31 @@ them.
                       passed, lock compared
    Own checks         check-reset-x, check-occ, check-scan, check_floorplan
                       and check_clocks pass on that layout; check-abstract
-                      fails
-   Views              built by ``make handoff-views`` from that layout;
-                      committed in ``handoff/`` at 275fc47; ``[[rebuilt]]``
-                      passed in s8
+                      passes on its views at 2f1de75 (run a1)
+   Views              built by ``make handoff-views`` from that layout:
+                      LEF and SDCs committed at 275fc47, where
+                      ``[[rebuilt]]`` passed in s8; Liberty models written
+                      again at 2f1de75 (late and early model per mode and
+                      corner), not yet compared by a sign-off run
    ================== ==========================================================
 
 2 Views
 =======
 
 The views are listed below with their size and the first 16 digits of
-their SHA-256. The LEF, Liberty and SDC files are committed and compared by
+their SHA-256. The LEF and SDC files are committed and were compared by
 sign-off (``[[rebuilt]]``, which passed in s8). GDS, netlist and SPEF are
 not committed; ``make handoff HANDOFF_RUN=s8`` writes them with the full
 checksums into ``build/handoff/manifest.txt``, of which
 ``runs/s8/handoff_manifest.txt`` is a copy (its "working tree differs"
 is ``runs/signoff.csv``, which the sign-off run had just written).
 
-.. table:: Views of run s8
+.. table:: Views of run s8 (LEF and SDCs as compared in s8)
 
    ============================== ============= ================
    File                           Size (bytes)  SHA-256 (start)
    ============================== ============= ================
    ``exedra_llr.lef``             356,122       5423db14a98a7622
-   ``exedra_llr_func_SS.lib``     1,720,776     91cec339002ceda3
-   ``exedra_llr_func_FF.lib``     1,716,666     5f7bad477c2dac99
-   ``exedra_llr_shift_SS.lib``    1,724,503     934b20bb1823211c
-   ``exedra_llr_shift_FF.lib``    1,720,462     47d3d04bccd8a082
-   ``exedra_llr_capture_SS.lib``  1,724,793     dcbe514832da5012
-   ``exedra_llr_capture_FF.lib``  1,720,752     1d910b97c55b9550
    ``exedra_llr_func.sdc``        1,002,045     dc8d2476e941e9bd
    ``exedra_llr_shift.sdc``       1,038,283     700c44289862c9e1
    ``exedra_llr_capture.sdc``     1,010,642     a45a97a01304bee8
@@ -68,14 +66,13 @@ is ``runs/signoff.csv``, which the sign-off run had just written).
    ``exedra_llr.spef``            127,505,984   3c73191d280d4ef5
    ============================== ============= ================
 
-The abstract check (``make check-abstract``) reads the LEF beside the
-kit's technology LEF and times a top that holds the Liberty models. The LEF
-items pass. The port slacks agree with flat timing within the bound at
-every mode and corner but one: at the slow corner in func and capture,
-hold and setup ports of the switch interface read up to 12.0 ps more
-slack at the top than flat, against a bound of 10.2 ps, and the check
-counts 120 failing items (``runs/s8/check_abstract.txt``). The miss is
-listed below.
+The twelve Liberty models committed at 2f1de75 replace the six of s8
+and have not been through a sign-off run; ``handoff/`` holds them with
+their generator named in each. The abstract check (``make
+check-abstract``) read the LEF beside the kit's technology LEF and timed
+a top that holds the models in run a1: it passed, with top minus flat
+within 5.8 ps except at ``link_rst_n`` in shift, where the top reads up
+to 19.7 ps more hold slack (``doc/integration.rst``, section 1.3).
 
 3 Misses
 ========
@@ -87,11 +84,14 @@ Every item below is open at the last sign-off run, which passed.
    ===================== ======================================================
    Item                  Figure and limit
    ===================== ======================================================
-   Abstract check        switch port slacks at the top up to 12.0 ps (hold)
-                         and 10.7 ps (setup) above flat at the slow corner,
-                         bound 10.2 ps
-   Clean-clone run       ``make signoff`` not yet run in one go from a clean
-                         clone on the signed-off commit
+   Clean-clone run       ``make signoff`` from a clean clone does not give the
+                         signed-off layout (C20); m1 read -40.4 ps of setup
+                         after its second ECO round (C21)
+   Views of s8           build folder lost with the machine; a new layout
+                         needs its own views committed before ``rebuilt``
+                         passes
+   link_rst_n            top reads up to 19.7 ps more hold slack than flat in
+                         shift; keep 20 ps of hold margin there
    Rx throughput         999 data flits per 1,000 link cycles: met, with no
                          margin over the limit of 999
    ===================== ======================================================

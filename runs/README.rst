@@ -95,6 +95,7 @@ standard cells without taps and fill.
    r17  c19, 2f1de75       global route   +3.1     0            +116.0   -28.9    0        n/a   m1, first route -16.5
    d7   r17, 2f1de75       detail route   -23.4    -158.9       n/a      -22.6    0        0     m1, extracted
    e19  d7, 2f1de75        ECO round 1    +4.7     0            n/a      -7.5     0        0     m1, 970 hold buffers
+   e20  e19, 2f1de75       ECO round 2    -40.4    -61.2        n/a      +3.9     0        0     m1, 66 hold buffers
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -463,10 +464,18 @@ read -4.0 ps after repair. Extracted after detailed route, d7 read
 -22.5 ps. m2 was stopped in its first ECO round, so that m1 had the
 cores to itself. e19, m1's first ECO round, repaired slew on 74 nets,
 setup on 14 endpoints and hold with 970 buffers, and routed in one try
-with no marker: +4.7 ps, hold -7.5 ps. ECO rounds 2 to 4
-of m1 were running when this record was written.
+with no marker: +4.7 ps, hold -7.5 ps. e20, the second round, repaired
+setup on 23 endpoints with its 20 ps margin and hold with 66 buffers,
+then routed the whole design globally and every signal net again, with
+no marker: hold +3.9 ps, but setup -40.4 ps (TNS -61.2 ps) on the
+register read of C17, ``u_regs.access_kind[0]`` to
+``u_regs.response_data[0]``, where e16 had kept +17.8 ps (design review,
+C21; ``m1/worst_setup_e20.txt``, from a timing session on e20's database
+with the parasitics the round wrote). e21, the third round, repaired hold with shift.sdc (395
+buffers) and capture.sdc (8), slew on 46 nets and setup to +17.4 ps on
+its estimate, and was routing when this record was written.
 Stage times of m1, with m2 beside it until e19: synthesis to the tree 28
-minutes, global route 25, detailed route 50, ECO round 1 71.
+minutes, global route 25, detailed route 50, ECO round 1 71, round 2 72.
 
 2 Records
 =========
@@ -499,4 +508,6 @@ The records below give cause, fix and figures of the runs above.
                                   s5 and s6
    ``s8/``                        report excerpts, pictures and check
                                   excerpts of the signed-off run s8
+   ``m1/``                        worst setup path of e20, the second ECO
+                                  round of the clean-clone run m1
    ============================== =============================================

@@ -20,9 +20,20 @@ capture at the slow, typical and fast corners, with the lock compared
 and the committed views rebuilt. Setup is met by 17.6 ps at the slow
 corner and hold by 3.4 ps at the fast corner. The project's checks pass
 on the same layout: check-reset-x, check-occ, check-scan,
-check_floorplan and check_clocks (`runs/s8/`). Release 1.0 is not made:
-`make signoff` has not yet given a signed-off layout in one go from a
-clean clone (below).
+check_floorplan and check_clocks (`runs/s8/`).
+
+Release 1.0 is not made, because `make signoff` does not give that
+layout again. In a clean clone it starts from an empty build folder, and
+the tree repair stage mirrors a different number of cells from the same
+input on four threads (design review, C20), so each clean-clone run
+makes a layout of its own. Two have run: m0 at 345dffb, whose machine
+stopped in its last ECO round, and m1 at 2f1de75 (runs/README.rst). In
+m1 the second ECO round, which routes every signal net again, read
+-40.4 ps of setup on the register read path after its new route, where
+its repair had left a 20 ps margin (C21). Its later ECO rounds were running when this was written. The build folder
+of e18 was lost with the machine, so the committed views in `handoff/`
+are e18's and a new `make signoff` cannot rebuild them: its sign-off run
+fails `rebuilt` until the views of its own layout are committed.
 
 The RTL was frozen at commit 665400d and has since changed three times,
 each time for a failure of a run: 8f13d83 (a sum per credit balance and
@@ -42,10 +53,9 @@ on in the same build folder, rerunning only the new stages: 64e7a00
 committed; sign-off run s7 was stopped once slack and electrical had
 failed only on their pending rows) and 4ed5396 (the rows removed,
 sign-off run s8 and the project's checks). Every stage is a committed
-script, and `make signoff` on 4ed5396 from an empty build folder runs
-the same stages in the same order at the same thread counts; that run
-from a clean clone has not been made, so it is not shown that it gives
-the same layout.
+script, and `make signoff` from an empty build folder runs the same
+stages in the same order at the same thread counts, but does not give
+the same layout (C20, above).
 
 What the passes changed, by finding (`doc/design_review.rst`):
 
@@ -84,25 +94,28 @@ What the passes changed, by finding (`doc/design_review.rst`):
 
 Still open:
 
-- `make check-abstract` passes since 2f1de75 on the views of the final
-  layout (run a1), with a late and an early Liberty model for each mode
-  and corner that carry the block's derates (design review, C19). One
-  port stands beyond 5.8 ps: at `link_rst_n` in shift the top reads up
-  to 19.7 ps more hold slack than flat, so the top should keep 20 ps of
-  hold margin there (`doc/integration.rst`, section 1.3).
+- The abstract check (`make check-abstract`) passes since 2f1de75 on the
+  views of the final layout (run a1), with a late and an early Liberty
+  model for each mode and corner that carry the block's derates (design
+  review, C19). One port stands beyond 5.8 ps: at `link_rst_n` in shift
+  the top reads up to 19.7 ps more hold slack than flat, so the top
+  should keep 20 ps of hold margin there (`doc/integration.rst`, section
+  1.3).
 - The flow does not repeat exactly: the tree repair stage mirrors a
   different number of cells from one input on four threads, so two
   clean-clone runs of one commit give different layouts (design review,
   C20).
-- `make signoff` from a clean clone in one go on the final commit, as
-  above.
+- A signed-off layout from `make signoff` in one go from a clean clone,
+  as above (C20, C21).
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
 
 The views for the top (`handoff/`: LEF, Liberty models of func, shift
 and capture at the slow and fast corners, and the three SDCs) are built
 by `make handoff-views` from the final layout and compared by sign-off
-under `[[rebuilt]]`. The abstract check passes, as above. Capture mode
+under `[[rebuilt]]`: the LEF and SDCs passed that comparison in s8; the
+Liberty models were written again at 2f1de75 and have not yet been
+through a sign-off run. The abstract check passes, as above. Capture mode
 timing and its exceptions are recorded in `runs/capture_timing.rst`.
 Release 1.0 is not made (`doc/release_notes.rst`).
 
@@ -182,9 +195,10 @@ The test command is `make test`. It runs
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
 `.ci/run`, which calls `make test` (2 to 5 minutes) and `make ci-flow`
 (13 to 41 minutes at four threads, depending on the machine's load). A
-clean clone of commit 275fc47 passed `.ci/run` with an empty HOME in
-1,233 s, and one of 64e7a00 in 1,043 s. Commits after 275fc47 change
-only documents, `runs/` and `signoff/pending`.
+clean clone of commit 13d412b passed `.ci/run` with an empty HOME in
+2,264 s, beside the flow run m1 on eight threads, and one of 64e7a00 in
+1,043 s. Commits after 13d412b change
+only documents and `runs/`.
 
 ## Layout of the repository
 
