@@ -17,7 +17,7 @@ The design is **signed off**: sign-off run s8, a whole `signoff run
 signoff/exedra_llr.toml --record` by `make signoff` at commit 4ed5396 on
 the layout of runs p14 to e18, ended in SIGNOFF PASS in func, shift and
 capture at the slow, typical and fast corners, with the lock compared
-and the committed views rebuilt. Setup is met by 17.6 ps at the slow
+and the views then committed (275fc47) rebuilt. Setup is met by 17.6 ps at the slow
 corner and hold by 3.4 ps at the fast corner. The project's checks pass
 on the same layout: check-reset-x, check-occ, check-scan,
 check_floorplan and check_clocks (`runs/s8/`).
@@ -26,8 +26,9 @@ Release 1.0 is not made, because `make signoff` does not give that
 layout again. In a clean clone it starts from an empty build folder, and
 the tree repair stage mirrors a different number of cells from the same
 input on four threads (design review, C20), so each clean-clone run
-makes a layout of its own. Two have run: m0 at 345dffb, whose machine
-stopped in its last ECO round, and m1 at 2f1de75 (runs/README.rst). In
+makes a layout of its own. Three have run: m0 at 345dffb, whose machine
+stopped in its last ECO round, and m1 and m2 at 2f1de75, of which m2 was
+stopped in its first ECO round to give m1 the cores (runs/README.rst). In
 m1 the second ECO round, which routes every signal net again, read
 -40.4 ps of setup on the register read path after its new route, where
 its repair had left a 20 ps margin (C21). Its later ECO rounds were running when this was written. The build folder
