@@ -199,9 +199,9 @@ whole sign-off run to close says so.
         threads it gives different results from one input.         is the likely fix, not yet run through a whole flow.       equal. m1 and m2 (two clean clones of
                                                                                                                               2f1de75): 30,109 and 30,110 mirrored, detailed
                                                                                                                               route -23.4 and -82.4 ps extracted. Open.
-   C21  In m1 the second ECO round, repaired with a 20 ps setup    Not yet made. Routing only the nets that a round changed,  e20: -40.4 ps, hold +3.9 ps. e21 repaired to
-        margin, read -40.4 ps after its whole new route (TNS -61.2 as the last round does, would keep a repaired path's       +17.4 ps on its estimate before its new route.
-        ps), where the first round had read +4.7 ps and e16 had    wires; the register read path needs its read mux placed    Open.
+   C21  In m1 the second ECO round, repaired with a 20 ps setup    Not yet made. Routing only the nets that a round changed,  e20: -40.4 ps, hold +3.9 ps. e21 (third round,
+        margin, read -40.4 ps after its whole new route (TNS -61.2 as the last round does, would keep a repaired path's       whole new route again): +16.9 ps, hold -1.4 ps
+        ps), where the first round had read +4.7 ps and e16 had    wires; the register read path needs its read mux placed    with flow.sdc. Open.
         kept +17.8 ps. The path is the register read of C17,       nearer the response registers, or more margin in the
         u_regs.access_kind[0] to u_regs.response_data[0]: an       rounds. Neither has been run.
         OA222x2 into 28.2 fF (193.7 ps) and a BUFx3 into 19.3 fF

@@ -18,7 +18,7 @@ again from a clean clone: the tree repair stage mirrors a different number
 of cells from one input on four threads (design review, C20), and the ECO
 rounds that route every signal net again can move a repaired path by more
 than its margin (C21). The clean-clone run m1 at 2f1de75 read -40.4 ps of
-setup after its second ECO round. Its later ECO rounds were running when this was written. The views are listed below, so
+setup after its second ECO round. The third round took it back to +16.9 ps (hold -1.4 ps); the fourth round was stopped unfinished, so m1 has no sign-off run. The views are listed below, so
 that integration can start on them.
 
 .. table:: State at the last sign-off run

@@ -96,6 +96,7 @@ standard cells without taps and fill.
    d7   r17, 2f1de75       detail route   -23.4    -158.9       n/a      -22.6    0        0     m1, extracted
    e19  d7, 2f1de75        ECO round 1    +4.7     0            n/a      -7.5     0        0     m1, 970 hold buffers
    e20  e19, 2f1de75       ECO round 2    -40.4    -61.2        n/a      +3.9     0        0     m1, 66 hold buffers
+   e21  e20, 2f1de75       ECO round 3    +16.9    0            n/a      -1.4     0        0     m1, flow.sdc
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -473,9 +474,11 @@ register read of C17, ``u_regs.access_kind[0]`` to
 C21; ``m1/worst_setup_e20.txt``, from a timing session on e20's database
 with the parasitics the round wrote). e21, the third round, repaired hold with shift.sdc (395
 buffers) and capture.sdc (8), slew on 46 nets and setup to +17.4 ps on
-its estimate, and was routing when this record was written.
+its estimate, then routed the whole design globally and every signal net
+again, with no marker: setup +16.9 ps and hold -1.4 ps with flow.sdc. The
+fourth round (e22) was stopped unfinished, so m1 has no sign-off run.
 Stage times of m1, with m2 beside it until e19: synthesis to the tree 28
-minutes, global route 25, detailed route 50, ECO round 1 71, round 2 72.
+minutes, global route 25, detailed route 50, ECO round 1 71, round 2 72, round 3 79.
 
 2 Records
 =========

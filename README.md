@@ -31,7 +31,7 @@ stopped in its last ECO round, and m1 and m2 at 2f1de75, of which m2 was
 stopped in its first ECO round to give m1 the cores (runs/README.rst). In
 m1 the second ECO round, which routes every signal net again, read
 -40.4 ps of setup on the register read path after its new route, where
-its repair had left a 20 ps margin (C21). Its later ECO rounds were running when this was written. The build folder
+its repair had left a 20 ps margin (C21). The third round took it back to +16.9 ps (hold -1.4 ps); the fourth round was stopped unfinished, so m1 has no sign-off run. The build folder
 of e18 was lost with the machine, so the committed views in `handoff/`
 are e18's and a new `make signoff` cannot rebuild them: its sign-off run
 fails `rebuilt` until the views of its own layout are committed.
