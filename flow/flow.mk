@@ -213,6 +213,13 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/stamps/cts
 $(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/stamps/cts_repair.sha
 	$(call stage,cts_repair)
 
+# The legalizer's mirroring gave different results from one input on four
+# threads (30,110 and 30,111 instances mirrored in runs det1 and det2) and
+# equal databases on one (det3, det4), and clean-clone runs parted at the
+# tree repair stage (m1 and m2; design review C20). The two stages that
+# legalize and mirror whole placements run on one thread.
+$(FLOW_DIR)/3_7_detail_place.odb $(FLOW_DIR)/4_2_cts_repair.odb: private FLOW_CORES = 1
+
 # Overflowing edges at the channel mouths are left to the detailed router;
 # the sign-off routing check reports any marker that it leaves. Trees
 # built the same way on two placements of the same RTL and scripts ended
@@ -250,8 +257,9 @@ route: $(FLOW_DIR)/5_2_route.odb
 final: $(FLOW_DIR)/6_final.odb
 gds:   $(FLOW_DIR)/6_final.gds
 
-$(foreach step,detail_route eco fill final,\
+$(foreach step,detail_route fill final,\
   $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_TREE))))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_keep.tcl $(FLOW_TREE)))
 
 # Route settings live here, not in config.mk, whose hash every stage follows.
 # In run s1 the router cleared all but 2 markers by its fifth round and
@@ -277,20 +285,23 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
 # the first round's extracted parasitics, with a setup margin for its own
 # new routes: run e13's first round repaired to +0.3 ps on its estimates
 # and read -22.0 ps once routed. The margin lives here, not in
-# config_tree.mk, so that changing it reruns this round only.
+# config_tree.mk, so that changing it reruns this round only. Only the
+# nets that it changes are routed again (design review C21): in run e20,
+# which routed every signal net again, a path repaired to the margin read
+# -40.4 ps.
 ECO_LATER_SETUP_MARGIN ?= 20
 $(FLOW_DIR)/5_3_eco_2.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/eco.sha
-	$(call stage,eco,ECO_SETUP_MARGIN=$(ECO_LATER_SETUP_MARGIN))
+	$(call stage,eco,ECO_SETUP_MARGIN=$(ECO_LATER_SETUP_MARGIN) ECO_ROUTE_CHANGED=1)
 
 # A third round repairs hold with the shift and capture SDCs and slew
 # below its limit (flow/scripts/eco_modes.tcl).
-$(eval $(call stamp,eco_modes,flow/scripts/eco_modes.tcl flow/scripts/eco.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc $(FLOW_TREE)))
+$(eval $(call stamp,eco_modes,flow/scripts/eco_modes.tcl flow/scripts/eco.tcl flow/scripts/eco_keep.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc $(FLOW_TREE)))
 $(FLOW_DIR)/5_3_eco_3.odb: $(FLOW_DIR)/5_3_eco_2.odb $(FLOW_DIR)/stamps/eco_modes.sha
 	$(call stage,eco_modes)
 
 # A last round fixes the remaining few hold and slew misses and routes
 # only the nets that it changed (flow/scripts/eco_fix.tcl).
-$(eval $(call stamp,eco_fix,flow/scripts/eco_fix.tcl flow/scripts/eco.tcl $(FLOW_TREE)))
+$(eval $(call stamp,eco_fix,flow/scripts/eco_fix.tcl flow/scripts/eco.tcl flow/scripts/eco_keep.tcl $(FLOW_TREE)))
 $(FLOW_DIR)/5_3_eco_4.odb: $(FLOW_DIR)/5_3_eco_3.odb $(FLOW_DIR)/stamps/eco_fix.sha
 	$(call stage,eco_fix)
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_keep.tcl]
 set eco_script [file normalize [info script]]
 
 # ----------------------------------------------------------------------------
@@ -29,10 +30,14 @@ proc eco_session {mode database} {
 }
 
 # Extraction writes ECO_SPEF. One set of rules serves both corners, as in
-# sign-off.
+# sign-off. With ECO_SNAPSHOT set, it also writes the cells and net pins of
+# the database that it read (flow/scripts/eco_keep.tcl).
 if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "extract"} {
   set ::env(STAGE_INPUT) $::env(ECO_DB)
   load_stage 0
+  if {[info exists ::env(ECO_SNAPSHOT)] && $::env(ECO_SNAPSHOT) ne ""} {
+    eco_write_snapshot [ord::get_db_block] $::env(ECO_SNAPSHOT)
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
   exit
@@ -50,11 +55,13 @@ if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
   set log $::env(REPORTS_DIR)/eco_route.log
   file delete -force $log $::env(ECO_RETRY)
 
-  # The first try routes every signal net again along its guide, and only
-  # the clock nets keep their wires. Routing only the repaired nets among
-  # routed neighbours stopped on pins without access and left a net open
-  # (runs e3 and e4), while the whole route of this placement ended clean
-  # (run d2).
+  # With ECO_ROUTE_ALL set, the first try routes every signal net again
+  # along its guide, and only the clock nets keep their wires: the first
+  # round does so after the detailed route. Otherwise the stage has
+  # cleared the wires of the nets that it changed, and only those are
+  # routed. Routing only the repaired nets among routed neighbours once
+  # stopped on pins without access and left a net open (runs e3 and e4);
+  # the retries below clear such pins' nets and route again.
   if {$::env(ECO_ROUTE_ALL) && $::env(ECO_TRY) == 1} {
     set cleared 0
     foreach net [$block getNets] {
@@ -199,14 +206,17 @@ report_tns
 # whole global route with the global route stage's settings gives every
 # net a new guide afterwards.
 proc cell_states {block} {
-  set states {}
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
+  return [eco_cell_states $block]
 }
 
+# With ECO_ROUTE_CHANGED set (the second round), only the nets that the
+# round changes lose their wires, and every other net keeps its wire and
+# its guide (flow/scripts/eco_keep.tcl, design review C21).
+set keep_routes [expr {[info exists ::env(ECO_ROUTE_CHANGED)] && $::env(ECO_ROUTE_CHANGED)}]
 set cells_before [cell_states $block]
+if {$keep_routes} {
+  set pins_before [eco_net_pins $block]
+}
 
 est::set_parasitics_src placement
 repair_design
@@ -241,6 +251,9 @@ dict for {name state} [cell_states $block] {
 puts "eco: $changed cells new or changed"
 
 # The same layers, reserves and router options as the global route stage.
+if {$keep_routes} {
+  set saved_guides [eco_save_guides $block]
+}
 set_routing_layers -clock M5-M7
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 0.10
@@ -253,14 +266,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+if {$keep_routes} {
+  set changed_nets [eco_changed_nets $block $cells_before $pins_before]
+  set restored [eco_restore_guides $block $saved_guides $changed_nets]
+  set cleared [eco_clear_wires $block $changed_nets]
+  puts "eco: [llength $changed_nets] changed nets ($cleared wires cleared) to route; $restored nets keep their wires and guides"
+}
+
 # The repaired database with its new guides is routed in its own session,
 # up to ECO_ROUTE_TRIES times when the router names pins without access.
 set unrouted 5_3_eco_unrouted.odb
 if {![info exists ::env(ECO_ROUTE_TRIES)]} {
   set ::env(ECO_ROUTE_TRIES) 6
 }
-# Every guide is new, so every signal net is routed again.
-set ::env(ECO_ROUTE_ALL) 1
+# In the first round every guide is new, so every signal net is routed
+# again; in the second only the changed nets.
+set ::env(ECO_ROUTE_ALL) [expr {!$keep_routes}]
 write_db $::env(RESULTS_DIR)/$unrouted
 set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_route_retry.txt
 set tries 0

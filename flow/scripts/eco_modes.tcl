@@ -10,11 +10,15 @@
 # to 17.4 ps on 3 pins at the slow corner, while flow.sdc read hold met and
 # setup +17.8 ps. This round repairs hold with each test mode's SDC in a
 # session of its own (OpenSTA keeps the constraints of an earlier SDC),
-# then slew with a margin below the limit and setup with flow.sdc, and
-# routes as the ECO rounds do: a whole global route, then every signal net
-# again, in the sessions of eco.tcl.
+# then slew with a margin below the limit and setup with flow.sdc. A whole
+# global route gives the changed nets their guides; only those nets lose
+# their wires and are routed again, in the sessions of eco.tcl, and every
+# other net keeps its wire and guide (flow/scripts/eco_keep.tcl). Run e21,
+# which routed every signal net again, read slew up to 423 ps on pins that
+# it had repaired to 10% below the limit (design review C21).
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_keep.tcl]
 set modes_script [file normalize [info script]]
 set eco_script   [file join [file dirname $modes_script] eco.tcl]
 
@@ -35,11 +39,7 @@ proc run_session {script mode database} {
 }
 
 proc cell_states {block} {
-  set states {}
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
+  return [eco_cell_states $block]
 }
 
 # Only the cells that the repair added or changed move in legalization.
@@ -106,9 +106,14 @@ if {[info exists ::env(ECO_SESSION)] && [string match hold_* $::env(ECO_SESSION)
 # Extraction and the test modes' hold
 # ----------------------------------------------------------------------------
 
-file delete -force $::env(ECO_SPEF)
+# The extraction session also writes the input's cells and net pins, the
+# state that the changed nets are found against.
+set snapshot $::env(RESULTS_DIR)/eco_modes_snapshot.txt
+file delete -force $::env(ECO_SPEF) $snapshot
+set ::env(ECO_SNAPSHOT) $snapshot
 set failed [run_session $eco_script extract $::env(STAGE_INPUT)]
-if {$failed ne "" || ![file exists $::env(ECO_SPEF)]} {
+set ::env(ECO_SNAPSHOT) ""
+if {$failed ne "" || ![file exists $::env(ECO_SPEF)] || ![file exists $snapshot]} {
   error "eco_modes: extraction of $::env(STAGE_INPUT) failed: $failed"
 }
 file copy -force $::env(RESULTS_DIR)/$::env(STAGE_INPUT) $::env(RESULTS_DIR)/$work
@@ -137,6 +142,7 @@ puts "eco_modes: [legalize_changed $block $cells_before] cells new or changed wi
 report_worst_slack -max
 report_worst_slack -min
 
+set saved_guides [eco_save_guides $block]
 set_routing_layers -clock M5-M7
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 0.10
@@ -144,13 +150,19 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_modes.rpt \
   {*}$::env(GLOBAL_ROUTE_OPTIONS)
 
+lassign [eco_read_snapshot $snapshot] cells_input pins_input
+set changed_nets [eco_changed_nets $block $cells_input $pins_input]
+set restored [eco_restore_guides $block $saved_guides $changed_nets]
+set cleared [eco_clear_wires $block $changed_nets]
+puts "eco_modes: [llength $changed_nets] changed nets ($cleared wires cleared) to route; $restored nets keep their wires and guides"
+
 # ----------------------------------------------------------------------------
 # Detailed route in the sessions of eco.tcl
 # ----------------------------------------------------------------------------
 
 set unrouted 5_3_eco_modes_unrouted.odb
 write_db $::env(RESULTS_DIR)/$unrouted
-set ::env(ECO_ROUTE_ALL) 1
+set ::env(ECO_ROUTE_ALL) 0
 set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_modes_route_retry.txt
 set tries 0
 while {1} {
