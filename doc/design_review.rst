@@ -87,7 +87,7 @@ The findings below come from the worst paths, the clock check and the flow
 scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
 and s4 (C16, C17), of run s5 (C18), of the abstract check of runs s4 and
 s8 (C19), of the clean-clone run m0 (C20) and of the clean-clone run m1
-(C21). Each gives the fix and the run that
+(C21, C22). Each gives the fix and the run that
 shows its effect so far. A finding that needs the routed database and a
 whole sign-off run to close says so.
 
@@ -192,20 +192,32 @@ whole sign-off run to close says so.
         clock-to-output arc holds the late path, which the pin     at the slew that the port driver gives into its lumped pin
         capacitance ranges put 29.8 ps above the early one at      capacitance (2f1de75).
         sw_rx_data[106].
-   C20  make signoff from a clean clone of 345dffb (m0) did not    Not changed in this release. The release layout is that of det1, det2 (4 threads, one input): 30,110 and
-        give the layout of e18: optimize_mirroring in the tree     m1, a clean-clone make signoff at 2f1de75, taken as it     30,111 instances mirrored, HPWL 728,431.4 and
-        repair stage mirrored 30,112 instances against 30,110, and came. The tree repair stage on one thread gave equal       728,432.1 um, all else in the logs equal.
-        global route read -4.46 ps against -4.91 ps. On four       databases twice; running optimize_mirroring on one thread  det3, det4 (1 thread): 30,111 both, databases
-        threads it gives different results from one input.         is the likely fix, not yet run through a whole flow.       equal. m1 and m2 (two clean clones of
+   C20  make signoff from a clean clone of 345dffb (m0) did not    The detailed placement and tree repair stages run on one   det1, det2 (4 threads, one input): 30,110 and
+        give the layout of e18: optimize_mirroring in the tree     thread (22c6571); the tree repair stage takes 554 s so,    30,111 instances mirrored, HPWL 728,431.4 and
+        repair stage mirrored 30,112 instances against 30,110, and against 286 s on four.                                     728,432.1 um, all else in the logs equal.
+        global route read -4.46 ps against -4.91 ps. On four                                                                  det3, det4 (1 thread): 30,111 both, databases
+        threads it gives different results from one input.                                                                    equal. m1 and m2 (two clean clones of
                                                                                                                               2f1de75): 30,109 and 30,110 mirrored, detailed
-                                                                                                                              route -23.4 and -82.4 ps extracted. Open.
-   C21  In m1 the second ECO round, repaired with a 20 ps setup    Not yet made. Routing only the nets that a round changed,  e20: -40.4 ps, hold +3.9 ps. e21 (third round,
-        margin, read -40.4 ps after its whole new route (TNS -61.2 as the last round does, would keep a repaired path's       whole new route again): +16.9 ps, hold -1.4 ps
-        ps), where the first round had read +4.7 ps and e16 had    wires; the register read path needs its read mux placed    with flow.sdc. Open.
-        kept +17.8 ps. The path is the register read of C17,       nearer the response registers, or more margin in the
-        u_regs.access_kind[0] to u_regs.response_data[0]: an       rounds. Neither has been run.
-        OA222x2 into 28.2 fF (193.7 ps) and a BUFx3 into 19.3 fF
+                                                                                                                              route -23.4 and -82.4 ps extracted. m3 (clean
+                                                                                                                              clone of 22c6571): 30,111 mirrored, HPWL
+                                                                                                                              728,432.1 um. Its detailed route and ECO
+                                                                                                                              rounds are running (runs/README.rst). Open
+                                                                                                                              until a clean-clone run ends in SIGNOFF PASS.
+   C21  In m1 the second ECO round, repaired with a 20 ps setup    The second and third rounds route only the nets that they  e20: -40.4 ps, hold +3.9 ps. e21 (whole new
+        margin, read -40.4 ps after its whole new route (TNS -61.2 changed (22c6571): a whole global route gives the changed  route again): +16.9 ps, hold -1.4 ps, 6 pins
+        ps), where the first round had read +4.7 ps and e16 had    nets their guides, and every other signal net keeps its    over the slew limit. e23 (the new second round
+        kept +17.8 ps. The path is the register read of C17,       wire and gets its own guide back                           on e19): 179 nets routed, +9.4 ps on the same
+        u_regs.access_kind[0] to u_regs.response_data[0]: an       (flow/scripts/eco_keep.tcl). The first round, after the    path, hold +5.0 ps, no slew miss. Open until a
+        OA222x2 into 28.2 fF (193.7 ps) and a BUFx3 into 19.3 fF   detailed route, still routes every signal net again.       clean-clone run with it ends in SIGNOFF PASS.
         (159.8 ps), launched 59.7 ps after its capture leaf. A
         round that routes every signal net again can move such a
-        long-wire path by more than its margin.
+        long-wire path by more than its margin; after the third
+        round (e21), whose slew repair aimed 10% below the limit,
+        six pins on long two-pin nets read 361 to 423 ps.
+   C22  The last ECO round swapped the driver of each slew miss    A violating load at least 20 um from its driver gets a     e24 (trial on e22's database): 6 buffers, 12
+        for the next stronger cell. Where the wire itself is long, BUFx4f halfway between the driver and the violating loads; nets routed, no pin over 310.4 ps; setup +16.9
+        that barely moves the slew: in e22 a BUFx2 to BUFx3 swap   nearer loads keep the driver swap                          ps, hold +3.6 ps, as e22. Open until a clean-
+        took the far end of a 73 um two-pin net with 41.7 fF of    (flow/scripts/eco_fix.tcl).                                clone run with it ends in SIGNOFF PASS.
+        wire from 423.1 to 421.6 ps, and 4 pins stayed over the
+        320 ps limit.
    ==== ========================================================== ========================================================== ==============================================

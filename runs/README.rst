@@ -97,6 +97,12 @@ standard cells without taps and fill.
    e19  d7, 2f1de75        ECO round 1    +4.7     0            n/a      -7.5     0        0     m1, 970 hold buffers
    e20  e19, 2f1de75       ECO round 2    -40.4    -61.2        n/a      +3.9     0        0     m1, 66 hold buffers
    e21  e20, 2f1de75       ECO round 3    +16.9    0            n/a      -1.4     0        0     m1, flow.sdc
+   e22  e21, 2f1de75       ECO last round +16.9    0            n/a      +3.6     0        0     m1, 4 slew misses
+   e23  e19, 22c6571       ECO round 2    +9.4     0            n/a      +5.0     0        0     trial, 179 nets routed
+   e24  e22, trial         ECO last round +16.9    0            n/a      +3.6     0        0     trial, 6 slew buffers
+   p17  c608049, 22c6571   detail place   +3.5     n/a          n/a      -15.2    n/a      n/a   m3, clean clone
+   c21  p17, 22c6571       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m3, 30,111 mirrored
+   r19  c21, 22c6571       global route   -6.3     n/a          +116.2   -28.8    0        n/a   m3, after repair
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -476,9 +482,51 @@ with the parasitics the round wrote). e21, the third round, repaired hold with s
 buffers) and capture.sdc (8), slew on 46 nets and setup to +17.4 ps on
 its estimate, then routed the whole design globally and every signal net
 again, with no marker: setup +16.9 ps and hold -1.4 ps with flow.sdc. The
-fourth round (e22) was stopped unfinished, so m1 has no sign-off run.
-Stage times of m1, with m2 beside it until e19: synthesis to the tree 28
-minutes, global route 25, detailed route 50, ECO round 1 71, round 2 72, round 3 79.
+fourth round (e22) was stopped unfinished at the end of that session.
+
+In the next session m1's ``make signoff`` was started again in its own
+build folder and ran e22 from e21's database: hold repair with a 2 ps
+margin added one buffer; repair_design found 9 slew misses 3% below the
+limit and changed none, and 8 drivers were swapped for the next stronger
+cell (one of them four times, for four pins of one net); 18 nets were
+routed again in one try. Setup +16.9 ps and hold +3.6 ps with flow.sdc,
+but the slew stayed over 310.4 ps on 6 pins and over the 320 ps limit on
+4: 421.6 ps at ``_060076_/B`` (423.1 before the swap), 407.1, 375.8 and
+334.1 ps. Each is the far end of a two-pin net of 44 to 76 um with 35 to
+43 fF of wire, which a stronger driver barely moves; they came from e21's
+whole new route (design review, C21). As the layout would fail the
+electrical check, m1 was stopped in its fill stage, and it has no
+sign-off run. Stage times of m1, with m2 beside it until e19: synthesis
+to the tree 28 minutes, global route 25, detailed route 50, ECO round 1
+71, round 2 72, round 3 79, round 4 41.
+
+e23 is a trial of the second ECO round of 22c6571 on e19's database, on
+six threads in a folder of its own: the same repair as e20 (setup on 23
+endpoints with its 20 ps margin, slew on 27 nets, 66 hold buffers, 84
+cells new or changed), then a whole global route for the guides of the
+179 changed nets, which alone lost their wires; the other 77,320 signal
+nets kept their wires and guides. It routed in one try with no marker:
+setup +9.4 ps (e20: -40.4 ps), hold +5.0 ps, and no pin over the slew
+limit. Its worst path is the same register read path as e20's
+(``m1/worst_setup_e23.txt``). The round took 3,308 s on six threads,
+against 4,330 s for e20 on eight.
+
+e24 is a trial of the last ECO round with the slew buffers of design
+review C22 on e22's database, on four threads in a folder of its own.
+Each of the 6 pins over 310.4 ps is 46 to 84 um from its driver, so each
+got a BUFx4f halfway; 12 nets were routed again in one try with no
+marker. No pin is left over 310.4 ps, and setup (+16.9 ps) and hold
+(+3.6 ps) read as in e22. The round took 3,971 s on four threads, most
+of it in the detailed router's passes over the whole die.
+
+m3 is ``make signoff THREADS=8 ROUTE_CORES=8`` in a clean clone of
+22c6571 with an empty build folder, with the fixes of C20 and C21. Its
+tree repair stage, on one thread, mirrored 30,111 instances (HPWL
+728,432.1 um), as det3 and det4 did; p17 and c21 read as p15 and c19.
+r19 read -6.3 ps after repair, hold -28.8 ps, no overflow. The slew fix
+of C22 came in a later commit, whose stages up to the third ECO round
+are those of 22c6571; it was pulled into m3's clone before the last
+round started.
 
 2 Records
 =========
@@ -511,6 +559,8 @@ The records below give cause, fix and figures of the runs above.
                                   s5 and s6
    ``s8/``                        report excerpts, pictures and check
                                   excerpts of the signed-off run s8
-   ``m1/``                        worst setup path of e20, the second ECO
-                                  round of the clean-clone run m1
+   ``m1/``                        worst setup paths of e20, the second ECO
+                                  round of the clean-clone run m1, and of
+                                  e23, the same round routing only its
+                                  changed nets
    ============================== =============================================

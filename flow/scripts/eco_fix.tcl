@@ -128,12 +128,24 @@ proc find_inst {block name} {
   return "NULL"
 }
 
+# A driver swap helps where the driver is weak for its load. Where the
+# wire itself is long, the slew grows along it and a stronger driver
+# barely moves it: in run e22 a BUFx2 to BUFx3 swap took the slew at the
+# far end of a 73 um two-pin net (41.7 fF of wire) from 423.1 to 421.6 ps.
+# A load at least buffer_distance (um) from its driver gets a buffer
+# halfway between the driver and the violating loads instead.
+set buffer_distance 20
+set buffer_cell BUFx4f_ASAP7_75t_L
+
 set slew_limit [expr {320.0 * (100 - $slew_margin) / 100}]
 set_max_transition $slew_limit [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set text [utl::teeStringEnd]
-set upsized 0
+
+# Violating load pins, grouped by net, in report order.
+set slew_nets {}
+set dbu [$block getDbUnitsPerMicron]
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> inst_name pin_name]} {
     continue
@@ -142,24 +154,76 @@ foreach line [split $text "\n"] {
   if {$inst eq "NULL"} {
     error "eco_fix: no instance $inst_name in the database"
   }
-  set net [[$inst findITerm $pin_name] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    set old [[$driver getMaster] getName]
-    set new [next_stronger $old]
-    if {$new eq ""} {
-      puts "eco_fix: no stronger cell for [$driver getName] ($old)"
-      continue
-    }
-    $driver swapMaster [[ord::get_db] findMaster $new]
-    puts "eco_fix: [$driver getName] $old -> $new for the slew at $inst_name/$pin_name"
-    incr upsized
-  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  dict lappend slew_nets [$net getName] [list $inst_name $pin_name $iterm]
 }
-puts "eco_fix: $upsized drivers upsized for slew"
+
+proc iterm_xy {iterm dbu} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set upsized 0
+set buffered 0
+dict for {net_name loads} $slew_nets {
+  set net [[lindex $loads 0 2] getNet]
+  set driver_iterm ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_iterm $iterm
+    }
+  }
+  if {$driver_iterm eq ""} {
+    puts "eco_fix: net $net_name has no driving cell pin and is left as it is"
+    continue
+  }
+  lassign [iterm_xy $driver_iterm $dbu] dx dy
+  set far 0.0
+  set sx 0.0
+  set sy 0.0
+  set pins {}
+  foreach load $loads {
+    lassign $load inst_name pin_name iterm
+    lassign [iterm_xy $iterm $dbu] lx ly
+    set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+    set pin [get_pins [string map {[ \\[ ] \\]} $inst_name/$pin_name]]
+    if {[llength $pin] != 1} {
+      error "eco_fix: pin $inst_name/$pin_name not found once"
+    }
+    lappend pins $pin
+  }
+  if {$far >= $buffer_distance} {
+    set x [expr {($dx + $sx / [llength $loads]) / 2}]
+    set y [expr {($dy + $sy / [llength $loads]) / 2}]
+    # Without -buffer_name and -net_name the command crashed on a null name.
+    set net_arg [expr {[llength $pins] > 1 ? [list -net [get_nets -of_objects [lindex $pins 0]]] : {}}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells $buffer_cell] 0] {*}$net_arg \
+      -load_pins $pins -location [list $x $y] -buffer_name eco_slew_buf -net_name eco_slew_net
+    puts [format "eco_fix: %s inserted at (%.1f, %.1f) on %s, %.1f um from its driver, for the slew at %s" \
+      $buffer_cell $x $y $net_name $far [lmap load $loads {string cat [lindex $load 0] / [lindex $load 1]}]]
+    incr buffered
+    continue
+  }
+  set driver [$driver_iterm getInst]
+  set old [[$driver getMaster] getName]
+  set new [next_stronger $old]
+  if {$new eq ""} {
+    puts "eco_fix: no stronger cell for [$driver getName] ($old)"
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster $new]
+  puts "eco_fix: [$driver getName] $old -> $new for the slew at [lmap load $loads {string cat [lindex $load 0] / [lindex $load 1]}]"
+  incr upsized
+}
+puts "eco_fix: $upsized drivers upsized and $buffered buffers inserted for slew"
 
 set locked {}
 dict for {name state} [cell_states $block] {

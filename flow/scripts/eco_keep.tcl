@@ -6,8 +6,8 @@
 # route globally to give the nets that they changed a guide. Routing every
 # signal net again after that moved a repaired path by more than its
 # margin: in run e20 the register read path read -40.4 ps after a repair
-# to a 20 ps margin, and in e21 four slew pins reached 369 to 423 ps after
-# a repair to 10% below the limit. With these procedures a round clears
+# to a 20 ps margin, and in e21, whose repair aimed 10% below the slew
+# limit, six pins read 361 to 423 ps. With these procedures a round clears
 # the wires of its changed nets only, and every other net gets back the
 # guide that it was routed along, so that its wire, and its extracted
 # parasitics, stay as they were.

@@ -14,8 +14,8 @@
 # global route gives the changed nets their guides; only those nets lose
 # their wires and are routed again, in the sessions of eco.tcl, and every
 # other net keeps its wire and guide (flow/scripts/eco_keep.tcl). Run e21,
-# which routed every signal net again, read slew up to 423 ps on pins that
-# it had repaired to 10% below the limit (design review C21).
+# which routed every signal net again after a slew repair aimed 10% below
+# the limit, read 361 to 423 ps on six pins (design review C21).
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_keep.tcl]
