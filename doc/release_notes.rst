@@ -18,8 +18,12 @@ again from a clean clone: the tree repair stage mirrors a different number
 of cells from one input on four threads (design review, C20), and the ECO
 rounds that route every signal net again can move a repaired path by more
 than its margin (C21). The clean-clone run m1 at 2f1de75 read -40.4 ps of
-setup after its second ECO round. The third round took it back to +16.9 ps (hold -1.4 ps); the fourth round was stopped unfinished, so m1 has no sign-off run. The views are listed below, so
-that integration can start on them.
+setup after its second ECO round, and its last round left four pins over
+the slew limit (C22), so it was stopped before its sign-off run. The
+fixes of C20, C21 and C22 landed at 22c6571 and 011b46a and were tried on
+m1's databases; the clean-clone run m3 with them has not yet reached its
+sign-off run. The views are listed below, so that integration can start
+on them.
 
 .. table:: State at the last sign-off run
 
@@ -84,9 +88,10 @@ Every item below is open at the last sign-off run, which passed.
    ===================== ======================================================
    Item                  Figure and limit
    ===================== ======================================================
-   Clean-clone run       ``make signoff`` from a clean clone does not give the
-                         signed-off layout (C20); m1 read -40.4 ps of setup
-                         after its second ECO round (C21)
+   Clean-clone run       ``make signoff`` from a clean clone has not yet given
+                         a signed-off layout; m1 read -40.4 ps of setup after
+                         its second ECO round (C21) and left four slew misses
+                         (C22); m3, with the fixes, is not finished
    Views of s8           build folder lost with the machine; a new layout
                          needs its own views committed before ``rebuilt``
                          passes

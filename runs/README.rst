@@ -524,9 +524,9 @@ m3 is ``make signoff THREADS=8 ROUTE_CORES=8`` in a clean clone of
 tree repair stage, on one thread, mirrored 30,111 instances (HPWL
 728,432.1 um), as det3 and det4 did; p17 and c21 read as p15 and c19.
 r19 read -6.3 ps after repair, hold -28.8 ps, no overflow. The slew fix
-of C22 came in a later commit, whose stages up to the third ECO round
-are those of 22c6571; it was pulled into m3's clone before the last
-round started.
+of C22 came in a later commit, 011b46a, whose scripts differ from
+22c6571's only in the last ECO round and in comments; it was pulled into
+m3's clone during its detailed route, before the first ECO round.
 
 2 Records
 =========

@@ -22,19 +22,33 @@ corner and hold by 3.4 ps at the fast corner. The project's checks pass
 on the same layout: check-reset-x, check-occ, check-scan,
 check_floorplan and check_clocks (`runs/s8/`).
 
-Release 1.0 is not made, because `make signoff` does not give that
-layout again. In a clean clone it starts from an empty build folder, and
-the tree repair stage mirrors a different number of cells from the same
-input on four threads (design review, C20), so each clean-clone run
-makes a layout of its own. Three have run: m0 at 345dffb, whose machine
-stopped in its last ECO round, and m1 and m2 at 2f1de75, of which m2 was
-stopped in its first ECO round to give m1 the cores (runs/README.rst). In
-m1 the second ECO round, which routes every signal net again, read
--40.4 ps of setup on the register read path after its new route, where
-its repair had left a 20 ps margin (C21). The third round took it back to +16.9 ps (hold -1.4 ps); the fourth round was stopped unfinished, so m1 has no sign-off run. The build folder
-of e18 was lost with the machine, so the committed views in `handoff/`
-are e18's and a new `make signoff` cannot rebuild them: its sign-off run
-fails `rebuilt` until the views of its own layout are committed.
+Release 1.0 is not made, because `make signoff` has not yet given a
+signed-off layout from a clean clone. Three clean-clone runs of earlier
+commits each made a layout of their own, because the tree repair stage
+mirrored a different number of cells from the same input on four threads
+(design review, C20): m0 at 345dffb, whose machine stopped in its last
+ECO round, and m1 and m2 at 2f1de75, of which m2 was stopped in its first
+ECO round (runs/README.rst). In m1 the second ECO round, which routed
+every signal net again, read -40.4 ps of setup on the register read path
+where its repair had left a 20 ps margin, and after the third round six
+long two-pin nets read 361 to 423 ps of slew (C21); the last round's
+driver swaps left four of them over the 320 ps limit (C22), so m1 was
+stopped before its sign-off run.
+
+Three fixes have landed since (commits 22c6571 and 011b46a): the
+detailed placement and tree repair stages run on one thread (C20); the
+second and third ECO rounds route only the nets that they changed, and
+every other net keeps its wire and guide (C21); and the last round puts a
+buffer halfway along a long net with a slew miss (C22). Each was tried on
+m1's databases: the tree repair stage on one thread gives equal
+databases (det3, det4, and m3 mirrored the same count), the new second
+round read +9.4 ps on the path where e20 read -40.4 ps (e23), and the new
+last round cleared all six slew pins (e24). m3, a clean-clone `make
+signoff` with these fixes, is running; its figures so far are in
+runs/README.rst, and it has no sign-off run yet. The build folder of e18
+was lost with an earlier machine, so the committed views in `handoff/`
+are e18's, and a new `make signoff` fails `rebuilt` until the views of
+its own layout are committed.
 
 The RTL was frozen at commit 665400d and has since changed three times,
 each time for a failure of a run: 8f13d83 (a sum per credit balance and
@@ -77,12 +91,15 @@ What the passes changed, by finding (`doc/design_review.rst`):
   resistance-aware routes r16 read -4.9 ps.
 - ECO on the routed database in four rounds (C5, C16, C18): two rounds
   repair slew, setup and hold on extracted parasitics, outside an
-  incremental route, then route the whole design globally once and every
-  signal net again; the second round keeps a 20 ps setup margin. A third
-  repairs hold with the shift and capture SDCs and slew 10% below its
-  limit. The last fixes what is left with small margins and routes only
-  the nets it changed. Setup went from -73.7 ps (d6) to -19.4, +17.8,
-  +17.6 and +17.6 ps.
+  incremental route, then route the whole design globally once; the
+  second round keeps a 20 ps setup margin. A third repairs hold with the
+  shift and capture SDCs and slew 10% below its limit. The last fixes
+  what is left with small margins. For e18 every round but the last
+  routed every signal net again, and setup went from -73.7 ps (d6) to
+  -19.4, +17.8, +17.6 and +17.6 ps. Since 22c6571 only the first round
+  routes every signal net again; the others route only the nets that
+  they changed (C21), and since 011b46a the last round buffers long nets
+  with a slew miss (C22).
 - Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
   the register files (C8), a 2.16 um gap in each replay pair (C9), the
   outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
@@ -102,12 +119,10 @@ Still open:
   the top reads up to 19.7 ps more hold slack than flat, so the top
   should keep 20 ps of hold margin there (`doc/integration.rst`, section
   1.3).
-- The flow does not repeat exactly: the tree repair stage mirrors a
-  different number of cells from one input on four threads, so two
-  clean-clone runs of one commit give different layouts (design review,
-  C20).
-- A signed-off layout from `make signoff` in one go from a clean clone,
-  as above (C20, C21).
+- A signed-off layout from `make signoff` in one go from a clean clone
+  (C20, C21, C22): the fixes are in and were tried on m1's databases, and
+  m3 has not yet reached its sign-off run. Whether the flow now repeats
+  exactly from a clean clone needs a second clean-clone run to compare.
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
 
