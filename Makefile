@@ -36,11 +36,13 @@ help:
 # The whole flow to GDS, the sign-off command with its record, and the
 # project's own checks on the final netlist. Every step runs, and the
 # target fails if any of them failed. The hand-off views are built first,
-# because sign-off compares the committed ones with them.
+# because sign-off compares the committed ones with them. RELEASE=1 adds
+# the release bars to the sign-off run.
+RELEASE ?=
 signoff: gds
 	status=0; \
 	$(MAKE) handoff-views || status=1; \
-	signoff run signoff/exedra_llr.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/exedra_llr.toml -j $(THREADS) $(if $(RELEASE),--release) --record || status=1; \
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-occ NETLIST=$(BUILD)/flow/6_final.v || status=1; \
 	$(MAKE) check-scan NETLIST=$(BUILD)/flow/6_final.v || status=1; \

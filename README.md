@@ -204,7 +204,7 @@ The test command is `make test`. It runs
 | `make route`, `make final`, `make gds` | detailed route, the four ECO rounds, fill, final database and netlist, GDS |
 | `make flow-image-place`, `-clocks`, `-congestion`, `-ir` | layout pictures (Debian's python3-matplotlib) |
 | `make handoff`, `make check-abstract` | views for the top (LEF, Liberty, SDC, GDS, netlist, SPEF, manifest) and their check; `make handoff-update` copies a new layout's LEF, Liberty and SDC views into `handoff/` |
-| `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI) |
+| `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI); `RELEASE=1` adds `--release` |
 | `make check-reset-x`, `check-occ`, `check-scan` | the project's simulation checks; the last two take `NETLIST=` |
 
 `build/` holds every result and may be a link to a cache folder.
