@@ -86,8 +86,8 @@ The findings are listed below.
 The findings below come from the worst paths, the clock check and the flow
 scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
 and s4 (C16, C17), of run s5 (C18), of the abstract check of runs s4 and
-s8 (C19), of the clean-clone run m0 (C20) and of the clean-clone run m1
-(C21, C22). Each gives the fix and the run that
+s8 (C19), of the clean-clone run m0 (C20), of the clean-clone run m1
+(C21, C22) and of the sign-off run s9 (C23). Each gives the fix and the run that
 shows its effect so far. A finding that needs the routed database and a
 whole sign-off run to close says so.
 
@@ -197,12 +197,12 @@ whole sign-off run to close says so.
         repair stage mirrored 30,112 instances against 30,110, and against 286 s on four.                                     728,432.1 um, all else in the logs equal.
         global route read -4.46 ps against -4.91 ps. On four                                                                  det3, det4 (1 thread): 30,111 both, databases
         threads it gives different results from one input.                                                                    equal. m1 and m2 (two clean clones of
-                                                                                                                              2f1de75): 30,109 and 30,110 mirrored, detailed
-                                                                                                                              route -23.4 and -82.4 ps extracted. m3 (clean
-                                                                                                                              clone of 22c6571): 30,111 mirrored, HPWL
-                                                                                                                              728,432.1 um. Its detailed route and ECO
-                                                                                                                              rounds are running (runs/README.rst). Open
-                                                                                                                              until a clean-clone run ends in SIGNOFF PASS.
+                                                                                                                              2f1de75): 30,109 and 30,110 mirrored. m3 and
+                                                                                                                              m4 (two clean clones with the fix): 30,111
+                                                                                                                              mirrored, netlist and databases equal byte for
+                                                                                                                              byte through the tree repair stage. Later
+                                                                                                                              stages not yet compared. Open until a clean-
+                                                                                                                              clone run ends in SIGNOFF PASS.
    C21  In m1 the second ECO round, repaired with a 20 ps setup    The second and third rounds route only the nets that they  e20: -40.4 ps, hold +3.9 ps. e21 (whole new
         margin, read -40.4 ps after its whole new route (TNS -61.2 changed (22c6571): a whole global route gives the changed  route again): +16.9 ps, hold -1.4 ps, 6 pins
         ps), where the first round had read +4.7 ps and e16 had    nets their guides, and every other signal net keeps its    over the slew limit. e23 (the new second round
@@ -220,4 +220,14 @@ whole sign-off run to close says so.
         took the far end of a 73 um two-pin net with 41.7 fF of    (flow/scripts/eco_fix.tcl).                                clone run with it ends in SIGNOFF PASS.
         wire from 423.1 to 421.6 ps, and 4 pins stayed over the
         320 ps limit.
+   C23  The rtl check of s9 (m1's layout with e24 as its last      Before synthesis, flow/scripts/synth_keep_registers.tcl    s9: FAIL on rtl and rebuilt only (rebuilt: the
+        round) failed: 766 of 13,363 registers' next states differ splits each flop word whose next state repeats a signal    committed views are e18's); every other check
+        from the RTL, all through seven RTL registers without a    into single-bit flops, which keep holds. On this RTL that  passed. A synthesis run with the fix kept
+        partner, output_pair[1] to [7], the copies of the replay   is output_pair alone; synthesis then keeps its eight flops output_pair[0] to [7]. m3's layout has the one
+        pair select (C14). Yosys 0.69's wreduce cuts a flip-flop   (13,259 flops against 13,252).                             flop and cannot pass the rtl check; m5 is the
+        word whose next state repeats one bit down to a single                                                                first clean-clone run with the fix. Open.
+        flop, keep or not, so the eight copies became one. The
+        netlists of m1, m3 and m4 all have the one flop. s8 passed
+        the rtl check; its build folder is lost, so which step
+        kept the copies there is not known.
    ==== ========================================================== ========================================================== ==============================================

@@ -21,8 +21,10 @@ than its margin (C21). The clean-clone run m1 at 2f1de75 read -40.4 ps of
 setup after its second ECO round, and its last round left four pins over
 the slew limit (C22), so it was stopped before its sign-off run. The
 fixes of C20, C21 and C22 landed at 22c6571 and 011b46a and were tried on
-m1's databases; the clean-clone run m3 with them has not yet reached its
-sign-off run. The views are listed below, so that integration can start
+m1's databases. Sign-off run s9 on m1's layout with the trial last round
+failed only rtl and rebuilt: synthesis merged the eight copies of the
+replay pair select (C23), which the synthesis script now keeps, so the
+release layout needs a clean-clone run from synthesis with that fix. The views are listed below, so that integration can start
 on them.
 
 .. table:: State at the last sign-off run
@@ -91,7 +93,9 @@ Every item below is open at the last sign-off run, which passed.
    Clean-clone run       ``make signoff`` from a clean clone has not yet given
                          a signed-off layout; m1 read -40.4 ps of setup after
                          its second ECO round (C21) and left four slew misses
-                         (C22); m3, with the fixes, is not finished
+                         (C22); its synthesis merged the copies of the
+                         replay pair select (C23); no run with all four
+                         fixes has finished
    Views of s8           build folder lost with the machine; a new layout
                          needs its own views committed before ``rebuilt``
                          passes

@@ -100,9 +100,11 @@ standard cells without taps and fill.
    e22  e21, 2f1de75       ECO last round +16.9    0            n/a      +3.6     0        0     m1, 4 slew misses
    e23  e19, 22c6571       ECO round 2    +9.4     0            n/a      +5.0     0        0     trial, 179 nets routed
    e24  e22, trial         ECO last round +16.9    0            n/a      +3.6     0        0     trial, 6 slew buffers
+   s9   e24, 2f1de75       sign-off       +16.9    0            met      +0.5     0        0     rtl, rebuilt fail
    p17  c608049, 22c6571   detail place   +3.5     n/a          n/a      -15.2    n/a      n/a   m3, clean clone
    c21  p17, 22c6571       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m3, 30,111 mirrored
    r19  c21, 22c6571       global route   -6.3     n/a          +116.2   -28.8    0        n/a   m3, after repair
+   d9   r19, 22c6571       detail route   -40.0    -323.7       n/a      -22.2    0        0     m3, extracted
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -519,6 +521,22 @@ marker. No pin is left over 310.4 ps, and setup (+16.9 ps) and hold
 (+3.6 ps) read as in e22. The round took 3,971 s on four threads, most
 of it in the detailed router's passes over the whole die.
 
+s9 is ``make signoff THREADS=4`` in m1's clone, run on the layout of m1
+with e24 as its last ECO round (the trial's database put in place of
+e22's), to see what else a layout of these rounds would meet. It ended in
+SIGNOFF FAIL on two checks only: rtl (766 of 13,363 registers' next
+states differ, all through output_pair[1] to [7], which synthesis had
+merged into output_pair[0]; design review C23) and rebuilt (the
+committed views are e18's). The clone had no lock beside it, so lock was
+not compared. Every other check passed: setup +16.9 ps at the slow
+corner, hold +0.5 ps in shift at the fast corner (+3.6 ps in func and
+capture), electrical, IR drop 1.51%, DRC, LVS, equivalence, gate-level
+simulation, clocks. The project's checks passed after it: check-reset-x
+(13 outputs), check-occ (16 windows), check-scan (16 chains, 13,239
+flops), check_floorplan (55.98% utilization, 6.1% SLVT) and the routed
+clock check (core_clk 283.9 to 328.5 ps, skew 44.5 ps). The make took
+7,278 s at four threads beside m3 (``s9/signoff_summary.txt``).
+
 m3 is ``make signoff THREADS=8 ROUTE_CORES=8`` in a clean clone of
 22c6571 with an empty build folder, with the fixes of C20 and C21. Its
 tree repair stage, on one thread, mirrored 30,111 instances (HPWL
@@ -526,7 +544,16 @@ tree repair stage, on one thread, mirrored 30,111 instances (HPWL
 r19 read -6.3 ps after repair, hold -28.8 ps, no overflow. The slew fix
 of C22 came in a later commit, 011b46a, whose scripts differ from
 22c6571's only in the last ECO round and in comments; it was pulled into
-m3's clone during its detailed route, before the first ECO round.
+m3's clone during its detailed route, before the first ECO round. d9,
+its detailed route, took 5,596 s (beside the trials) and read -40.0 ps
+extracted (TNS -323.7 ps), hold -22.2 ps, no marker. As its synthesis
+merged the copies of the replay pair select (C23), m3's layout cannot
+pass the rtl check; it goes on to show the new ECO rounds whole.
+
+m4 is a second clean clone, of 39788c0, run to the tree repair stage
+(``make build/flow/4_2_cts_repair.odb THREADS=8 ROUTE_CORES=8``) beside
+m3. Its netlist and its databases after detailed placement, tree and tree
+repair are byte for byte those of m3 (design review, C20).
 
 2 Records
 =========

@@ -45,7 +45,18 @@ databases (det3, det4, and m3 mirrored the same count), the new second
 round read +9.4 ps on the path where e20 read -40.4 ps (e23), and the new
 last round cleared all six slew pins (e24). m3, a clean-clone `make
 signoff` with these fixes, is running; its figures so far are in
-runs/README.rst, and it has no sign-off run yet. The build folder of e18
+runs/README.rst, and m4, a second clean clone, gave the same netlist and
+the same databases byte for byte through the tree repair stage.
+
+Sign-off run s9, on m1's layout with the trial round e24 last, passed
+every check but two: rebuilt (the committed views are e18's) and rtl.
+Synthesis on this machine (Yosys 0.69) merges the eight copies of the
+replay pair select into one flop, keep or not, so seven RTL registers
+have no partner in the netlist (design review, C23). The synthesis
+script now splits such words into single-bit flops, which keeps all
+eight; m1's and m3's layouts were synthesized before the fix and cannot
+pass the rtl check, so the release layout needs a clean-clone run from
+synthesis with it (m5). The build folder of e18
 was lost with an earlier machine, so the committed views in `handoff/`
 are e18's, and a new `make signoff` fails `rebuilt` until the views of
 its own layout are committed.
@@ -120,9 +131,10 @@ Still open:
   should keep 20 ps of hold margin there (`doc/integration.rst`, section
   1.3).
 - A signed-off layout from `make signoff` in one go from a clean clone
-  (C20, C21, C22): the fixes are in and were tried on m1's databases, and
-  m3 has not yet reached its sign-off run. Whether the flow now repeats
-  exactly from a clean clone needs a second clean-clone run to compare.
+  (C20 to C23): the fixes are in and were tried on m1's databases and in
+  synthesis, and no clean-clone run with all of them has yet reached its
+  sign-off run. Two clean clones repeat exactly through the tree repair
+  stage (m3, m4); the later stages have not been compared.
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
 
