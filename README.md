@@ -225,8 +225,10 @@ The test command is `make test`. It runs
 (13 to 41 minutes at four threads, depending on the machine's load). A
 clean clone of commit 13d412b passed `.ci/run` with an empty HOME in
 2,264 s, beside the flow run m1 on eight threads, and one of 64e7a00 in
-1,043 s. Commits after 13d412b change
-only documents and `runs/`.
+1,043 s. The two steps of `.ci/run` were also run one by one with an
+empty HOME in clean clones beside the flow runs: `make test` at 22c6571
+(THREADS=3, pass, 433 s) and `make ci-flow THREADS=4` at 8e80de9, the
+last commit that changes a flow script (pass, 1,750 s).
 
 ## Layout of the repository
 
