@@ -105,6 +105,9 @@ standard cells without taps and fill.
    c21  p17, 22c6571       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m3, 30,111 mirrored
    r19  c21, 22c6571       global route   -6.3     n/a          +116.2   -28.8    0        n/a   m3, after repair
    d9   r19, 22c6571       detail route   -40.0    -323.7       n/a      -22.2    0        0     m3, extracted
+   p18  c608049, 8e80de9   detail place   +1.4     n/a          n/a      -15.9    n/a      n/a   m5, clean clone
+   c22  p18, 8e80de9       tree, repair   -8.5     -19.0        n/a      0.0      n/a      n/a   m5, 4,675 hold buffers
+   r20  c22, 8e80de9       global route   +3.0     0            +128.6   -30.9    0        n/a   m5, after repair
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -554,6 +557,16 @@ m4 is a second clean clone, of 39788c0, run to the tree repair stage
 (``make build/flow/4_2_cts_repair.odb THREADS=8 ROUTE_CORES=8``) beside
 m3. Its netlist and its databases after detailed placement, tree and tree
 repair are byte for byte those of m3 (design review, C20).
+
+m5 is ``make signoff THREADS=8 ROUTE_CORES=8`` in a clean clone of
+8e80de9, the first run with all four fixes (C20 to C23), started once s9
+had shown the rtl failure. Its synthesis keeps the eight copies of the
+replay pair select (13,259 flops). p18 read +1.4 ps placed; c22 mirrored
+30,799 instances and read -8.5 ps (TNS -19.0 ps) with 4,675 hold buffers;
+r20 read +3.0 ps after repair, hold -30.9 ps, no overflow. m3 and m5 run
+side by side, so their stage times are longer than m1's: m3's first ECO
+round needed four route tries, three of them for pins without access at
+tx FIFO macros.
 
 2 Records
 =========

@@ -56,7 +56,9 @@ have no partner in the netlist (design review, C23). The synthesis
 script now splits such words into single-bit flops, which keeps all
 eight; m1's and m3's layouts were synthesized before the fix and cannot
 pass the rtl check, so the release layout needs a clean-clone run from
-synthesis with it (m5). The build folder of e18
+synthesis with it: m5, `make signoff` in a clean clone of 8e80de9, is
+running, and has reached global route (+3.0 ps after repair, no
+overflow). The build folder of e18
 was lost with an earlier machine, so the committed views in `handoff/`
 are e18's, and a new `make signoff` fails `rebuilt` until the views of
 its own layout are committed.
