@@ -87,7 +87,8 @@ The findings below come from the worst paths, the clock check and the flow
 scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
 and s4 (C16, C17), of run s5 (C18), of the abstract check of runs s4 and
 s8 (C19), of the clean-clone run m0 (C20), of the clean-clone run m1
-(C21, C22) and of the sign-off run s9 (C23). Each gives the fix and the run that
+(C21, C22), of the sign-off run s9 (C23) and of the clean-clone run m3
+(C24). Each gives the fix and the run that
 shows its effect so far. A finding that needs the routed database and a
 whole sign-off run to close says so.
 
@@ -230,4 +231,11 @@ whole sign-off run to close says so.
         netlists of m1, m3 and m4 all have the one flop. s8 passed
         the rtl check; its build folder is lost, so which step
         kept the copies there is not known.
+   C24  The first ECO round of m3, which routes every signal net   Not yet made. e18's first route try also stopped on a tx   m3, first ECO round: four tries stopped, a
+        again, stopped in four route tries: an M6 spacing marker   FIFO macro pin without access. Routing only the changed    fifth running at the end of the session. Open.
+        to a VDD strap at rx FIFO macro 2's read_data[0] (tries 1  nets in the first round too, as C21 does for the later
+        and 4) and pins without access point at tx FIFO macros 0   rounds, or more tries, are the candidates.
+        and 1 (waddr_in, rdata_out; tries 2 and 3). Each try is a
+        whole pass of the router over the die, about 20 minutes,
+        and the round gives up after six.
    ==== ========================================================== ========================================================== ==============================================

@@ -564,9 +564,13 @@ had shown the rtl failure. Its synthesis keeps the eight copies of the
 replay pair select (13,259 flops). p18 read +1.4 ps placed; c22 mirrored
 30,799 instances and read -8.5 ps (TNS -19.0 ps) with 4,675 hold buffers;
 r20 read +3.0 ps after repair, hold -30.9 ps, no overflow. m3 and m5 run
-side by side, so their stage times are longer than m1's: m3's first ECO
-round needed four route tries, three of them for pins without access at
-tx FIFO macros.
+side by side, so their stage times are longer than m1's: m5's global
+route took 1,275 s and its detailed route was still running at the end
+of the session. m3's first ECO round repaired 1,054 cells on d9's
+extracted parasitics, routed every signal net again and stopped in four
+route tries, on an M6 spacing marker to VDD at rx FIFO macro 2 and on
+pins without access at tx FIFO macros; its fifth try was running at the
+end of the session (design review, C24).
 
 2 Records
 =========

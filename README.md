@@ -57,8 +57,10 @@ script now splits such words into single-bit flops, which keeps all
 eight; m1's and m3's layouts were synthesized before the fix and cannot
 pass the rtl check, so the release layout needs a clean-clone run from
 synthesis with it: m5, `make signoff` in a clean clone of 8e80de9, is
-running, and has reached global route (+3.0 ps after repair, no
-overflow). The build folder of e18
+running: global route read +3.0 ps after repair with no overflow, and
+its detailed route was running at the end of the session. m3's first ECO
+round, which still routes every signal net again, stopped in four route
+tries on a marker and on macro pins without access (C24). The build folder of e18
 was lost with an earlier machine, so the committed views in `handoff/`
 are e18's, and a new `make signoff` fails `rebuilt` until the views of
 its own layout are committed.
@@ -133,9 +135,9 @@ Still open:
   should keep 20 ps of hold margin there (`doc/integration.rst`, section
   1.3).
 - A signed-off layout from `make signoff` in one go from a clean clone
-  (C20 to C23): the fixes are in and were tried on m1's databases and in
-  synthesis, and no clean-clone run with all of them has yet reached its
-  sign-off run. Two clean clones repeat exactly through the tree repair
+  (C20 to C24): the fixes of C20 to C23 are in and were tried on m1's
+  databases and in synthesis, C24 is not fixed, and no clean-clone run
+  with all of them has yet reached its sign-off run. Two clean clones repeat exactly through the tree repair
   stage (m3, m4); the later stages have not been compared.
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
