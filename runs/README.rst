@@ -108,6 +108,8 @@ standard cells without taps and fill.
    p18  c608049, 8e80de9   detail place   +1.4     n/a          n/a      -15.9    n/a      n/a   m5, clean clone
    c22  p18, 8e80de9       tree, repair   -8.5     -19.0        n/a      0.0      n/a      n/a   m5, 4,675 hold buffers
    r20  c22, 8e80de9       global route   +3.0     0            +128.6   -30.9    0        n/a   m5, after repair
+   d10  r20, 8e80de9       detail route   +1.0     0            n/a      -32.8    0        0     m5, extracted
+   e25  d9, 011b46a        ECO round 1    -22.6    -56.9        n/a      +0.4     0        0     m3, 5 route tries
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -565,12 +567,15 @@ replay pair select (13,259 flops). p18 read +1.4 ps placed; c22 mirrored
 30,799 instances and read -8.5 ps (TNS -19.0 ps) with 4,675 hold buffers;
 r20 read +3.0 ps after repair, hold -30.9 ps, no overflow. m3 and m5 run
 side by side, so their stage times are longer than m1's: m5's global
-route took 1,275 s and its detailed route was still running at the end
-of the session. m3's first ECO round repaired 1,054 cells on d9's
+route took 1,275 s and its detailed route 4,951 s, with no marker; d10
+read +1.0 ps extracted (hold -32.8 ps), where m1's d7 read -23.4 ps and
+m3's d9 -40.0 ps. Its first ECO round was running at the end of the
+session. m3's first ECO round (e25) repaired 1,054 cells on d9's
 extracted parasitics, routed every signal net again and stopped in four
 route tries, on an M6 spacing marker to VDD at rx FIFO macro 2 and on
-pins without access at tx FIFO macros; its fifth try was running at the
-end of the session (design review, C24).
+pins without access at tx FIFO macros; the fifth try routed with no
+marker: setup -22.6 ps (TNS -56.9 ps), hold +0.4 ps (design review,
+C24). m3's second round was running at the end of the session.
 
 2 Records
 =========

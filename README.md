@@ -57,10 +57,11 @@ script now splits such words into single-bit flops, which keeps all
 eight; m1's and m3's layouts were synthesized before the fix and cannot
 pass the rtl check, so the release layout needs a clean-clone run from
 synthesis with it: m5, `make signoff` in a clean clone of 8e80de9, is
-running: global route read +3.0 ps after repair with no overflow, and
-its detailed route was running at the end of the session. m3's first ECO
-round, which still routes every signal net again, stopped in four route
-tries on a marker and on macro pins without access (C24). The build folder of e18
+running: global route read +3.0 ps after repair with no overflow, its
+detailed route +1.0 ps extracted with no marker (d10), and its first ECO
+round was running at the end of the session. m3's first ECO round, which
+still routes every signal net again, stopped in four route tries on a
+marker and on macro pins without access, and routed in the fifth (C24). The build folder of e18
 was lost with an earlier machine, so the committed views in `handoff/`
 are e18's, and a new `make signoff` fails `rebuilt` until the views of
 its own layout are committed.
