@@ -233,7 +233,7 @@ whole sign-off run to close says so.
         kept the copies there is not known.
    C24  The first ECO round of m3, which routes every signal net   Not yet made. e18's first route try also stopped on a tx   e25 (m3, first ECO round): routed in the fifth
         again, stopped in four route tries: an M6 spacing marker   FIFO macro pin without access. Routing only the changed    try with no marker, -22.6 ps, hold +0.4 ps;
-        to a VDD strap at rx FIFO macro 2's read_data[0] (tries 1  nets in the first round too, as C21 does for the later     the round took about three hours beside m5.
+        to a VDD strap at rx FIFO macro 2's read_data[0] (tries 1  nets in the first round too, as C21 does for the later     the round took over four hours beside m5.
         and 4) and pins without access point at tx FIFO macros 0   rounds, or more tries, are the candidates.                 Open.
         and 1 (waddr_in, rdata_out; tries 2 and 3). Each try is a
         whole pass of the router over the die, about 20 minutes,
