@@ -231,11 +231,11 @@ whole sign-off run to close says so.
         netlists of m1, m3 and m4 all have the one flop. s8 passed
         the rtl check; its build folder is lost, so which step
         kept the copies there is not known.
-   C24  The first ECO round of m3, which routes every signal net   Not yet made. e18's first route try also stopped on a tx   e25 (m3, first ECO round): routed in the fifth
-        again, stopped in four route tries: an M6 spacing marker   FIFO macro pin without access. Routing only the changed    try with no marker, -22.6 ps, hold +0.4 ps;
-        to a VDD strap at rx FIFO macro 2's read_data[0] (tries 1  nets in the first round too, as C21 does for the later     the round took over four hours beside m5.
-        and 4) and pins without access point at tx FIFO macros 0   rounds, or more tries, are the candidates.                 Open.
-        and 1 (waddr_in, rdata_out; tries 2 and 3). Each try is a
-        whole pass of the router over the die, about 20 minutes,
-        and the round gives up after six.
+   C24  The first ECO round of m3, which routes every signal net   Every ECO round routes only the nets that it changed, the  e25 (m3, first ECO round, before the fix):
+        again, stopped in four route tries: an M6 spacing marker   first one too: each other net keeps its wire and its       routed in the fifth try with no marker, -22.6
+        to a VDD strap at rx FIFO macro 2's read_data[0] (tries 1  guide, as in C21 (flow/scripts/eco.tcl). e18's first route ps, hold +0.4 ps; the round took over four
+        and 4) and pins without access point at tx FIFO macros 0   try had also stopped on a tx FIFO macro pin without        hours beside m5. m5's first round with the fix
+        and 1 (waddr_in, rdata_out; tries 2 and 3). Each try is a  access. A weakness found on the way: the stamps hold the   is running. Open.
+        whole pass of the router over the die, about 20 minutes,   stage scripts, not flow/flow.mk, so a new
+        and the round gives up after six.                          ECO_LATER_SETUP_MARGIN reruns no round by itself.
    ==== ========================================================== ========================================================== ==============================================

@@ -277,7 +277,8 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/d
 	$(call stage,detail_route)
 
 # The last violations are repaired on the routed database, with extracted
-# parasitics, and the signal nets are routed again along their guides.
+# parasitics, and the nets that it changes are routed again (design
+# review C21, C24).
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
 	$(call stage,eco)
 
@@ -285,13 +286,14 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
 # the first round's extracted parasitics, with a setup margin for its own
 # new routes: run e13's first round repaired to +0.3 ps on its estimates
 # and read -22.0 ps once routed. The margin lives here, not in
-# config_tree.mk, so that changing it reruns this round only. Only the
-# nets that it changes are routed again (design review C21): in run e20,
-# which routed every signal net again, a path repaired to the margin read
-# -40.4 ps.
+# config_tree.mk, which every stage's stamp reads. The stamps hold the
+# scripts and not this file, so a new margin reruns nothing by itself:
+# remove 5_3_eco_2.odb with it. Only the nets that it changes are routed
+# again (design review C21): in run e20, which routed every signal net
+# again, a path repaired to the margin read -40.4 ps.
 ECO_LATER_SETUP_MARGIN ?= 20
 $(FLOW_DIR)/5_3_eco_2.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/eco.sha
-	$(call stage,eco,ECO_SETUP_MARGIN=$(ECO_LATER_SETUP_MARGIN) ECO_ROUTE_CHANGED=1)
+	$(call stage,eco,ECO_SETUP_MARGIN=$(ECO_LATER_SETUP_MARGIN))
 
 # A third round repairs hold with the shift and capture SDCs and slew
 # below its limit (flow/scripts/eco_modes.tcl).

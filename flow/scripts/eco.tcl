@@ -55,23 +55,13 @@ if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "route"} {
   set log $::env(REPORTS_DIR)/eco_route.log
   file delete -force $log $::env(ECO_RETRY)
 
-  # With ECO_ROUTE_ALL set, the first try routes every signal net again
-  # along its guide, and only the clock nets keep their wires: the first
-  # round does so after the detailed route. Otherwise the stage has
-  # cleared the wires of the nets that it changed, and only those are
-  # routed. Routing only the repaired nets among routed neighbours once
-  # stopped on pins without access and left a net open (runs e3 and e4);
-  # the retries below clear such pins' nets and route again.
-  if {$::env(ECO_ROUTE_ALL) && $::env(ECO_TRY) == 1} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "eco: wires of $cleared signal nets cleared"
-  }
+  # The stage has cleared the wires of the nets that it changed, and only
+  # those are routed; every other net keeps its wire. Routing only the
+  # repaired nets among routed neighbours once stopped on pins without
+  # access and left a net open (runs e3 and e4); the retries below clear
+  # such pins' nets and route again. Routing every signal net again in
+  # the first round stopped on pins of nets that the round had not
+  # touched, in four tries of run e25 (design review C24).
   set route [list detailed_route \
     -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
@@ -209,14 +199,11 @@ proc cell_states {block} {
   return [eco_cell_states $block]
 }
 
-# With ECO_ROUTE_CHANGED set (the second round), only the nets that the
-# round changes lose their wires, and every other net keeps its wire and
-# its guide (flow/scripts/eco_keep.tcl, design review C21).
-set keep_routes [expr {[info exists ::env(ECO_ROUTE_CHANGED)] && $::env(ECO_ROUTE_CHANGED)}]
+# In every round only the nets that the round changes lose their wires,
+# and every other net keeps its wire and its guide (flow/scripts/
+# eco_keep.tcl, design review C21 and C24).
 set cells_before [cell_states $block]
-if {$keep_routes} {
-  set pins_before [eco_net_pins $block]
-}
+set pins_before [eco_net_pins $block]
 
 est::set_parasitics_src placement
 repair_design
@@ -251,9 +238,7 @@ dict for {name state} [cell_states $block] {
 puts "eco: $changed cells new or changed"
 
 # The same layers, reserves and router options as the global route stage.
-if {$keep_routes} {
-  set saved_guides [eco_save_guides $block]
-}
+set saved_guides [eco_save_guides $block]
 set_routing_layers -clock M5-M7
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 0.10
@@ -266,12 +251,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-if {$keep_routes} {
-  set changed_nets [eco_changed_nets $block $cells_before $pins_before]
-  set restored [eco_restore_guides $block $saved_guides $changed_nets]
-  set cleared [eco_clear_wires $block $changed_nets]
-  puts "eco: [llength $changed_nets] changed nets ($cleared wires cleared) to route; $restored nets keep their wires and guides"
-}
+set changed_nets [eco_changed_nets $block $cells_before $pins_before]
+set restored [eco_restore_guides $block $saved_guides $changed_nets]
+set cleared [eco_clear_wires $block $changed_nets]
+puts "eco: [llength $changed_nets] changed nets ($cleared wires cleared) to route; $restored nets keep their wires and guides"
 
 # The repaired database with its new guides is routed in its own session,
 # up to ECO_ROUTE_TRIES times when the router names pins without access.
@@ -279,9 +262,6 @@ set unrouted 5_3_eco_unrouted.odb
 if {![info exists ::env(ECO_ROUTE_TRIES)]} {
   set ::env(ECO_ROUTE_TRIES) 6
 }
-# In the first round every guide is new, so every signal net is routed
-# again; in the second only the changed nets.
-set ::env(ECO_ROUTE_ALL) [expr {!$keep_routes}]
 write_db $::env(RESULTS_DIR)/$unrouted
 set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_route_retry.txt
 set tries 0

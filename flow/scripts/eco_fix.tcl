@@ -279,7 +279,6 @@ global_route -end_incremental {*}$::env(GLOBAL_ROUTE_OPTIONS) \
 
 set unrouted 5_3_eco_fix_unrouted.odb
 write_db $::env(RESULTS_DIR)/$unrouted
-set ::env(ECO_ROUTE_ALL) 0
 set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_fix_route_retry.txt
 set tries 0
 while {1} {

@@ -162,7 +162,6 @@ puts "eco_modes: [llength $changed_nets] changed nets ($cleared wires cleared) t
 
 set unrouted 5_3_eco_modes_unrouted.odb
 write_db $::env(RESULTS_DIR)/$unrouted
-set ::env(ECO_ROUTE_ALL) 0
 set ::env(ECO_RETRY) $::env(RESULTS_DIR)/eco_modes_route_retry.txt
 set tries 0
 while {1} {
