@@ -207,7 +207,13 @@ set pins_before [eco_net_pins $block]
 
 est::set_parasitics_src placement
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
+# No buffering in the setup repair: in m5's second round (run e27) its
+# first buffer move crashed openroad (signal 11 in
+# GlobalRouter::getPinGridPositions, from Resizer::makeBufferedNetGroute)
+# on the routed database. Sizing, Vt swaps, pin swaps, cloning and load
+# splitting remain. In m5's first round (run e26) the setup repair had
+# nothing to do (RSZ-0098), so there the flag changes nothing.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
 
 # Only the unchanged cells are locked for legalization. A resized cell

@@ -137,7 +137,9 @@ puts "eco_modes: flow.sdc after the test modes' hold repair"
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ECO_SETUP_PASSES)
+# No buffering, as in eco.tcl (run e27: a buffer move crashed openroad on
+# the routed database).
+repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ECO_SETUP_PASSES) -skip_buffering
 puts "eco_modes: [legalize_changed $block $cells_before] cells new or changed with flow.sdc"
 report_worst_slack -max
 report_worst_slack -min
