@@ -205,15 +205,21 @@ proc cell_states {block} {
 set cells_before [cell_states $block]
 set pins_before [eco_net_pins $block]
 
+set saved_guides [eco_save_guides $block]
+
+# The database holds its routes' guides, so the global router counts as
+# having routes and the resizer's cell and buffer moves call into it. With
+# no global route in the session its grid is empty: in m5's second round
+# (run e27) the first buffer move crashed openroad (signal 11 in
+# GlobalRouter::getPinGridPositions), and a Vt swap did the same in a
+# trial on that database. A whole global route before the repair gives
+# the router its grid (the trial then repaired to +22.1 ps); every net
+# keeps its extracted parasitics, and the guides saved above are the
+# routed ones.
+eco_global_route $::env(REPORTS_DIR)/congestion_eco_before.rpt
 est::set_parasitics_src placement
 repair_design
-# No buffering in the setup repair: in m5's second round (run e27) its
-# first buffer move crashed openroad (signal 11 in
-# GlobalRouter::getPinGridPositions, from Resizer::makeBufferedNetGroute)
-# on the routed database. Sizing, Vt swaps, pin swaps, cloning and load
-# splitting remain. In m5's first round (run e26) the setup repair had
-# nothing to do (RSZ-0098), so there the flag changes nothing.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) -skip_buffering
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
 
 # Only the unchanged cells are locked for legalization. A resized cell
@@ -244,13 +250,7 @@ dict for {name state} [cell_states $block] {
 puts "eco: $changed cells new or changed"
 
 # The same layers, reserves and router options as the global route stage.
-set saved_guides [eco_save_guides $block]
-set_routing_layers -clock M5-M7
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M6 0.10
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  {*}$::env(GLOBAL_ROUTE_OPTIONS)
+eco_global_route $::env(REPORTS_DIR)/congestion_eco.rpt
 estimate_parasitics -global_routing
 puts "eco: global route parasitics"
 report_worst_slack -max

@@ -159,3 +159,13 @@ proc eco_clear_wires {block names} {
   }
   return $cleared
 }
+
+# Whole global route of an ECO round, with the layers, reserves and
+# router options of the global route stage.
+proc eco_global_route {report} {
+  set_routing_layers -clock M5-M7
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M6 0.10
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_OPTIONS)
+}

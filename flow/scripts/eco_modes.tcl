@@ -132,25 +132,21 @@ load_with_spef $work
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set cells_before [cell_states $block]
+# The routed guides are saved before the global route that gives the
+# router its grid for the repair (eco.tcl, run e27).
+set saved_guides [eco_save_guides $block]
+eco_global_route $::env(REPORTS_DIR)/congestion_eco_modes_before.rpt
 est::set_parasitics_src placement
 puts "eco_modes: flow.sdc after the test modes' hold repair"
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin
-# No buffering, as in eco.tcl (run e27: a buffer move crashed openroad on
-# the routed database).
-repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ECO_SETUP_PASSES) -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -max_passes $::env(ECO_SETUP_PASSES)
 puts "eco_modes: [legalize_changed $block $cells_before] cells new or changed with flow.sdc"
 report_worst_slack -max
 report_worst_slack -min
 
-set saved_guides [eco_save_guides $block]
-set_routing_layers -clock M5-M7
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M6 0.10
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_modes.rpt \
-  {*}$::env(GLOBAL_ROUTE_OPTIONS)
+eco_global_route $::env(REPORTS_DIR)/congestion_eco_modes.rpt
 
 lassign [eco_read_snapshot $snapshot] cells_input pins_input
 set changed_nets [eco_changed_nets $block $cells_input $pins_input]
