@@ -49,8 +49,10 @@ report_worst_slack -min
 # Legalization
 # ----------------------------------------------------------------------------
 
+# No optimize_mirroring: from the same database on one thread it mirrored
+# 30,799, 30,797 and 30,800 instances in three folders, the cells placed
+# alike and a few flops at the west edge flipped (design review C25).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 connect_supplies
 

@@ -5,8 +5,9 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage
 
+# No optimize_mirroring: on equal gains it flips cells one way or the other
+# from one run to the next (design review C25), and the layout must repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
