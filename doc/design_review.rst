@@ -87,8 +87,9 @@ The findings below come from the worst paths, the clock check and the flow
 scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
 and s4 (C16, C17), of run s5 (C18), of the abstract check of runs s4 and
 s8 (C19), of the clean-clone run m0 (C20), of the clean-clone run m1
-(C21, C22), of the sign-off run s9 (C23) and of the clean-clone run m3
-(C24). Each gives the fix and the run that
+(C21, C22), of the sign-off run s9 (C23), of the clean-clone run m3
+(C24) and of the clean-clone runs m5 and m6 (C25, C26). Each gives the
+fix and the run that
 shows its effect so far. A finding that needs the routed database and a
 whole sign-off run to close says so.
 
@@ -201,9 +202,10 @@ whole sign-off run to close says so.
                                                                                                                               2f1de75): 30,109 and 30,110 mirrored. m3 and
                                                                                                                               m4 (two clean clones with the fix): 30,111
                                                                                                                               mirrored, netlist and databases equal byte for
-                                                                                                                              byte through the tree repair stage. Later
-                                                                                                                              stages not yet compared. Open until a clean-
-                                                                                                                              clone run ends in SIGNOFF PASS.
+                                                                                                                              byte through the tree repair stage. m5 and
+                                                                                                                              m6 then parted at the tree repair stage (C25).
+                                                                                                                              Open until a clean-clone run ends in SIGNOFF
+                                                                                                                              PASS.
    C21  In m1 the second ECO round, repaired with a 20 ps setup    The second and third rounds route only the nets that they  e20: -40.4 ps, hold +3.9 ps. e21 (whole new
         margin, read -40.4 ps after its whole new route (TNS -61.2 changed (22c6571): a whole global route gives the changed  route again): +16.9 ps, hold -1.4 ps, 6 pins
         ps), where the first round had read +4.7 ps and e16 had    nets their guides, and every other signal net keeps its    over the slew limit. e23 (the new second round
@@ -231,11 +233,34 @@ whole sign-off run to close says so.
         netlists of m1, m3 and m4 all have the one flop. s8 passed
         the rtl check; its build folder is lost, so which step
         kept the copies there is not known.
-   C24  The first ECO round of m3, which routes every signal net   Every ECO round routes only the nets that it changed, the  e25 (m3, first ECO round, before the fix):
-        again, stopped in four route tries: an M6 spacing marker   first one too: each other net keeps its wire and its       routed in the fifth try with no marker, -22.6
-        to a VDD strap at rx FIFO macro 2's read_data[0] (tries 1  guide, as in C21 (flow/scripts/eco.tcl). e18's first route ps, hold +0.4 ps; the round took over four
-        and 4) and pins without access point at tx FIFO macros 0   try had also stopped on a tx FIFO macro pin without        hours beside m5. m5's first round with the fix
-        and 1 (waddr_in, rdata_out; tries 2 and 3). Each try is a  access. A weakness found on the way: the stamps hold the   is running. Open.
-        whole pass of the router over the die, about 20 minutes,   stage scripts, not flow/flow.mk, so a new
-        and the round gives up after six.                          ECO_LATER_SETUP_MARGIN reruns no round by itself.
+   C24  The first ECO round of m3, which routes every signal net   Every ECO round routes only the nets that it changed, the  e25 (m3, before the fix): routed in the fifth
+        again, stopped in four route tries: an M6 spacing marker   first one too (565fda6): each other net keeps its wire and try, -22.6 ps, hold +0.4 ps, over four hours.
+        to a VDD strap at rx FIFO macro 2's read_data[0] (tries 1  its guide, as in C21 (flow/scripts/eco.tcl). e18's first   e26 (m5's first round with the fix): 1,017
+        and 4) and pins without access point at tx FIFO macros 0   route try had also stopped on a tx FIFO macro pin without  cells changed, 2,024 nets routed, the first
+        and 1 (waddr_in, rdata_out; tries 2 and 3). Each try is a  access. A weakness found on the way: the stamps hold the   try stopped on one scan enable pin without
+        whole pass of the router over the die, about 20 minutes,   stage scripts, not flow/flow.mk, so a new                  access and the second routed with no marker;
+        and the round gives up after six.                          ECO_LATER_SETUP_MARGIN reruns no round by itself.          setup +0.03 ps, hold -0.59 ps, 3,910 s. Open
+                                                                                                                              until a clean-clone run ends in SIGNOFF PASS.
+   C25  On one thread the tree repair stage still parts clean      The detailed placement and tree repair stages no longer    det6, det7 (two clean clones of the fix in two
+        clones. m6, a clean clone of 565fda6 run to that stage,    call optimize_mirroring (61e4f0b). It took 1.0% off the    folders with different HOME, to the tree
+        wrote a netlist and placed and tree databases equal to     wire length of each stage; the tree repair stage of det6   repair stage): netlist, placed and tree repair
+        m5's, but its tree repair database differs: 30,797         read -7.6 ps (TNS -18.1 ps) without it, against -8.5 ps    databases equal byte for byte. m7, a clean-
+        instances mirrored against 30,799. Three runs of the stage (TNS -19.0 ps) in m5.                                      clone make signoff of 61e4f0b, is running.
+        on m5's tree database in a third folder (det5) agreed with                                                            Open until a clean-clone run ends in SIGNOFF
+        each other at 30,800. Every cell stands at the same place                                                             PASS.
+        in all five; a few flops at the west edge
+        (u_link.u_pcs_tx.pcs_tx_data) and one link_clk leaf buffer
+        face the other way. optimize_mirroring breaks its ties
+        differently from one folder or session to the next.
+   C26  m5's second ECO round (e27) crashed openroad (signal 11)   Each ECO round saves the routed guides, then routes the    Trial on e26's database with the fix: no
+        in its setup repair: the first buffer move died in         whole design globally before its repair                    crash, setup repaired to +22.1 ps with 5 cells
+        GlobalRouter::getPinGridPositions, called from             (flow/scripts/eco_keep.tcl, eco_global_route), in eco.tcl  resized, 7 buffers and 1 pin swap; the global
+        Resizer::makeBufferedNetGroute. With buffering left out, a and eco_modes.tcl; eco_fix.tcl already repairs inside an   route took about two minutes. m5 runs its ECO
+        Vt swap died the same way in GlobalRouter::addDirtyNet     incremental global route. Every net keeps its extracted    rounds again with it. Open.
+        from dbInst::swapMaster (trial on the same database). The  parasitics for the repair, and unchanged nets get their
+        routed database holds the guides of its routes, so the     routed guides back as before (C21). A first fix, which
+        global router reports routes (grt::have_routes is 1 after  left out buffering (4a5213e), did not help and was undone.
+        read_db) and the resizer's moves call into a router that
+        has no grid in that session. The first round had not moved
+        a cell for setup (RSZ-0098), so it had not crashed.
    ==== ========================================================== ========================================================== ==============================================

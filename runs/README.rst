@@ -110,6 +110,9 @@ standard cells without taps and fill.
    r20  c22, 8e80de9       global route   +3.0     0            +128.6   -30.9    0        n/a   m5, after repair
    d10  r20, 8e80de9       detail route   +1.0     0            n/a      -32.8    0        0     m5, extracted
    e25  d9, 011b46a        ECO round 1    -22.6    -56.9        n/a      +0.4     0        0     m3, 5 route tries
+   e26  d10, 565fda6       ECO round 1    +0.03    0            n/a      -0.59    0        0     m5, 2 route tries
+   e27  e26, 4a5213e       ECO round 2    n/a      n/a          n/a      n/a      n/a      n/a   m5, crashed (C26)
+   c23  det6, trial        tree, repair   -7.6     -18.1        n/a      0.0      n/a      n/a   no mirroring (C25)
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -576,6 +579,36 @@ route tries, on an M6 spacing marker to VDD at rx FIFO macro 2 and on
 pins without access at tx FIFO macros; the fifth try routed with no
 marker: setup -22.6 ps (TNS -56.9 ps), hold +0.4 ps (design review,
 C24). m3's second round was running at the end of the session.
+
+In the next session m5's build folder was still there. Its first ECO
+round was started again with 565fda6, in which every round routes only
+the nets that it changed (C24); the clone was pulled to that commit
+before the round, and the earlier stages, whose scripts did not change,
+were kept. e26 repaired hold at 859 endpoints with 625 buffers (1,017
+cells new or changed), routed 2,024 nets, stopped in its first route try
+on one scan enable pin without access, and routed with no marker in the
+second: setup +0.03 ps, hold -0.59 ps, 3,910 s. The second round (e27)
+crashed openroad in its setup repair, twice: with 4a5213e, which left
+buffering out, a Vt swap died the same way (C26). With ec45c73 each
+round routes the whole design globally before its repair; a trial of the
+second round's repair on e26's database with it repaired to +22.1 ps. m5
+was pulled to ec45c73 and runs its ECO rounds again from the first, since
+the first round's script changed.
+
+m6 was a clean clone of 565fda6 run toward detailed route beside m5 and
+stopped after its tree repair stage. Its netlist, placed and tree
+databases equal m5's, but its tree repair stage mirrored 30,797
+instances against m5's 30,799. det5, three runs of the tree repair stage
+on m5's tree database side by side in a third folder, all mirrored
+30,800 and wrote equal databases; in all five the cells stand at the
+same places and only a few flops at the west edge and one link_clk leaf
+buffer face the other way (C25). det6 and det7 are two clean clones of
+the fix, which leaves optimize_mirroring out (the scripts that landed as
+61e4f0b), run to the tree repair stage in two folders with different
+HOME: netlist and every database equal byte for byte; det6's tree repair
+read -7.6 ps (TNS -18.1 ps, c23). m7, ``make signoff THREADS=8
+ROUTE_CORES=8`` in a clean clone of 61e4f0b with an empty HOME, started
+beside m5.
 
 2 Records
 =========

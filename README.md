@@ -23,48 +23,41 @@ on the same layout: check-reset-x, check-occ, check-scan,
 check_floorplan and check_clocks (`runs/s8/`).
 
 Release 1.0 is not made, because `make signoff` has not yet given a
-signed-off layout from a clean clone. Three clean-clone runs of earlier
-commits each made a layout of their own, because the tree repair stage
-mirrored a different number of cells from the same input on four threads
-(design review, C20): m0 at 345dffb, whose machine stopped in its last
-ECO round, and m1 and m2 at 2f1de75, of which m2 was stopped in its first
-ECO round (runs/README.rst). In m1 the second ECO round, which routed
-every signal net again, read -40.4 ps of setup on the register read path
-where its repair had left a 20 ps margin, and after the third round six
-long two-pin nets read 361 to 423 ps of slew (C21); the last round's
-driver swaps left four of them over the 320 ps limit (C22), so m1 was
-stopped before its sign-off run.
+signed-off layout from a clean clone. The clean-clone runs so far each
+stopped on a flow finding, which was fixed and written up in
+`doc/design_review.rst` (C20 to C26) and `runs/README.rst`:
 
-Three fixes have landed since (commits 22c6571 and 011b46a): the
-detailed placement and tree repair stages run on one thread (C20); the
-second and third ECO rounds route only the nets that they changed, and
-every other net keeps its wire and guide (C21); and the last round puts a
-buffer halfway along a long net with a slew miss (C22). Each was tried on
-m1's databases: the tree repair stage on one thread gives equal
-databases (det3, det4, and m3 mirrored the same count), the new second
-round read +9.4 ps on the path where e20 read -40.4 ps (e23), and the new
-last round cleared all six slew pins (e24). m3, a clean-clone `make
-signoff` with these fixes, is running; its figures so far are in
-runs/README.rst, and m4, a second clean clone, gave the same netlist and
-the same databases byte for byte through the tree repair stage.
+- m0 (345dffb) and m1, m2 (2f1de75) made layouts of their own, because
+  the tree repair stage mirrored a different number of cells from one
+  input on four threads (C20). In m1 the second ECO round, which routed
+  every signal net again, read -40.4 ps of setup, and four long two-pin
+  nets stayed over the slew limit after its last round (C21, C22).
+- Sign-off run s9 on m1's layout failed only rtl and rebuilt: Yosys 0.69
+  merged the eight copies of the replay pair select into one flop (C23).
+- m3 (22c6571) showed that the first ECO round, which then still routed
+  every signal net again, stopped on pins and a marker of nets that it
+  had not touched, four times (C24).
+- m5 (8e80de9, the first run with the fixes of C20 to C23) reached
+  detailed route at +1.0 ps with no marker (d10). Its first ECO round,
+  rerun with 565fda6, in which every round routes only the nets that it
+  changed, read +0.03 ps and hold -0.59 ps (e26). Its second round
+  crashed openroad in the setup repair, in the global router, which
+  counts the routed database as routed but has no grid in the session
+  (C26); since ec45c73 each round routes the whole design globally
+  before its repair, and m5 is running its ECO rounds again with that.
+- m6 (565fda6) parted from m5 at the tree repair stage, on one thread:
+  optimize_mirroring flipped a few flops the other way (C25). Since
+  61e4f0b the placement stages no longer mirror cells, and two clean
+  clones of that change (det6, det7) wrote equal databases through the
+  tree repair stage.
 
-Sign-off run s9, on m1's layout with the trial round e24 last, passed
-every check but two: rebuilt (the committed views are e18's) and rtl.
-Synthesis on this machine (Yosys 0.69) merges the eight copies of the
-replay pair select into one flop, keep or not, so seven RTL registers
-have no partner in the netlist (design review, C23). The synthesis
-script now splits such words into single-bit flops, which keeps all
-eight; m1's and m3's layouts were synthesized before the fix and cannot
-pass the rtl check, so the release layout needs a clean-clone run from
-synthesis with it: m5, `make signoff` in a clean clone of 8e80de9, is
-running: global route read +3.0 ps after repair with no overflow, its
-detailed route +1.0 ps extracted with no marker (d10), and its first ECO
-round was running at the end of the session. m3's first ECO round, which
-still routes every signal net again, stopped in four route tries on a
-marker and on macro pins without access, and routed in the fifth (C24). The build folder of e18
-was lost with an earlier machine, so the committed views in `handoff/`
-are e18's, and a new `make signoff` fails `rebuilt` until the views of
-its own layout are committed.
+m7, `make signoff THREADS=8 ROUTE_CORES=8` in a clean clone of 61e4f0b,
+is running; it is the first run with every fix. A whole `make signoff`
+takes about 8 to 9 hours on this machine (m1's stages: 2.3 hours to
+detailed route, 4.4 hours of ECO rounds, 2 hours of views and sign-off).
+The build folder of e18 was lost with an earlier machine, so the
+committed views in `handoff/` are e18's, and a new `make signoff` fails
+`rebuilt` until the views of its own layout are committed.
 
 The RTL was frozen at commit 665400d and has since changed three times,
 each time for a failure of a run: 8f13d83 (a sum per credit balance and
@@ -112,10 +105,12 @@ What the passes changed, by finding (`doc/design_review.rst`):
   shift and capture SDCs and slew 10% below its limit. The last fixes
   what is left with small margins. For e18 every round but the last
   routed every signal net again, and setup went from -73.7 ps (d6) to
-  -19.4, +17.8, +17.6 and +17.6 ps. Since 22c6571 only the first round
-  routes every signal net again; the others route only the nets that
-  they changed (C21), and since 011b46a the last round buffers long nets
-  with a slew miss (C22).
+  -19.4, +17.8, +17.6 and +17.6 ps. Since 565fda6 every round routes
+  only the nets that it changed, and every other net keeps its wire and
+  guide (C21, C24); since 011b46a the last round buffers long nets with
+  a slew miss (C22); since ec45c73 each round routes the whole design
+  globally before its repair, so that the resizer finds the router's
+  grid (C26).
 - Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
   the register files (C8), a 2.16 um gap in each replay pair (C9), the
   outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
@@ -136,10 +131,11 @@ Still open:
   should keep 20 ps of hold margin there (`doc/integration.rst`, section
   1.3).
 - A signed-off layout from `make signoff` in one go from a clean clone
-  (C20 to C24): the fixes of C20 to C23 are in and were tried on m1's
-  databases and in synthesis, C24 is not fixed, and no clean-clone run
-  with all of them has yet reached its sign-off run. Two clean clones repeat exactly through the tree repair
-  stage (m3, m4); the later stages have not been compared.
+  (C20 to C26): the fixes are in, m7 is the first clean-clone run with
+  all of them, and no clean-clone run has yet reached its sign-off run.
+  Two clean clones of 61e4f0b repeat exactly through the tree repair
+  stage (det6, det7); the later stages have not been compared. A whole
+  `make signoff` takes longer than a session of this machine (above).
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
 
