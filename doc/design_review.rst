@@ -252,13 +252,13 @@ whole sign-off run to close says so.
         (u_link.u_pcs_tx.pcs_tx_data) and one link_clk leaf buffer
         face the other way. optimize_mirroring breaks its ties
         differently from one folder or session to the next.
-   C26  m5's second ECO round (e27) crashed openroad (signal 11)   Each ECO round saves the routed guides, then routes the    Trial on e26's database with the fix: no
-        in its setup repair: the first buffer move died in         whole design globally before its repair                    crash, setup repaired to +22.1 ps with 5 cells
-        GlobalRouter::getPinGridPositions, called from             (flow/scripts/eco_keep.tcl, eco_global_route), in eco.tcl  resized, 7 buffers and 1 pin swap; the global
-        Resizer::makeBufferedNetGroute. With buffering left out, a and eco_modes.tcl; eco_fix.tcl already repairs inside an   route took about two minutes. m5 runs its ECO
-        Vt swap died the same way in GlobalRouter::addDirtyNet     incremental global route. Every net keeps its extracted    rounds again with it. Open.
-        from dbInst::swapMaster (trial on the same database). The  parasitics for the repair, and unchanged nets get their
-        routed database holds the guides of its routes, so the     routed guides back as before (C21). A first fix, which
+   C26  m5's second ECO round (e27) crashed openroad (signal 11)   Each ECO round saves the routed guides, then routes the    Trial on e26's database with the fix: setup
+        in its setup repair: the first buffer move died in         whole design globally before its repair                    repaired to +22.1 ps, no crash. m5 with it:
+        GlobalRouter::getPinGridPositions, called from             (flow/scripts/eco_keep.tcl, eco_global_route), in eco.tcl  e28 (first round again) read as e26, +0.03 ps;
+        Resizer::makeBufferedNetGroute. With buffering left out, a and eco_modes.tcl; eco_fix.tcl already repairs inside an   e29 (second round) resized 50 cells, routed
+        Vt swap died the same way in GlobalRouter::addDirtyNet     incremental global route. Every net keeps its extracted    162 nets in one try, +19.6 ps, hold +4.9 ps.
+        from dbInst::swapMaster (trial on the same database). The  parasitics for the repair, and unchanged nets get their    Open until a clean-clone run ends in SIGNOFF
+        routed database holds the guides of its routes, so the     routed guides back as before (C21). A first fix, which     PASS.
         global router reports routes (grt::have_routes is 1 after  left out buffering (4a5213e), did not help and was undone.
         read_db) and the resizer's moves call into a router that
         has no grid in that session. The first round had not moved

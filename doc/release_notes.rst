@@ -13,19 +13,19 @@ Exedra-LLR release notes
 Release 1.0 is not yet made. The last sign-off run, s8, ended in
 SIGNOFF PASS, and the views for the top are built from its layout. The
 abstract check of those views passes since 2f1de75 (run a1). What stands
-in the way is that ``make signoff`` does not give the signed-off layout
-again from a clean clone: the tree repair stage mirrors a different number
-of cells from one input on four threads (design review, C20), and the ECO
-rounds that route every signal net again can move a repaired path by more
-than its margin (C21). The clean-clone run m1 at 2f1de75 read -40.4 ps of
-setup after its second ECO round, and its last round left four pins over
-the slew limit (C22), so it was stopped before its sign-off run. The
-fixes of C20, C21 and C22 landed at 22c6571 and 011b46a and were tried on
-m1's databases. Sign-off run s9 on m1's layout with the trial last round
-failed only rtl and rebuilt: synthesis merged the eight copies of the
-replay pair select (C23), which the synthesis script now keeps, so the
-release layout needs a clean-clone run from synthesis with that fix. The views are listed below, so that integration can start
-on them.
+in the way is that ``make signoff`` has not yet given a signed-off layout
+from a clean clone. Each clean-clone run so far stopped on a flow
+finding, which is now fixed (design review, C20 to C26): the tree repair
+stage mirrored cells differently from run to run (C20, C25; since
+61e4f0b no stage mirrors cells), ECO rounds that routed every signal net
+again moved repaired paths and stopped on untouched pins (C21, C24;
+since 565fda6 every round routes only the nets that it changed), long
+nets kept slew misses (C22), synthesis merged the copies of the replay
+pair select (C23), and the ECO setup repair crashed openroad on the
+routed database (C26; since ec45c73 each round routes globally before
+its repair). m7, a clean-clone ``make signoff`` of 61e4f0b, is the first
+run with every fix. The views are listed below, so that integration can
+start on them.
 
 .. table:: State at the last sign-off run
 
@@ -91,11 +91,9 @@ Every item below is open at the last sign-off run, which passed.
    Item                  Figure and limit
    ===================== ======================================================
    Clean-clone run       ``make signoff`` from a clean clone has not yet given
-                         a signed-off layout; m1 read -40.4 ps of setup after
-                         its second ECO round (C21) and left four slew misses
-                         (C22); its synthesis merged the copies of the
-                         replay pair select (C23); no run with all four
-                         fixes has finished
+                         a signed-off layout; the runs so far each stopped on
+                         a flow finding (C20 to C26), all now fixed; m7, the
+                         first run with every fix, is running
    Views of s8           build folder lost with the machine; a new layout
                          needs its own views committed before ``rebuilt``
                          passes

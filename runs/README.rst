@@ -113,6 +113,8 @@ standard cells without taps and fill.
    e26  d10, 565fda6       ECO round 1    +0.03    0            n/a      -0.59    0        0     m5, 2 route tries
    e27  e26, 4a5213e       ECO round 2    n/a      n/a          n/a      n/a      n/a      n/a   m5, crashed (C26)
    c23  det6, trial        tree, repair   -7.6     -18.1        n/a      0.0      n/a      n/a   no mirroring (C25)
+   e28  d10, ec45c73       ECO round 1    +0.03    0            n/a      -0.59    0        0     m5, as e26
+   e29  e28, ec45c73       ECO round 2    +19.6    0            n/a      +4.9     0        0     m5, 162 nets routed
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -592,8 +594,13 @@ crashed openroad in its setup repair, twice: with 4a5213e, which left
 buffering out, a Vt swap died the same way (C26). With ec45c73 each
 round routes the whole design globally before its repair; a trial of the
 second round's repair on e26's database with it repaired to +22.1 ps. m5
-was pulled to ec45c73 and runs its ECO rounds again from the first, since
-the first round's script changed.
+was pulled to ec45c73 and ran its ECO rounds again from the first, since
+the first round's script changed. e28, the first round again, changed
+the same 1,017 cells and routed the same 2,024 nets as e26, in two tries
+again, and read as e26: +0.03 ps, hold -0.59 ps (3,454 s). e29, the
+second round, resized 50 cells (49 of them Vt swaps), swapped pins on
+two and added 14 hold buffers, routed its 162 changed nets in one try and
+read +19.6 ps, hold +4.9 ps (2,470 s).
 
 m6 was a clean clone of 565fda6 run toward detailed route beside m5 and
 stopped after its tree repair stage. Its netlist, placed and tree

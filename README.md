@@ -44,7 +44,9 @@ stopped on a flow finding, which was fixed and written up in
   crashed openroad in the setup repair, in the global router, which
   counts the routed database as routed but has no grid in the session
   (C26); since ec45c73 each round routes the whole design globally
-  before its repair, and m5 is running its ECO rounds again with that.
+  before its repair. m5 ran its ECO rounds again with that: the first
+  read as before, and the second +19.6 ps, hold +4.9 ps, with 162 nets
+  routed in one try (e29).
 - m6 (565fda6) parted from m5 at the tree repair stage, on one thread:
   optimize_mirroring flipped a few flops the other way (C25). Since
   61e4f0b the placement stages no longer mirror cells, and two clean
