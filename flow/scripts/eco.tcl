@@ -213,10 +213,10 @@ set saved_guides [eco_save_guides $block]
 # (run e27) the first buffer move crashed openroad (signal 11 in
 # GlobalRouter::getPinGridPositions), and a Vt swap did the same in a
 # trial on that database. A whole global route before the repair gives
-# the router its grid (the trial then repaired to +22.1 ps); every net
-# keeps its extracted parasitics, and the guides saved above are the
-# routed ones.
-eco_global_route $::env(REPORTS_DIR)/congestion_eco_before.rpt
+# the router its grid (the trial then repaired to +22.1 ps). The
+# extracted parasitics are read again after it, and the guides saved
+# above are the routed ones.
+eco_global_route $::env(REPORTS_DIR)/congestion_eco_before.rpt $::env(ECO_SPEF)
 est::set_parasitics_src placement
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)

@@ -161,11 +161,21 @@ proc eco_clear_wires {block names} {
 }
 
 # Whole global route of an ECO round, with the layers, reserves and
-# router options of the global route stage.
-proc eco_global_route {report} {
+# router options of the global route stage. With a SPEF named, the
+# extracted parasitics are read again after it: the global route changes
+# the timing of nets that the SPEF had annotated. On the database of m5's
+# third round (run e30) it took the worst hold from +5.0 ps to -63.6 ps at
+# tx FIFO macro 2's write data pins and setup from +19.6 ps to +64.0 ps;
+# with the SPEF read again both read +19.6 ps and +5.0 ps (trial det8).
+proc eco_global_route {report {spef ""}} {
   set_routing_layers -clock M5-M7
   set_global_routing_layer_adjustment M4 0.20
   set_global_routing_layer_adjustment M6 0.10
   global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_OPTIONS)
+  if {$spef ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  }
 }

@@ -135,7 +135,7 @@ set cells_before [cell_states $block]
 # The routed guides are saved before the global route that gives the
 # router its grid for the repair (eco.tcl, run e27).
 set saved_guides [eco_save_guides $block]
-eco_global_route $::env(REPORTS_DIR)/congestion_eco_modes_before.rpt
+eco_global_route $::env(REPORTS_DIR)/congestion_eco_modes_before.rpt $::env(ECO_SPEF)
 est::set_parasitics_src placement
 puts "eco_modes: flow.sdc after the test modes' hold repair"
 report_worst_slack -max
