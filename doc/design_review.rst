@@ -252,15 +252,15 @@ whole sign-off run to close says so.
         (u_link.u_pcs_tx.pcs_tx_data) and one link_clk leaf buffer
         face the other way. optimize_mirroring breaks its ties
         differently from one folder or session to the next.
-   C26  m5's second ECO round (e27) crashed openroad (signal 11)   Each ECO round saves the routed guides, then routes the    Trial on e26's database with the fix: setup
-        in its setup repair: the first buffer move died in         whole design globally before its repair                    repaired to +22.1 ps, no crash. m5 with it:
-        GlobalRouter::getPinGridPositions, called from             (flow/scripts/eco_keep.tcl, eco_global_route), in eco.tcl  e28 (first round again) read as e26, +0.03 ps;
-        Resizer::makeBufferedNetGroute. With buffering left out, a and eco_modes.tcl; eco_fix.tcl already repairs inside an   e29 (second round) resized 50 cells, routed
-        Vt swap died the same way in GlobalRouter::addDirtyNet     incremental global route. Every net keeps its extracted    162 nets in one try, +19.6 ps, hold +4.9 ps.
-        from dbInst::swapMaster (trial on the same database). The  parasitics for the repair, and unchanged nets get their    Open until a clean-clone run ends in SIGNOFF
-        routed database holds the guides of its routes, so the     routed guides back as before (C21). A first fix, which     PASS.
-        global router reports routes (grt::have_routes is 1 after  left out buffering (4a5213e), did not help and was undone.
-        read_db) and the resizer's moves call into a router that
+   C26  m5's second ECO round (e27) crashed openroad (signal 11)   Each ECO round saves the routed guides, then routes the    Trial on e26's database: setup repaired to
+        in its setup repair: the first buffer move died in         whole design globally before its repair                    +22.1 ps, no crash. m5 with ec45c73: e28 read
+        GlobalRouter::getPinGridPositions, called from             (flow/scripts/eco_keep.tcl, eco_global_route), in eco.tcl  as e26; e29 +19.6 ps, hold +4.9 ps; e30 +18.6
+        Resizer::makeBufferedNetGroute. With buffering left out, a and eco_modes.tcl (ec45c73); eco_fix.tcl already repairs   ps, hold +5.0 ps, but its repair saw hold
+        Vt swap died the same way in GlobalRouter::addDirtyNet     inside an incremental global route. That global route      -63.6 ps at tx FIFO macro 2 after the global
+        from dbInst::swapMaster (trial on the same database). The  changes the timing of nets that the SPEF had annotated, so route, where the input read +5.0 ps. det8: the
+        routed database holds the guides of its routes, so the     since 8b354d1 the SPEF is read again after it. A first     SPEF read again gives back +19.6 and +5.0 ps.
+        global router reports routes (grt::have_routes is 1 after  fix, which left out buffering (4a5213e), did not help and  8b354d1 not yet run in a round. Open.
+        read_db) and the resizer's moves call into a router that   was undone.
         has no grid in that session. The first round had not moved
         a cell for setup (RSZ-0098), so it had not crashed.
    ==== ========================================================== ========================================================== ==============================================

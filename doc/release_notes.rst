@@ -23,8 +23,9 @@ since 565fda6 every round routes only the nets that it changed), long
 nets kept slew misses (C22), synthesis merged the copies of the replay
 pair select (C23), and the ECO setup repair crashed openroad on the
 routed database (C26; since ec45c73 each round routes globally before
-its repair). m7, a clean-clone ``make signoff`` of 61e4f0b, is the first
-run with every fix. The views are listed below, so that integration can
+its repair, and since 8b354d1 reads its SPEF again after that route).
+m7, a clean-clone ``make signoff`` of 61e4f0b, has every fix but the
+last. The views are listed below, so that integration can
 start on them.
 
 .. table:: State at the last sign-off run

@@ -115,6 +115,11 @@ standard cells without taps and fill.
    c23  det6, trial        tree, repair   -7.6     -18.1        n/a      0.0      n/a      n/a   no mirroring (C25)
    e28  d10, ec45c73       ECO round 1    +0.03    0            n/a      -0.59    0        0     m5, as e26
    e29  e28, ec45c73       ECO round 2    +19.6    0            n/a      +4.9     0        0     m5, 162 nets routed
+   e30  e29, ec45c73       ECO round 3    +18.6    0            n/a      +5.0     0        0     m5, 916 nets routed
+   p19  c608049, 61e4f0b   detail place   +0.8     n/a          n/a      -15.8    n/a      n/a   m7, clean clone
+   c24  p19, 61e4f0b       tree, repair   -7.6     -18.1        n/a      0.0      n/a      n/a   m7, 4,674 hold buffers
+   r21  c24, 61e4f0b       global route   +0.8     0            +92.1    -33.2    0        n/a   m7, after repair
+   d11  r21, 61e4f0b       detail route   -68.0    -682.9       n/a      -30.9    0        0     m7, extracted
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted
@@ -600,7 +605,20 @@ the same 1,017 cells and routed the same 2,024 nets as e26, in two tries
 again, and read as e26: +0.03 ps, hold -0.59 ps (3,454 s). e29, the
 second round, resized 50 cells (49 of them Vt swaps), swapped pins on
 two and added 14 hold buffers, routed its 162 changed nets in one try and
-read +19.6 ps, hold +4.9 ps (2,470 s).
+read +19.6 ps, hold +4.9 ps (2,470 s). e30, the third round, repaired
+hold in shift and capture, then slew and setup with the flow SDC, routed
+its 916 changed nets in one try and read +18.6 ps, hold +5.0 ps with the
+flow SDC (about 2,600 s). Its report after the test modes' hold repair
+and the new global route read +64.0 ps and hold -63.6 ps, where its input
+had been extracted at +19.6 ps and +4.9 ps; m1's third round (e21),
+without the global route there, had read its input's figure. det8, a
+trial on e30's working database with its input's SPEF, showed the
+cause: the figures read +19.6 ps and +5.0 ps before the global route and
++64.0 ps and -63.6 ps after it (at tx FIFO macro 2's write data pins),
+and +19.6 ps and +5.0 ps again once the SPEF was read after the global
+route. Since commit 8b354d1 each round reads its SPEF again after that
+global route (C26). e30's own figures after routing and extraction stand
+as above.
 
 m6 was a clean clone of 565fda6 run toward detailed route beside m5 and
 stopped after its tree repair stage. Its netlist, placed and tree

@@ -45,8 +45,11 @@ stopped on a flow finding, which was fixed and written up in
   counts the routed database as routed but has no grid in the session
   (C26); since ec45c73 each round routes the whole design globally
   before its repair. m5 ran its ECO rounds again with that: the first
-  read as before, and the second +19.6 ps, hold +4.9 ps, with 162 nets
-  routed in one try (e29).
+  read as before, the second +19.6 ps, hold +4.9 ps, with 162 nets
+  routed in one try (e29), and the third +18.6 ps, hold +5.0 ps (e30).
+  That global route changes the timing of nets that the SPEF had
+  annotated (e30's repair saw hold -63.6 ps where its input read +5.0
+  ps), so since 8b354d1 each round reads its SPEF again after it.
 - m6 (565fda6) parted from m5 at the tree repair stage, on one thread:
   optimize_mirroring flipped a few flops the other way (C25). Since
   61e4f0b the placement stages no longer mirror cells, and two clean
@@ -54,7 +57,10 @@ stopped on a flow finding, which was fixed and written up in
   tree repair stage.
 
 m7, `make signoff THREADS=8 ROUTE_CORES=8` in a clean clone of 61e4f0b,
-is running; it is the first run with every fix. A whole `make signoff`
+is the first run with every fix but the SPEF reread of 8b354d1: it
+reached detailed route with no marker at -68.0 ps extracted (d11) and
+was in its first ECO round at the end of the session. It has to be
+pulled to 8b354d1 before it goes on, which reruns its ECO rounds. A whole `make signoff`
 takes about 8 to 9 hours on this machine (m1's stages: 2.3 hours to
 detailed route, 4.4 hours of ECO rounds, 2 hours of views and sign-off).
 The build folder of e18 was lost with an earlier machine, so the
