@@ -116,6 +116,7 @@ standard cells without taps and fill.
    e28  d10, ec45c73       ECO round 1    +0.03    0            n/a      -0.59    0        0     m5, as e26
    e29  e28, ec45c73       ECO round 2    +19.6    0            n/a      +4.9     0        0     m5, 162 nets routed
    e30  e29, ec45c73       ECO round 3    +18.6    0            n/a      +5.0     0        0     m5, 916 nets routed
+   e31  e30, ec45c73       ECO last round +19.1    0            n/a      +5.0     0        0     m5, 1 slew buffer
    p19  c608049, 61e4f0b   detail place   +0.8     n/a          n/a      -15.8    n/a      n/a   m7, clean clone
    c24  p19, 61e4f0b       tree, repair   -7.6     -18.1        n/a      0.0      n/a      n/a   m7, 4,674 hold buffers
    r21  c24, 61e4f0b       global route   +0.8     0            +92.1    -33.2    0        n/a   m7, after repair
@@ -619,6 +620,14 @@ and +19.6 ps and +5.0 ps again once the SPEF was read after the global
 route. Since commit 8b354d1 each round reads its SPEF again after that
 global route (C26). e30's own figures after routing and extraction stand
 as above.
+
+e31, m5's last round, put one BUFx4f halfway along a 156 um net for the
+slew at a tx FIFO store register, changed 11 cells, routed 22 nets in one
+try with no marker and read +19.1 ps, hold +5.0 ps with the flow SDC, no
+slew violator (2,444 s); fill and GDS followed. m5's layout is a scout
+for the ECO rounds: its placement stages still mirror cells (before C25's
+fix) and its first rounds ran before 8b354d1, so it is not the release
+candidate.
 
 m6 was a clean clone of 565fda6 run toward detailed route beside m5 and
 stopped after its tree repair stage. Its netlist, placed and tree

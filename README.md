@@ -46,7 +46,8 @@ stopped on a flow finding, which was fixed and written up in
   (C26); since ec45c73 each round routes the whole design globally
   before its repair. m5 ran its ECO rounds again with that: the first
   read as before, the second +19.6 ps, hold +4.9 ps, with 162 nets
-  routed in one try (e29), and the third +18.6 ps, hold +5.0 ps (e30).
+  routed in one try (e29), the third +18.6 ps, hold +5.0 ps (e30), and
+  the last +19.1 ps, hold +5.0 ps with no slew violator (e31), to GDS.
   That global route changes the timing of nets that the SPEF had
   annotated (e30's repair saw hold -63.6 ps where its input read +5.0
   ps), so since 8b354d1 each round reads its SPEF again after it.
