@@ -117,6 +117,7 @@ standard cells without taps and fill.
    e29  e28, ec45c73       ECO round 2    +19.6    0            n/a      +4.9     0        0     m5, 162 nets routed
    e30  e29, ec45c73       ECO round 3    +18.6    0            n/a      +5.0     0        0     m5, 916 nets routed
    e31  e30, ec45c73       ECO last round +19.1    0            n/a      +5.0     0        0     m5, 1 slew buffer
+   s10  e31, ec45c73       sign-off, part +19.1    0            met      +1.0     0        n/a   slack, electrical, routing
    p19  c608049, 61e4f0b   detail place   +0.8     n/a          n/a      -15.8    n/a      n/a   m7, clean clone
    c24  p19, 61e4f0b       tree, repair   -7.6     -18.1        n/a      0.0      n/a      n/a   m7, 4,674 hold buffers
    r21  c24, 61e4f0b       global route   +0.8     0            +92.1    -33.2    0        n/a   m7, after repair
@@ -627,7 +628,10 @@ try with no marker and read +19.1 ps, hold +5.0 ps with the flow SDC, no
 slew violator (2,444 s); fill and GDS followed. m5's layout is a scout
 for the ECO rounds: its placement stages still mirror cells (before C25's
 fix) and its first rounds ran before 8b354d1, so it is not the release
-candidate.
+candidate. s10, a partial sign-off run on it (``--only
+slack,electrical,routing``, ``runs/m5/s10_summary.txt``), passed all
+three: setup +19.1 ps, hold +1.0 ps over every mode and corner; the other
+checks were not run.
 
 m6 was a clean clone of 565fda6 run toward detailed route beside m5 and
 stopped after its tree repair stage. Its netlist, placed and tree

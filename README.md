@@ -48,6 +48,8 @@ stopped on a flow finding, which was fixed and written up in
   read as before, the second +19.6 ps, hold +4.9 ps, with 162 nets
   routed in one try (e29), the third +18.6 ps, hold +5.0 ps (e30), and
   the last +19.1 ps, hold +5.0 ps with no slew violator (e31), to GDS.
+  A partial sign-off run on that layout (s10: slack, electrical and
+  routing only) passed, with hold +1.0 ps over every mode and corner.
   That global route changes the timing of nets that the SPEF had
   annotated (e30's repair saw hold -63.6 ps where its input read +5.0
   ps), so since 8b354d1 each round reads its SPEF again after it.
