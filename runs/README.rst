@@ -122,6 +122,7 @@ standard cells without taps and fill.
    c24  p19, 61e4f0b       tree, repair   -7.6     -18.1        n/a      0.0      n/a      n/a   m7, 4,674 hold buffers
    r21  c24, 61e4f0b       global route   +0.8     0            +92.1    -33.2    0        n/a   m7, after repair
    d11  r21, 61e4f0b       detail route   -68.0    -682.9       n/a      -30.9    0        0     m7, extracted
+   e32  d11, 61e4f0b       ECO round 1    -31.9    n/a          n/a      +1.7     0        0     m7, 3 route tries
    c20  p16, 2f1de75       tree, repair   -3.0     -3           n/a      0.0      n/a      n/a   m2, 30,110 mirrored
    r18  c20, 2f1de75       global route   -4.0     n/a          n/a      -28.9    0        n/a   m2
    d8   r18, 2f1de75       detail route   -82.4    -234.7       n/a      -22.5    0        0     m2, extracted

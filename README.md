@@ -61,8 +61,9 @@ stopped on a flow finding, which was fixed and written up in
 
 m7, `make signoff THREADS=8 ROUTE_CORES=8` in a clean clone of 61e4f0b,
 is the first run with every fix but the SPEF reread of 8b354d1: it
-reached detailed route with no marker at -68.0 ps extracted (d11) and
-was in its first ECO round at the end of the session. It has to be
+reached detailed route with no marker at -68.0 ps extracted (d11), and
+its first ECO round read -31.9 ps, hold +1.7 ps after three route tries
+(e32); its second round was running at the end of the session. It has to be
 pulled to 8b354d1 before it goes on, which reruns its ECO rounds. A whole `make signoff`
 takes about 8 to 9 hours on this machine (m1's stages: 2.3 hours to
 detailed route, 4.4 hours of ECO rounds, 2 hours of views and sign-off).
