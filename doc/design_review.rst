@@ -88,7 +88,8 @@ scripts of runs r2 and s1 (C1 to C13), of run s3 (C14, C15), of runs e5
 and s4 (C16, C17), of run s5 (C18), of the abstract check of runs s4 and
 s8 (C19), of the clean-clone run m0 (C20), of the clean-clone run m1
 (C21, C22), of the sign-off run s9 (C23), of the clean-clone run m3
-(C24) and of the clean-clone runs m5 and m6 (C25, C26). Each gives the
+(C24), of the clean-clone runs m5 and m6 (C25, C26) and of the clean-clone run
+m7 (C27). Each gives the
 fix and the run that
 shows its effect so far. A finding that needs the routed database and a
 whole sign-off run to close says so.
@@ -244,12 +245,12 @@ whole sign-off run to close says so.
    C25  On one thread the tree repair stage still parts clean      The detailed placement and tree repair stages no longer    det6, det7 (two clean clones of the fix in two
         clones. m6, a clean clone of 565fda6 run to that stage,    call optimize_mirroring (61e4f0b). It took 1.0% off the    folders with different HOME, to the tree
         wrote a netlist and placed and tree databases equal to     wire length of each stage; the tree repair stage of det6   repair stage): netlist, placed and tree repair
-        m5's, but its tree repair database differs: 30,797         read -7.6 ps (TNS -18.1 ps) without it, against -8.5 ps    databases equal byte for byte. m7, a clean-
-        instances mirrored against 30,799. Three runs of the stage (TNS -19.0 ps) in m5.                                      clone make signoff of 61e4f0b, is running.
-        on m5's tree database in a third folder (det5) agreed with                                                            Open until a clean-clone run ends in SIGNOFF
-        each other at 30,800. Every cell stands at the same place                                                             PASS.
-        in all five; a few flops at the west edge
-        (u_link.u_pcs_tx.pcs_tx_data) and one link_clk leaf buffer
+        m5's, but its tree repair database differs: 30,797         read -7.6 ps (TNS -18.1 ps) without it, against -8.5 ps    databases equal byte for byte. det9: m8, a
+        instances mirrored against 30,799. Three runs of the stage (TNS -19.0 ps) in m5.                                      clean clone of 1b22d2e, and m7 wrote equal
+        on m5's tree database in a third folder (det5) agreed with                                                            databases through global route, detailed route
+        each other at 30,800. Every cell stands at the same place                                                             and the first ECO round. The later rounds were
+        in all five; a few flops at the west edge                                                                             not compared. Open until a clean-clone run
+        (u_link.u_pcs_tx.pcs_tx_data) and one link_clk leaf buffer                                                            ends in SIGNOFF PASS.
         face the other way. optimize_mirroring breaks its ties
         differently from one folder or session to the next.
    C26  m5's second ECO round (e27) crashed openroad (signal 11)   Each ECO round saves the routed guides, then routes the    Trial on e26's database: setup repaired to
@@ -259,8 +260,26 @@ whole sign-off run to close says so.
         Vt swap died the same way in GlobalRouter::addDirtyNet     inside an incremental global route. That global route      -63.6 ps at tx FIFO macro 2 after the global
         from dbInst::swapMaster (trial on the same database). The  changes the timing of nets that the SPEF had annotated, so route, where the input read +5.0 ps. det8: the
         routed database holds the guides of its routes, so the     since 8b354d1 the SPEF is read again after it. A first     SPEF read again gives back +19.6 and +5.0 ps.
-        global router reports routes (grt::have_routes is 1 after  fix, which left out buffering (4a5213e), did not help and  8b354d1 not yet run in a round. Open.
-        read_db) and the resizer's moves call into a router that   was undone.
-        has no grid in that session. The first round had not moved
-        a cell for setup (RSZ-0098), so it had not crashed.
+        global router reports routes (grt::have_routes is 1 after  fix, which left out buffering (4a5213e), did not help and  m7 with 8b354d1 (e33 to e36): no crash; e35's
+        read_db) and the resizer's moves call into a router that   was undone.                                                global route routed 711 nets and its figures
+        has no grid in that session. The first round had not moved                                                            after it, with the SPEF read again, equal
+        a cell for setup (RSZ-0098), so it had not crashed.                                                                   those before it (-20.76 ps). Open until a
+                                                                                                                              clean-clone run ends in SIGNOFF PASS.
+   C27  m7's ECO rounds repaired setup on figures that their       Open. A repair by sizing and Vt swaps only keeps every     det10, probes on e35's database with its SPEF,
+        routes did not keep. The repair's own figure and the       net's wire, so the SPEF stays valid after it; read again   sizing and Vt swaps only, 30 ps margin, 10
+        routed one were -12.7 and -31.9 ps in e33, +3.7 and -20.8  after each repair it gives the true figure, but looping    passes: +20.6 ps in the repair and -8.1 ps
+        ps in e34, +10.3 and -16.8 ps in e35; the last round       the repair on it did not converge (det10). The worst path  with the SPEF read again, the same with either
+        repairs no setup and read -16.7 ps (e36). Two causes were  is limited by the 77-pin net's wire, which sizing does not parasitics source (placement,
+        read in the logs and in timing probes of e34 and e35. The  shorten and which the Steiner estimate under-reads. Next:  detailed_routing); a second loop on the reread
+        setup repair stops after two passes (ECO_SETUP_PASSES),    compare the estimate with the extracted value net by net   figures: +21.2 and -8.7 ps. Trial e37, e35's
+        and e33 and e34 ended with RSZ-0062, short of their        on a routed database and set the ECO's signal wire values  database through the second round's script
+        margins of 0 and 20 ps. And a resized cell keeps its nets' from that, so that the repair's figures hold for the nets  with a 30 ps margin and 10 passes: +31.0 ps in
+        wires, but the repair times each net of a cell that it     that it changes, then buffer or split such nets; raise     the repair, 64 nets to route, no wire cleared;
+        changes on a Steiner estimate: e35 swapped one sink of     ECO_SETUP_PASSES from 2.                                   stopped in its route at the end of the
+        place12735's 77-pin net (ack_sublink[1] fanned out to the                                                             session. Open.
+        sublink 1 sequence state) to SLVT, and the worst path
+        through that net, with every cell on it unchanged, read as
+        met in the repair and -16.8 ps routed, 0.5 ps better than
+        in e34. m5 had met setup after its second round with the
+        same scripts but for C25.
    ==== ========================================================== ========================================================== ==============================================

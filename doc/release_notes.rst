@@ -24,9 +24,11 @@ nets kept slew misses (C22), synthesis merged the copies of the replay
 pair select (C23), and the ECO setup repair crashed openroad on the
 routed database (C26; since ec45c73 each round routes globally before
 its repair, and since 8b354d1 reads its SPEF again after that route).
-m7, a clean-clone ``make signoff`` of 61e4f0b, has every fix but the
-last. The views are listed below, so that integration can
-start on them.
+m7, a clean-clone ``make signoff`` of 61e4f0b pulled to 1b22d2e before
+its ECO rounds, has every fix; it reached GDS with setup at -16.7 ps and
+hold +4.8 ps, because its ECO rounds repaired setup on figures that
+their routes did not keep (C27, open). The views are listed below, so
+that integration can start on them.
 
 .. table:: State at the last sign-off run
 
@@ -94,7 +96,8 @@ Every item below is open at the last sign-off run, which passed.
    Clean-clone run       ``make signoff`` from a clean clone has not yet given
                          a signed-off layout; the runs so far each stopped on
                          a flow finding (C20 to C26), all now fixed; m7, the
-                         first run with every fix, is running
+                         first run with every fix, reached GDS at -16.7 ps of
+                         setup (C27, open)
    Views of s8           build folder lost with the machine; a new layout
                          needs its own views committed before ``rebuilt``
                          passes

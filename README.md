@@ -24,8 +24,8 @@ check_floorplan and check_clocks (`runs/s8/`).
 
 Release 1.0 is not made, because `make signoff` has not yet given a
 signed-off layout from a clean clone. The clean-clone runs so far each
-stopped on a flow finding, which was fixed and written up in
-`doc/design_review.rst` (C20 to C26) and `runs/README.rst`:
+stopped on a flow finding, written up in `doc/design_review.rst` and
+`runs/README.rst`; C20 to C26 are fixed, C27 is open:
 
 - m0 (345dffb) and m1, m2 (2f1de75) made layouts of their own, because
   the tree repair stage mirrored a different number of cells from one
@@ -60,13 +60,23 @@ stopped on a flow finding, which was fixed and written up in
   tree repair stage.
 
 m7, `make signoff THREADS=8 ROUTE_CORES=8` in a clean clone of 61e4f0b,
-is the first run with every fix but the SPEF reread of 8b354d1: it
-reached detailed route with no marker at -68.0 ps extracted (d11), and
-its first ECO round read -31.9 ps, hold +1.7 ps after three route tries
-(e32); its second round was running at the end of the session. It has to be
-pulled to 8b354d1 before it goes on, which reruns its ECO rounds. A whole `make signoff`
+pulled to 1b22d2e before its ECO rounds, is the first run with every fix.
+It reached detailed route with no marker at -68.0 ps extracted (d11)
+and GDS after four ECO rounds at -16.7 ps of setup, hold +4.8 ps (e33 to
+e36), so it was not taken to sign-off. Its rounds repaired setup on
+figures that their routes did not keep (C27, open): the setup repair
+stops after two passes, and it times the nets of each cell that it
+resizes on a Steiner estimate, though those nets keep their wires (e35:
++10.3 ps in the repair, -16.8 ps routed, the worst path through a 77-pin
+net whose cells the round had not changed). A timing probe on
+e35's database showed the gap (repair +20.6 ps, the same netlist with
+its SPEF read again -8.1 ps). m8, a clean clone of 1b22d2e started
+beside m7, wrote the same netlist and the same databases, byte for byte,
+through global route, detailed route and the first ECO round (det9).
+A whole `make signoff`
 takes about 8 to 9 hours on this machine (m1's stages: 2.3 hours to
-detailed route, 4.4 hours of ECO rounds, 2 hours of views and sign-off).
+detailed route, 4.4 hours of ECO rounds, 2 hours of views and sign-off;
+m7's four rounds took 4.2 hours).
 The build folder of e18 was lost with an earlier machine, so the
 committed views in `handoff/` are e18's, and a new `make signoff` fails
 `rebuilt` until the views of its own layout are committed.
@@ -143,11 +153,12 @@ Still open:
   should keep 20 ps of hold margin there (`doc/integration.rst`, section
   1.3).
 - A signed-off layout from `make signoff` in one go from a clean clone
-  (C20 to C26): the fixes are in, m7 is the first clean-clone run with
-  all of them, and no clean-clone run has yet reached its sign-off run.
-  Two clean clones of 61e4f0b repeat exactly through the tree repair
-  stage (det6, det7); the later stages have not been compared. A whole
-  `make signoff` takes longer than a session of this machine (above).
+  (C20 to C27): m7, the first clean-clone run with the fixes of C20 to
+  C26, reached GDS at -16.7 ps of setup, because its ECO rounds repair
+  setup on Steiner estimates of the nets that they resize (C27, open).
+  Two clean clones repeat exactly through the first ECO round (det9,
+  m7 and m8); the later rounds have not been compared. A whole `make
+  signoff` takes longer than a session of this machine (above).
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
 
