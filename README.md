@@ -76,7 +76,7 @@ through global route, detailed route and the first ECO round (det9).
 A whole `make signoff`
 takes about 8 to 9 hours on this machine (m1's stages: 2.3 hours to
 detailed route, 4.4 hours of ECO rounds, 2 hours of views and sign-off;
-m7's four rounds took 4.2 hours).
+m7's four rounds took 4.3 hours, beside m8 and trials).
 The build folder of e18 was lost with an earlier machine, so the
 committed views in `handoff/` are e18's, and a new `make signoff` fails
 `rebuilt` until the views of its own layout are committed.
