@@ -66,6 +66,19 @@ module exedra_llr_tb;
   // sw_tx_ready fall, and up to four retiming stages each way
   localparam int IN_FLIGHT = 16;
 
+  // Link cycles within which a flit lost at the shortest timeouts must
+  // reach the partner. A replay round takes at most the drain of a full
+  // partition, 64 link cycles, and the ACK loop of about 30, so the limit
+  // allows some twenty rounds.
+  localparam int RECOVERY_LIMIT = 2000;
+
+  // Traffic beside a lost flit, counted over RANGE_WINDOW link cycles.
+  // At a timeout of a few core cycles every busy sublink rewinds its whole
+  // window over and over, so the least rate only tells a slow sublink from
+  // a stopped one.
+  localparam int RANGE_WINDOW = 1000;
+  localparam int BUSY_MINIMUM = 5;
+
   // core resets that meet a register write
   localparam int RESET_TRIALS = 10;
 
@@ -2729,6 +2742,156 @@ module exedra_llr_tb;
   endtask
 
   // ==========================================================================
+  // Run: legal ranges
+  // ==========================================================================
+
+  task automatic run_legal_ranges();
+    int          fresh_mark [4];
+    int          fresh;
+    real         window;
+    logic [31:0] replays;
+
+    // Phase a refuses a zero REFRESH_INTERVAL, after which the refresh
+    // flits of four idle sublinks go on at the interval written before.
+    start_block(MODE_FOUR);
+    check_range(ADDRESS_REFRESH_INTERVAL, 32'(REFRESH_TEST), "a: REFRESH_INTERVAL");
+    register_write(ADDRESS_REFRESH_INTERVAL, 32'(REFRESH_TEST));
+    register_refused(1'b1, ADDRESS_REFRESH_INTERVAL, 32'h0000_0000, "REFRESH_INTERVAL 0");
+    link_cycles(200);
+    fresh_mark = fresh_controls;
+    link_cycles(RANGE_WINDOW);
+    window = real'(RANGE_WINDOW) * link_period_ns / core_period_ns;
+    for (int s = 0; s < 4; s++) begin
+      fresh = fresh_controls[s] - fresh_mark[s];
+      $display("  a: sublink %0d: %0d refresh flits in %0d link cycles after a refused zero interval", s,
+               fresh, RANGE_WINDOW);
+      if (real'(fresh) < window / real'(REFRESH_TEST + REFRESH_SLACK) - 1.0) begin
+        fail($sformatf("a: sublink %0d sends %0d refresh flits in %0d link cycles after a refused zero interval",
+                       s, fresh, RANGE_WINDOW));
+      end
+    end
+    register_write(ADDRESS_REFRESH_INTERVAL, RESET_REFRESH_INTERVAL);
+    check_restarts(4'h0, "phase a");
+
+    // Phase b refuses a zero REPLAY_TIMEOUT, after which the timer still
+    // rewinds a sublink whose partner has fallen silent.
+    check_range(ADDRESS_REPLAY_TIMEOUT, 32'd100, "b: REPLAY_TIMEOUT");
+    register_write(ADDRESS_REPLAY_TIMEOUT, 32'd100);
+    register_refused(1'b1, ADDRESS_REPLAY_TIMEOUT, 32'h0000_0000, "REPLAY_TIMEOUT 0");
+    switch_traffic(4'hF, 16'hFFFF);
+    link_cycles(200);
+    register_write(count_address(3, COUNT_TIMER_REPLAYS), 32'd0);
+    peer_settings.silent = 4'b1000;
+    core_cycles(450);
+    register_read(count_address(3, COUNT_TIMER_REPLAYS), replays);
+    $display("  b: %0d timer replays of a silent sublink after a refused zero timeout", replays);
+    if (replays < 2) begin
+      fail($sformatf("b: %0d timer replays of a silent sublink after a refused zero timeout", replays));
+    end
+    peer_settings.silent = 4'h0;
+    drain("phase b");
+    register_write(ADDRESS_REPLAY_TIMEOUT, RESET_REPLAY_TIMEOUT);
+    check_restarts(4'h0, "phase b");
+
+    // Phase c loses a flit at the shortest timeouts in every link mode,
+    // on an idle link and then beside full-rate traffic on the other
+    // sublinks.
+    for (int mode = 0; mode < 3; mode++) begin
+      start_block(2'(mode));
+      for (int timeout = 1; timeout <= 3; timeout++) begin
+        register_write(ADDRESS_REPLAY_TIMEOUT, 32'(timeout));
+        lost_flit(timeout, (timeout - 1) % sublinks_of(link_mode), 1'b0);
+        if (link_mode != MODE_ONE) begin
+          lost_flit(timeout, (timeout + 1) % sublinks_of(link_mode), 1'b1);
+        end
+      end
+      register_write(ADDRESS_REPLAY_TIMEOUT, RESET_REPLAY_TIMEOUT);
+      register_expect(ADDRESS_REPLAY_TIMEOUT, RESET_REPLAY_TIMEOUT, "c: REPLAY_TIMEOUT restored");
+      check_restarts(4'h0, $sformatf("c in %0d sublinks", sublinks_of(link_mode)));
+    end
+  endtask
+
+  // A zero field is refused and leaves the register at kept, and both
+  // ends of the range are taken.
+  task automatic check_range(input logic [15:0] address, input logic [31:0] kept, input string what);
+    register_write(address, kept);
+    register_refused(1'b1, address, 32'h0000_0000, {what, " 0"});
+    register_refused(1'b1, address, 32'hFFFF_0000, {what, " field 0"});
+    register_expect(address, kept, {what, " after illegal writes"});
+    register_write(address, 32'h0000_0001);
+    register_expect(address, 32'h0000_0001, {what, " at 1"});
+    register_write(address, 32'h0000_FFFF);
+    register_expect(address, 32'h0000_FFFF, {what, " at 65535"});
+  endtask
+
+  // Four switch flits on sublink s, of which the first is lost on its way
+  // to the partner. All four must reach the partner in order within
+  // RECOVERY_LIMIT link cycles. With busy set, the other sublinks stream
+  // at full rate meanwhile and must keep delivering.
+  task automatic lost_flit(input int timeout, input int s, input bit busy);
+    string       where;
+    logic [3:0]  others;
+    int unsigned others_mark [4];
+    int unsigned flits;
+    int unsigned target;
+    int unsigned delivered;
+    int          drops;
+    int          cycles;
+
+    where = $sformatf("c: REPLAY_TIMEOUT %0d, sublink %0d of %0d", timeout, s, sublinks_of(link_mode));
+    if (busy) begin
+      where = {where, " beside traffic"};
+    end
+    others = 4'h0;
+    for (int r = 0; r < sublinks_of(link_mode); r++) begin
+      others[r] = busy && r != s;
+    end
+    switch_traffic(others, 16'hFFFF);
+    link_cycles(busy ? 300 : 20);
+
+    // first of four flits lost
+    others_mark = reference.tx_stream.delivered;
+    drops       = peer.from_dut_drop_hits[s];
+    delivered   = reference.tx_stream.delivered[s];
+    target      = switch_model.source_id[s] + 4;
+    arm_from_dut(0, fault(FAULT_DROP, MATCH_DATA, s, -1, 0, 1, 1'b0, 0));
+    switch_settings.source_limit[s] = target;
+    cycles = 0;
+    while (reference.tx_stream.consumed[s] < target) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > RECOVERY_LIMIT) begin
+        fail($sformatf("%s: %0d of 4 flits delivered in %0d link cycles, the first lost on the link", where,
+                       reference.tx_stream.delivered[s] - delivered, RECOVERY_LIMIT));
+      end
+    end
+    if (peer.from_dut_drop_hits[s] - drops != 1) begin
+      fail($sformatf("%s: %0d flits lost, one expected", where, peer.from_dut_drop_hits[s] - drops));
+    end
+    if (reference.tx_stream.delivered[s] - delivered != 4) begin
+      fail($sformatf("%s: %0d of 4 flits delivered", where, reference.tx_stream.delivered[s] - delivered));
+    end
+
+    // traffic of the other sublinks
+    if (busy) begin
+      link_cycles(RANGE_WINDOW);
+      for (int r = 0; r < 4; r++) begin
+        if (others[r]) begin
+          flits = reference.tx_stream.delivered[r] - others_mark[r];
+          $display("  %s: sublink %0d delivers %0d flits per 1000 link cycles", where, r,
+                   rate(flits, cycles + RANGE_WINDOW));
+          if (rate(flits, cycles + RANGE_WINDOW) < BUSY_MINIMUM) begin
+            fail($sformatf("%s: sublink %0d delivers %0d flits in %0d link cycles", where, r, flits,
+                           cycles + RANGE_WINDOW));
+          end
+        end
+      end
+    end
+    $display("  %s: lost flit and three more delivered in %0d link cycles", where, cycles);
+    drain(where);
+  endtask
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
@@ -2750,6 +2913,7 @@ module exedra_llr_tb;
       "timer_and_credits": begin watchdog_ns = 30000.0; run_timer_and_credits(); end
       "stale_flits":       begin watchdog_ns = 20000.0; run_stale_flits();       end
       "crossed_inits":     begin watchdog_ns = 60000.0; run_crossed_inits();     end
+      "legal_ranges":      begin watchdog_ns = 60000.0; run_legal_ranges();      end
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     $display("  partner: %0d restarts, %0d bad CRCs, %0d gaps, %0d NACK and %0d timer replays, %0d flits discarded",
