@@ -80,7 +80,8 @@
       "+test=review",
       "+test=timer_and_credits",
       "+test=stale_flits",
-      "+test=crossed_inits"
+      "+test=crossed_inits",
+      "+test=edge_cycles"
     ],
     "timescale": "1ns/1ps"
   },

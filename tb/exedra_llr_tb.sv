@@ -72,6 +72,21 @@ module exedra_llr_tb;
   // partner restarts of sublinks 0 and 1 under traffic
   localparam int RESTART_ROUNDS = 12;
 
+  // link edge phases within a core cycle at which the partner's parting
+  // flits leave, and CTRL writes per link mode against a sending switch
+  localparam int PARTING_PHASES = 8;
+  localparam int CTRL_WRITES    = 3;
+
+  // VCs that the switch sends on while CTRL writes restart the sublinks
+  localparam logic [15:0] SENDING_VCS = 16'h8421;
+
+  // core_rst_n falls this many ns after reg_req rises, across the time in
+  // which a failed request's answer crosses back to cfg_clk
+  localparam int CUT_FIRST_NS = 42;
+  localparam int CUT_LAST_NS  = 61;
+
+  localparam logic [15:0] ADDRESS_UNMAPPED = 16'h0800;
+
   localparam logic [1:0] MODE_ONE  = 2'd0;
   localparam logic [1:0] MODE_TWO  = 2'd1;
   localparam logic [1:0] MODE_FOUR = 2'd2;
@@ -2729,6 +2744,427 @@ module exedra_llr_tb;
   endtask
 
   // ==========================================================================
+  // Run: edge cycles
+  // ==========================================================================
+
+  // Slots of the block after a reset. Once a sublink has sent a flit, every
+  // slot of it carries one, and the slots follow the calendar.
+  logic       slot_check = 1'b0;
+  string      slot_where = "";
+  logic [1:0] slot_mode  = MODE_ONE;
+  logic [3:0] slot_sent  = 4'h0;
+  int         slot_owner = -1;
+  int         slot_flits = 0;
+  real        first_flit_ns [4];
+
+  always @(posedge link_clk) begin
+    if (slot_check) begin
+      if (slot_owner >= 0) begin
+        slot_owner = (slot_owner + 1) % sublinks_of(slot_mode);
+      end
+      if (pcs_tx_valid) begin
+        if (slot_owner >= 0 && int'(pcs_tx_sublink) != slot_owner) begin
+          fail($sformatf("a, %s: slot of sublink %0d where the calendar gives sublink %0d", slot_where,
+                         pcs_tx_sublink, slot_owner));
+        end
+        if (!slot_sent[pcs_tx_sublink]) begin
+          first_flit_ns[pcs_tx_sublink] = $realtime;
+        end
+        slot_owner            = int'(pcs_tx_sublink);
+        slot_sent[slot_owner] = 1'b1;
+        slot_flits++;
+      end else if (slot_owner >= 0 && slot_sent[slot_owner]) begin
+        fail($sformatf("a, %s: pcs_tx_valid low in a slot of sublink %0d, %0.3f ns after its first flit",
+                       slot_where, slot_owner, $realtime - first_flit_ns[slot_owner]));
+      end
+    end
+  end
+
+  // core edge times, from which the phase of a link edge is taken
+  real core_edge_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_ns = $realtime;
+  end
+
+  // switch flits at the port, per sublink and VC
+  int unsigned port_sent [4][16];
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      for (int v = 0; v < 16; v++) begin
+        port_sent[s][v] = 0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (armed && sw_tx_valid) begin
+      port_sent[sw_tx_sublink][sw_tx_vc]++;
+    end
+  end
+
+  task automatic run_edge_cycles();
+    slot_gaps();
+    parting_flits();
+    ctrl_meets_switch();
+    failed_requests();
+  endtask
+
+  // Called at a falling link edge once the block's reset has acted and
+  // while it is still held.
+  task automatic watch_slots(input logic [1:0] mode, input string where);
+    if (pcs_tx_valid) begin
+      fail($sformatf("a, %s: pcs_tx_valid high with the block in reset", where));
+    end
+    slot_where = where;
+    slot_mode  = mode;
+    slot_sent  = 4'h0;
+    slot_owner = -1;
+    slot_flits = 0;
+    slot_check = 1'b1;
+  endtask
+
+  task automatic end_slot_watch(input string where);
+    slot_check = 1'b0;
+    for (int s = 0; s < sublinks_of(slot_mode); s++) begin
+      if (!slot_sent[s]) begin
+        fail($sformatf("a, %s: sublink %0d sent no flit after the reset", where, s));
+      end
+    end
+    $display("  a, %s: %0d flits in %0d sublinks, none missing after a sublink's first", where, slot_flits,
+             sublinks_of(slot_mode));
+  endtask
+
+  task automatic link_running(input string where);
+    wait_link_up(where);
+    link_cycles(100);
+    end_slot_watch(where);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    mark_restarts();
+  endtask
+
+  // Phase a watches the slots from each reset until the link runs, in one
+  // link after resets of every domain, of core_clk alone and of link_clk
+  // alone, then in two and four sublinks after a link reset.
+  task automatic slot_gaps();
+    check_calendar     = 1'b0;
+    check_continuity   = 1'b0;
+    core_rst_n         = 1'b0;
+    link_rst_n         = 1'b0;
+    cfg_rst_n          = 1'b0;
+    peer_settings.hold = 1'b1;
+    #50.0;
+    core_rst_n              = 1'b1;
+    link_rst_n              = 1'b1;
+    cfg_rst_n               = 1'b1;
+    rx_buffers              = int'(RESET_RX_BUFFERS);
+    link_mode               = MODE_ONE;
+    peer_settings.link_mode = MODE_ONE;
+    @(negedge link_clk);
+    watch_slots(MODE_ONE, "reset of every domain");
+    peer_settings.hold = 1'b0;
+    link_running("reset of every domain");
+
+    // core reset alone
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(16);
+    core_rst_n = 1'b1;
+    @(negedge link_clk);
+    watch_slots(MODE_ONE, "core reset");
+    link_running("core reset");
+
+    // link reset alone
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+    link_reset();
+    @(negedge link_clk);
+    watch_slots(MODE_ONE, "link reset");
+    link_running("link reset");
+
+    // two and four sublinks, whose slots may stay empty until their first flit
+    for (int mode = MODE_TWO; mode <= MODE_FOUR; mode++) begin
+      set_mode(2'(mode));
+      check_calendar   = 1'b0;
+      check_continuity = 1'b0;
+      link_reset();
+      @(negedge link_clk);
+      watch_slots(2'(mode), $sformatf("link reset in %0d sublinks", sublinks_of(2'(mode))));
+      link_running($sformatf("link reset in %0d sublinks", sublinks_of(2'(mode))));
+    end
+    check_restarts(4'h0, "phase a");
+  endtask
+
+  // Waits until the falling link edge before the rising one that lies
+  // nearest to phase / phases of a core cycle after a core edge, and
+  // returns that distance.
+  task automatic wait_link_phase(input int phase, input int phases, output real offset_ns);
+    real target;
+    real offset;
+    real distance;
+    real best;
+    int  best_k;
+
+    @(posedge link_clk);
+    target = core_period_ns * real'(phase) / real'(phases);
+    best   = core_period_ns;
+    best_k = 1;
+    for (int k = 1; k <= phases + 1; k++) begin
+      offset = $realtime - core_edge_ns + real'(k) * link_period_ns;
+      while (offset >= core_period_ns) begin
+        offset -= core_period_ns;
+      end
+      distance = offset > target ? offset - target : target - offset;
+      if (core_period_ns - distance < distance) begin
+        distance = core_period_ns - distance;
+      end
+      if (distance < best) begin
+        best      = distance;
+        best_k    = k;
+        offset_ns = offset;
+      end
+    end
+    link_cycles(best_k - 1);
+    @(negedge link_clk);
+  endtask
+
+  // The partner sends a parting flit on sublink 0 of one link and then
+  // restarts the sublink, with gap idle link cycles between the two flits.
+  // The ignored ACK or the NACK's rewind must count once.
+  task automatic parting_trial(input bit nack, input int gap, input int phase, output real offset_ns);
+    string       what;
+    int          counter;
+    logic [31:0] first;
+    logic [31:0] last;
+    int          cycles;
+
+    what    = nack ? "NACK_REPLAYS" : "ACKS_IGNORED";
+    counter = nack ? COUNT_NACK_REPLAYS : COUNT_ACKS_IGNORED;
+    register_read(count_address(0, counter), first);
+    mark_restarts();
+    check_calendar   = 1'b0;
+    check_continuity = 1'b0;
+
+    wait_link_phase(phase, PARTING_PHASES, offset_ns);
+    peer_settings.parting_nack = nack;
+    peer_settings.parting_gap  = 2'(gap);
+    peer_settings.parting_tag  = peer_settings.parting_tag + 8'd1;
+    cycles = 0;
+    while (peer.restarts[0] == restarts_mark[0]) begin
+      link_cycles(1);
+      cycles++;
+      if (cycles > 100) begin
+        fail($sformatf("b: partner sent no parting flit for %s", what));
+      end
+    end
+    link_cycles(20);
+    wait_link_up("phase b");
+    link_cycles(8);
+    check_calendar   = 1'b1;
+    check_continuity = 1'b1;
+    check_restarts(4'h1, "phase b");
+
+    register_read(count_address(0, counter), last);
+    if (last - first != 1) begin
+      fail($sformatf("b: %s moved by %0d for a parting flit %0.3f ns after a core edge, followed by an init %0s",
+                     what, last - first, offset_ns,
+                     gap == 0 ? "in the next link cycle" : $sformatf("after %0d idle link cycles", gap)));
+    end
+  endtask
+
+  // Phase b sends parting flits in one link, first with an ignored ACK and
+  // then with a NACK of a new epoch, each followed at once by the partner's
+  // init at every link edge phase. Two more trials of each leave one idle
+  // link cycle between the two flits.
+  task automatic parting_flits();
+    real offset_ns;
+
+    set_mode(MODE_ONE);
+    for (int nack = 0; nack < 2; nack++) begin
+      for (int phase = 0; phase < PARTING_PHASES; phase++) begin
+        parting_trial(nack[0], 0, phase, offset_ns);
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        parting_trial(nack[0], 1, 3 * phase + 1, offset_ns);
+      end
+      $display("  b: %s moved by one for each of %0d parting flits, %0d of them followed at once by an init",
+               nack ? "NACK_REPLAYS" : "ACKS_IGNORED", PARTING_PHASES + 2, PARTING_PHASES);
+    end
+  endtask
+
+  // Phase c restarts every sublink by CTRL writes of the same mode while the
+  // switch sends at full rate on every sublink, with four core cycles from
+  // its send decision to the port. Every flit at the port must then be
+  // counted in the tx-sent bank of its sublink and VC or in TX_DISCARDED of
+  // its sublink.
+  task automatic ctrl_meets_switch();
+    switch_settings.send_stages = 2'd3;
+    for (int mode = MODE_ONE; mode <= MODE_FOUR; mode++) begin
+      ctrl_writes_counted(2'(mode));
+    end
+    switch_settings.send_stages = 2'd0;
+  endtask
+
+  task automatic ctrl_writes_counted(input logic [1:0] mode);
+    string       where;
+    logic [31:0] banked_before    [4][16];
+    logic [31:0] discarded_before [4];
+    int unsigned sent_before      [4][16];
+    logic [31:0] data;
+    logic [3:0]  active;
+    int          falls            [4];
+    int          cycles;
+    bit          fallen;
+    int unsigned sent;
+    int unsigned banked;
+    int unsigned discarded;
+
+    where  = $sformatf("c, %0d sublinks", sublinks_of(mode));
+    active = 4'((1 << sublinks_of(mode)) - 1);
+    if (mode != link_mode) begin
+      set_mode(mode);
+    end
+    mark_restarts();
+
+    // counts before
+    for (int s = 0; s < sublinks_of(mode); s++) begin
+      for (int v = 0; v < 16; v++) begin
+        if (SENDING_VCS[v]) begin
+          register_read(bank_address(BANK_TX_SENT, s, v), banked_before[s][v]);
+          sent_before[s][v] = port_sent[s][v];
+        end
+      end
+      register_read(count_address(s, COUNT_TX_DISCARDED), discarded_before[s]);
+    end
+
+    // CTRL writes under full-rate traffic
+    switch_traffic(active, SENDING_VCS);
+    link_cycles(300);
+    for (int w = 0; w < CTRL_WRITES; w++) begin
+      for (int s = 0; s < 4; s++) begin
+        falls[s] = switch_model.ready_falls[s];
+      end
+      check_calendar   = 1'b0;
+      check_continuity = 1'b0;
+      register_write(ADDRESS_CTRL, 32'(mode));
+      cycles = 0;
+      do begin
+        core_cycles(1);
+        cycles++;
+        fallen = 1'b1;
+        for (int s = 0; s < sublinks_of(mode); s++) begin
+          fallen &= switch_model.ready_falls[s] != falls[s];
+        end
+        if (cycles > 400) begin
+          fail($sformatf("%s: sw_tx_ready did not fall on every sublink after a CTRL write", where));
+        end
+      end while (!fallen);
+      wait_link_up(where);
+      link_cycles(8);
+      check_calendar   = 1'b1;
+      check_continuity = 1'b1;
+      link_cycles(200 + 37 * w);
+    end
+    drain(where);
+
+    // counts after
+    for (int s = 0; s < sublinks_of(mode); s++) begin
+      sent   = 0;
+      banked = 0;
+      for (int v = 0; v < 16; v++) begin
+        if (SENDING_VCS[v]) begin
+          register_read(bank_address(BANK_TX_SENT, s, v), data);
+          if (data - banked_before[s][v] > port_sent[s][v] - sent_before[s][v]) begin
+            fail($sformatf("%s: BANK[1][%0d][%0d] moved by %0d with %0d flits sent", where, s, v,
+                           data - banked_before[s][v], port_sent[s][v] - sent_before[s][v]));
+          end
+          sent   += port_sent[s][v] - sent_before[s][v];
+          banked += data - banked_before[s][v];
+        end
+      end
+      register_read(count_address(s, COUNT_TX_DISCARDED), data);
+      discarded = data - discarded_before[s];
+      $display("  %s: sublink %0d sent %0d flits, %0d counted in BANK[1] and %0d in TX_DISCARDED", where, s,
+               sent, banked, discarded);
+      if (banked + discarded != sent) begin
+        fail($sformatf("%s: sublink %0d sent %0d flits across %0d CTRL writes, %0d counted in BANK[1] and %0d in TX_DISCARDED",
+                       where, s, sent, CTRL_WRITES, banked, discarded));
+      end
+      if (switch_model.ready_falls[s] - falls_mark[s] != CTRL_WRITES) begin
+        fail($sformatf("%s: sublink %0d restarted %0d times for %0d CTRL writes", where, s,
+                       switch_model.ready_falls[s] - falls_mark[s], CTRL_WRITES));
+      end
+    end
+    mark_restarts();
+  endtask
+
+  // Phase d raises a request that fails at the core side, and core_rst_n
+  // falls as its answer crosses back to cfg_clk, one ns later in each trial
+  // and held for 4 to 29 core cycles. The request must end with reg_err and
+  // no effect, and a read with zero data. The partner is held, as every
+  // core reset returns the block to one link.
+  task automatic failed_requests();
+    check_calendar          = 1'b0;
+    check_continuity        = 1'b0;
+    check_nack              = 1'b0;
+    peer_settings.hold      = 1'b1;
+    link_mode               = MODE_ONE;
+    peer_settings.link_mode = MODE_ONE;
+    failed_request_trials(1'b0, ADDRESS_UNMAPPED, 32'd0, ADDRESS_ID, RESET_ID, "unmapped read");
+    failed_request_trials(1'b1, ADDRESS_CTRL, 32'h0000_0003, ADDRESS_CTRL, 32'd0, "LINK_MODE 3");
+    failed_request_trials(1'b1, ADDRESS_RX_BUFFERS, 32'd0, ADDRESS_RX_BUFFERS, RESET_RX_BUFFERS, "RX_BUFFERS 0");
+    failed_request_trials(1'b1, ADDRESS_ID, 32'h0000_0000, ADDRESS_ID, RESET_ID, "write of ID");
+  endtask
+
+  // After each trial the port is read at check_address until the core side
+  // answers again, which must give the reset value.
+  task automatic failed_request_trials(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                       input logic [15:0] check_address, input logic [31:0] expected,
+                                       input string what);
+    logic [31:0] rdata;
+    bit          err;
+    int          hold;
+    int          tries;
+
+    for (int fall_ns = CUT_FIRST_NS; fall_ns <= CUT_LAST_NS; fall_ns++) begin
+      hold = 4 + 7 * (fall_ns - CUT_FIRST_NS) % 27;
+      fork
+        registers.access(write, address, wdata, rdata, err);
+        begin
+          @(posedge reg_req);
+          #(real'(fall_ns));
+          core_rst_n = 1'b0;
+          core_cycles(hold);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (!err || rdata !== 32'd0) begin
+        fail($sformatf("d: %s of %04h with core_rst_n low %0d ns after reg_req for %0d core cycles: error %0b, data %08h",
+                       what, address, fall_ns, hold, err, rdata));
+      end
+
+      tries = 0;
+      do begin
+        registers.access(1'b0, check_address, 32'd0, rdata, err);
+        tries++;
+        if (tries > 40) begin
+          fail($sformatf("d: no register access taken after a core reset %0d ns after reg_req", fall_ns));
+        end
+      end while (err);
+      if (rdata !== expected) begin
+        fail($sformatf("d: %04h reads %08h after %s met a core reset %0d ns after reg_req, %08h expected",
+                       check_address, rdata, what, fall_ns, expected));
+      end
+    end
+    $display("  d: %s failed with core_rst_n falling %0d to %0d ns after reg_req", what, CUT_FIRST_NS,
+             CUT_LAST_NS);
+  endtask
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
@@ -2750,6 +3186,7 @@ module exedra_llr_tb;
       "timer_and_credits": begin watchdog_ns = 30000.0; run_timer_and_credits(); end
       "stale_flits":       begin watchdog_ns = 20000.0; run_stale_flits();       end
       "crossed_inits":     begin watchdog_ns = 60000.0; run_crossed_inits();     end
+      "edge_cycles":       begin watchdog_ns = 60000.0; run_edge_cycles();       end
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     $display("  partner: %0d restarts, %0d bad CRCs, %0d gaps, %0d NACK and %0d timer replays, %0d flits discarded",

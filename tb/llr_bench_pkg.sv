@@ -84,24 +84,32 @@ package llr_bench_pkg;
     logic [3:0][7:0]  restart_tag;
     logic [7:0]       probe_tag;
     logic [1:0]       probe_sublink;
+    logic [7:0]       parting_tag;
+    logic [1:0]       parting_sublink;
+    logic             parting_nack;
+    logic [1:0]       parting_gap;
   } peer_config_t;
 
   localparam peer_config_t PEER_DEFAULT = '{
-    hold:           1'b1,
-    link_mode:      2'd0,
-    free_pacing:    1'b0,
-    silent:         4'h0,
-    buffers:        8'd32,
-    vc_mask:        16'hFFFF,
-    free_delay:     16'd8,
-    free_hold:      4'h0,
-    replay_timeout: 16'd512,
-    delay_to_dut:   9'd4,
-    delay_from_dut: 9'd4,
-    source_limit:   '0,
-    restart_tag:    '0,
-    probe_tag:      8'd0,
-    probe_sublink:  2'd0
+    hold:            1'b1,
+    link_mode:       2'd0,
+    free_pacing:     1'b0,
+    silent:          4'h0,
+    buffers:         8'd32,
+    vc_mask:         16'hFFFF,
+    free_delay:      16'd8,
+    free_hold:       4'h0,
+    replay_timeout:  16'd512,
+    delay_to_dut:    9'd4,
+    delay_from_dut:  9'd4,
+    source_limit:    '0,
+    restart_tag:     '0,
+    probe_tag:       8'd0,
+    probe_sublink:   2'd0,
+    parting_tag:     8'd0,
+    parting_sublink: 2'd0,
+    parting_nack:    1'b0,
+    parting_gap:     2'd0
   };
 
   // ==========================================================================
@@ -116,6 +124,7 @@ package llr_bench_pkg;
     logic [3:0][15:0] free_hold;
     logic [7:0]       junk_tag;
     logic [1:0]       junk_sublink;
+    logic [1:0]       send_stages;
   } switch_config_t;
 
   localparam switch_config_t SWITCH_DEFAULT = '{
@@ -125,7 +134,8 @@ package llr_bench_pkg;
     free_delay:   16'd16,
     free_hold:    '0,
     junk_tag:     8'd0,
-    junk_sublink: 2'd0
+    junk_sublink: 2'd0,
+    send_stages:  2'd0
   };
 
   localparam logic [31:0] UNLIMITED = 32'hFFFF_FFFF;

@@ -71,6 +71,8 @@ module llr_peer
   int unsigned written_cycle  [4];
   logic [7:0]  restart_seen   [4];
   logic [7:0]  probe_seen;
+  logic [7:0]  parting_seen;
+  int          parting_wait;
   logic        held;
   int unsigned cycle;
 
@@ -507,6 +509,23 @@ module llr_peer
     return seal(flit);
   endfunction
 
+  // A parting flit is a control flit of the current life whose ACK lies
+  // 2048 past the expected number, or whose NACK carries an epoch that the
+  // sublink has not sent yet. Its credit fields repeat the last ones sent.
+  function automatic link_flit_t parting(input int s);
+    link_flit_t flit;
+    flit               = '0;
+    flit.kind          = KIND_CONTROL;
+    flit.payload[7:0]  = tag[s];
+    flit.payload[15:8] = peer_tag[s];
+    flit.ack           = settings.parting_nack ? expected[s] : expected[s] + 12'd2048;
+    flit.nack          = settings.parting_nack;
+    flit.epoch         = settings.parting_nack ? epoch[s] + 4'd1 : epoch[s];
+    flit.cr_vc         = last_cr_vc[s];
+    flit.cr_count      = last_cr_count[s];
+    return seal(flit);
+  endfunction
+
   // ==========================================================================
   // Link cycle
   // ==========================================================================
@@ -537,6 +556,8 @@ module llr_peer
       clear_records(s);
     end
     probe_seen       = 8'd0;
+    parting_seen     = 8'd0;
+    parting_wait     = -1;
     held             = 1'b0;
     restarted        = 4'h0;
     accepted         = 1'b0;
@@ -641,8 +662,26 @@ module llr_peer
           end
         end
       end
-      if (!settings.silent[chosen]) begin
-        flit           = build(chosen);
+
+      // A new parting tag sends a parting flit in the next RUN slot of the
+      // sublink. The sublink then restarts after parting_gap link cycles in
+      // which nothing is sent, so with no gap in one link its init follows
+      // in the next cycle.
+      if (parting_wait == 0) begin
+        restart(int'(settings.parting_sublink));
+        parting_wait = -1;
+      end
+      if (parting_wait > 0) begin
+        parting_wait = parting_wait - 1;
+      end else if (!settings.silent[chosen]) begin
+        if (settings.parting_tag != parting_seen && chosen == int'(settings.parting_sublink)
+            && state[chosen] == STATE_RUN) begin
+          parting_seen = settings.parting_tag;
+          parting_wait = int'(settings.parting_gap);
+          flit         = parting(chosen);
+        end else begin
+          flit = build(chosen);
+        end
         build_valid   <= 1'b1;
         build_sublink <= 2'(chosen);
         build_data    <= flit;

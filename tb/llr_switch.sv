@@ -51,6 +51,7 @@ module llr_switch
 
   localparam int QUEUE       = 256;
   localparam int READY_LOW   = 12;
+  localparam int SEND_STAGES = 4;
 
   // ==========================================================================
   // State
@@ -64,6 +65,15 @@ module llr_switch
   logic [7:0]  junk_seen;
   logic [63:0] noise;
   int unsigned cycle;
+
+  // Flits pass through settings.send_stages registers on their way to
+  // sw_tx, as in a switch whose arbiter lies that far from the port, so the
+  // switch still sends for that many core cycles after it sees sw_tx_ready
+  // fall. The payload stream takes each flit when it is chosen.
+  logic         stage_valid   [SEND_STAGES];
+  logic [1:0]   stage_sublink [SEND_STAGES];
+  logic [3:0]   stage_vc      [SEND_STAGES];
+  logic [511:0] stage_data    [SEND_STAGES];
 
   int unsigned free_due  [4][16][QUEUE];
   int          free_head [4][16];
@@ -99,6 +109,12 @@ module llr_switch
     end
     for (int v = 0; v < 16; v++) begin
       vc_rx_total[v] = 0;
+    end
+    for (int i = 0; i < SEND_STAGES; i++) begin
+      stage_valid[i]   = 1'b0;
+      stage_sublink[i] = 2'd0;
+      stage_vc[i]      = 4'd0;
+      stage_data[i]    = '0;
     end
     send_pointer         = 0;
     free_pointer         = 0;
@@ -204,6 +220,12 @@ module llr_switch
         chosen = (send_pointer + k) % 64;
       end
     end
+    for (int i = SEND_STAGES - 1; i > 0; i--) begin
+      stage_valid[i]   = stage_valid[i - 1];
+      stage_sublink[i] = stage_sublink[i - 1];
+      stage_vc[i]      = stage_vc[i - 1];
+      stage_data[i]    = stage_data[i - 1];
+    end
     if (chosen >= 0) begin
       s                = chosen % 4;
       v                = chosen / 4;
@@ -211,10 +233,10 @@ module llr_switch
       vc_credits[s][v] = vc_credits[s][v] - 1;
       place_credits[s] = place_credits[s] - 1;
       payload          = payload_of(DIRECTION_TX, 2'(s), 4'(v), source_id[s]);
-      sw_tx_valid     <= 1'b1;
-      sw_tx_sublink   <= 2'(s);
-      sw_tx_vc        <= 4'(v);
-      sw_tx_data      <= {noise[15:0], noise, payload};
+      stage_valid[0]   = 1'b1;
+      stage_sublink[0] = 2'(s);
+      stage_vc[0]      = 4'(v);
+      stage_data[0]    = {noise[15:0], noise, payload};
       accept_valid    <= 1'b1;
       accept_sublink  <= 2'(s);
       accept_vc       <= 4'(v);
@@ -224,15 +246,19 @@ module llr_switch
       sent_total[s]    = sent_total[s] + 1;
     end else if (settings.junk_tag != junk_seen && rst_n) begin
       junk_seen        = settings.junk_tag;
-      sw_tx_valid     <= 1'b1;
-      sw_tx_sublink   <= settings.junk_sublink;
-      sw_tx_vc        <= 4'd0;
-      sw_tx_data      <= {80'd0, payload_of(DIRECTION_TX, settings.junk_sublink, 4'd0, JUNK_ID)};
+      stage_valid[0]   = 1'b1;
+      stage_sublink[0] = settings.junk_sublink;
+      stage_vc[0]      = 4'd0;
+      stage_data[0]    = {80'd0, payload_of(DIRECTION_TX, settings.junk_sublink, 4'd0, JUNK_ID)};
       accept_valid    <= 1'b0;
     end else begin
-      sw_tx_valid     <= 1'b0;
+      stage_valid[0]   = 1'b0;
       accept_valid    <= 1'b0;
     end
+    sw_tx_valid   <= stage_valid[settings.send_stages];
+    sw_tx_sublink <= stage_sublink[settings.send_stages];
+    sw_tx_vc      <= stage_vc[settings.send_stages];
+    sw_tx_data    <= stage_data[settings.send_stages];
 
     // receive
     deliver_valid <= 1'b0;
