@@ -301,6 +301,7 @@ module llr_core_tx #(
     .accept_valid       (accept),
     .accept_sublink     (tx_in_sublink),
     .issue              (issue),
+    .parked             (parked),
     .ack_valid          (ack_valid),
     .ack_sublink        (ack_sublink),
     .ack_value          (ack_value),
@@ -420,7 +421,7 @@ module llr_core_tx #(
   assign accept = tx_in_valid && !rst && tx_ready[tx_in_sublink] && !restart[tx_in_sublink];
 
   for (genvar s = 0; s < 4; s++) begin : g_discard
-    assign discard[s] = tx_in_valid && !rst && !accept && tx_in_sublink == 2'(s);
+    assign discard[s] = tx_in_valid && !core_clock_rst && !accept && tx_in_sublink == 2'(s);
   end
 
   // Data of a sublink waits behind a header that is due, so the peer sees
@@ -779,8 +780,10 @@ module llr_core_tx #(
   // Events
   // ==========================================================================
 
+  // A CTRL write holds the retry logic in reset, and the switch flits that
+  // meet it are discarded and counted like those of any other restart.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (core_clock_rst) begin
       event_tx_discarded <= '0;
     end else begin
       event_tx_discarded <= discard;

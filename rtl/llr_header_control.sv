@@ -100,7 +100,7 @@ module llr_header_control (
       end
     end
 
-    assign refresh_due = cfg_refresh_interval != 16'd0 && idle_count >= cfg_refresh_interval;
+    assign refresh_due = idle_count >= cfg_refresh_interval;
 
     // The header is taken a cycle after the flit is chosen, and no second
     // control flit of the sublink is chosen in that cycle.

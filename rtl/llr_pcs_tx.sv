@@ -30,6 +30,7 @@ module llr_pcs_tx (
   logic [1:0]       read_owner;
   logic             read_send;
   logic             read_repeat;
+  logic             first_send;
   logic [1:0]       kind;
   logic [12:0]      credit;
   logic [15:0]      tag_echo;
@@ -77,8 +78,12 @@ module llr_pcs_tx (
     end
     read_owner  <= slot_owner;
     read_send   <= fifo_taken;
-    read_repeat <= !fifo_taken && sent_any[slot_owner];
+    read_repeat <= !fifo_taken && (sent_any[slot_owner] || first_send);
   end
+
+  // In one-link mode the next slot has the same owner, before sent_any
+  // has taken the flit read in this cycle.
+  assign first_send = read_valid && read_send && read_owner == slot_owner;
 
   // ==========================================================================
   // Flit assembly

@@ -129,13 +129,14 @@ module llr_regs (
   // A request executes only on a rise of request_sync seen after a low
   // (armed), so a request left raised across a core reset is answered with
   // an error and never executed. A request that falls before it is answered
-  // is dropped, which returns the sequence to idle after a cfg reset.
+  // is dropped, which returns the sequence to idle after a cfg reset. The
+  // response word is not reset, because an acknowledge already crossing to
+  // cfg_clk when the core reset falls is still taken there.
   always_ff @(posedge clk) begin
     if (rst) begin
       access_state   <= ACCESS_IDLE;
       armed          <= 1'b0;
       acknowledge    <= 1'b0;
-      response_error <= 1'b0;
       bank_request   <= 1'b0;
     end else begin
       if (!request_sync) begin
@@ -255,8 +256,8 @@ module llr_regs (
       case (decoded_kind)
         KIND_CTRL:             decoded_error = (command_wdata[1:0] == 2'd3);
         KIND_RX_BUFFERS:       decoded_error = (command_wdata[7:0] == 8'd0);
-        KIND_REPLAY_TIMEOUT:   decoded_error = 1'b0;
-        KIND_REFRESH_INTERVAL: decoded_error = 1'b0;
+        KIND_REPLAY_TIMEOUT:   decoded_error = (command_wdata[15:0] == 16'd0);
+        KIND_REFRESH_INTERVAL: decoded_error = (command_wdata[15:0] == 16'd0);
         KIND_COUNT:            decoded_error = 1'b0;
         KIND_RESTARTS:         decoded_error = 1'b0;
         default:               decoded_error = 1'b1;

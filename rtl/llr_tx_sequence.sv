@@ -11,6 +11,7 @@ module llr_tx_sequence (
   input  logic        accept_valid,
   input  logic [1:0]  accept_sublink,
   input  logic [3:0]  issue,
+  input  logic [3:0]  parked,
   // peer header fields, registered
   input  logic        ack_valid,
   input  logic [1:0]  ack_sublink,
@@ -49,7 +50,9 @@ module llr_tx_sequence (
   logic        ack_moves;
   logic        ack_passes;
   logic        nack_new;
+  logic        nack_seen;
   logic [3:0]  ignored;
+  logic [3:0]  nack_event;
   logic [3:0]  nack_rewind;
   logic [3:0]  timer_rewind;
 
@@ -75,7 +78,8 @@ module llr_tx_sequence (
   assign ack_taken    = ack_live && ack_in_range;
   assign ack_moves    = ack_taken && ack_ahead != 12'd0;
   assign ack_passes   = ack_taken && ack_passed != 12'd0 && !ack_passed[11];
-  assign nack_new     = ack_live && ack_nack && ack_epoch != ack_served;
+  assign nack_seen    = ack_valid && ack_nack && ack_epoch != ack_served;
+  assign nack_new     = nack_seen && !restart[ack_sublink];
 
   // places and segments of the acknowledged flits
   always_ff @(posedge clk) begin
@@ -111,10 +115,12 @@ module llr_tx_sequence (
     assign outstanding  = oldest_value != next_value;
     assign backlog[s]   = send_value != next_value;
 
-    assign ignored[s]      = this_ack && ack_live && !ack_in_range;
+    // A restart in the same cycle stops the rewind but not the count, since
+    // the next flit's restart can land on this flit's ACK fields.
+    assign ignored[s]      = this_ack && ack_valid && !ack_in_range;
+    assign nack_event[s]   = this_ack && nack_seen;
     assign nack_rewind[s]  = this_ack && nack_new;
-    assign timer_rewind[s] = !restart[s] && outstanding && cfg_replay_timeout != 16'd0
-                             && timer >= cfg_replay_timeout;
+    assign timer_rewind[s] = !restart[s] && !parked[s] && outstanding && timer >= cfg_replay_timeout;
     assign rewind[s]       = nack_rewind[s] || timer_rewind[s];
 
     always_ff @(posedge clk) begin
@@ -149,10 +155,12 @@ module llr_tx_sequence (
           served_epoch[4*s +: 4] <= ack_epoch;
         end
 
-        // replay timer
+        // The timer waits until the oldest flit has been read again after a
+        // rewind, and while a copy waits for the tx FIFO, so that a short
+        // timeout never drops a copy on its way.
         if ((this_ack && ack_moves) || rewind[s]) begin
           timer <= '0;
-        end else if (outstanding && cfg_replay_timeout != 16'd0) begin
+        end else if (outstanding && send_value != oldest_value && !parked[s]) begin
           timer <= timer + 16'd1;
         end
       end
@@ -170,7 +178,7 @@ module llr_tx_sequence (
       event_timer_replay <= '0;
     end else begin
       event_ack_ignored  <= ignored;
-      event_nack_replay  <= nack_rewind;
+      event_nack_replay  <= nack_event;
       event_timer_replay <= timer_rewind & ~nack_rewind;
     end
   end
