@@ -49,4 +49,5 @@ signoff: gds
 	openroad -python -exit scripts/check_floorplan.py --floorplan $(BUILD)/flow/2_1_floorplan.odb \
 	  --placed $(BUILD)/flow/6_final.odb --settings flow/config.mk || status=1; \
 	$(MAKE) $(BUILD)/flow/check_clocks_routed.ok || status=1; \
+	$(MAKE) $(BUILD)/flow/check_scan_enable.ok || status=1; \
 	exit $$status

@@ -437,9 +437,24 @@ inputs to the values of the func column, which the func SDC assumes.
    ================ ============= ========== ================================================
 
 The capture procedure gives the pattern sequence. A pattern sets one OCC
-enable only. The top must not gate core_clk or link_clk in test. No mode
-times ``scan_en``, which reaches every scan flop and both OCCs, because the
-tester changes it only while ``scan_clk`` is stopped.
+enable only. The top must not gate core_clk or link_clk in test.
+
+Every sign-off mode holds ``scan_en`` by case analysis, because its fall is
+not timed against a clock edge. It starts the capture instead: each OCC
+synchronizes the fall and passes its launch pulse at the fourth fast edge
+after the fall reaches its first synchronizer flop, about 2.7 ns on core_clk
+and 3.0 ns on link_clk. The fall must reach every scan enable and clock gate
+test enable of the domain before that pulse. ``make check-scan-enable``
+(``scripts/check_scan_enable.tcl``) measures this on the final database at
+the slow corner with the sign-off parasitics, for the worst pin of each
+domain, against the earliest launch that the OCC's own arrival allows.
+SCAN_ENABLE_MARGINS
+
+Both the OCCs and the pins are fed from the one port, so the margin does
+not depend on when the fall reaches the block. The top must drive
+``scan_en`` with a transition no slower than ``BUFx4_ASAP7_75t_R`` at the
+port, the driver that the check and the SDCs assume, and must keep it free
+of glitches while either fast clock runs.
 
 6 Unused switch flit bytes
 ==========================

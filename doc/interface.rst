@@ -79,7 +79,7 @@ arrives while link_clk or core_clk logic is in reset, is discarded.
 
 ``pcs_tx_valid`` is high in every link cycle while both fast domains are out
 of reset, except in the slots of a sublink for which no flit has been
-written since the reset, and low otherwise. Each flit is the one that
+written since the last reset or CTRL write, and low otherwise. Each flit is the one that
 section 6 of the specification gives for the slot's sublink.
 
 1.3 Switch side
@@ -161,10 +161,11 @@ link mode.
                                                                       2 four sublinks; 3 is illegal
    0x0008                          RX_BUFFERS       RW     0x00000020 7:0 switch receive buffers per sublink and VC,
                                                                       1 to 255; 0 is illegal
-   0x000C                          REPLAY_TIMEOUT   RW     0x00000400 15:0 replay timer limit in core cycles;
-                                                                      0 stops the timer
-   0x0010                          REFRESH_INTERVAL RW     0x00000020 15:0 core cycles between credit refresh flits
-                                                                      on an idle sublink; 0 stops them
+   0x000C                          REPLAY_TIMEOUT   RW     0x00000400 15:0 replay timer limit in core cycles,
+                                                                      1 to 65535; 0 is illegal
+   0x0010                          REFRESH_INTERVAL RW     0x00000020 15:0 core cycles that an idle sublink's FIFO
+                                                                      partition stays empty before a refresh
+                                                                      flit is written, 1 to 65535; 0 is illegal
    0x0020 + 4 s                    STATUS[s]        RO                1:0 state, 2 drop flag, 3 sw_tx_ready,
                                                                       7:4 receive epoch, 11:8 last served epoch
    0x0030 + 4 s                    TX_SEQ[s]        RO                11:0 next_seq, 27:16 oldest
@@ -183,11 +184,13 @@ The event counters are listed below.
    = ================= ========================================================
    0 CRC_ERRORS        flits received with a bad CRC while in RUN
    1 SEQ_ERRORS        gaps that set the drop flag
-   2 NACK_REPLAYS      rewinds caused by a NACK with a new epoch
+   2 NACK_REPLAYS      NACKs with a new epoch
    3 TIMER_REPLAYS     rewinds caused by the replay timer
    4 ACKS_IGNORED      ACK values outside the outstanding range
    5 CREDITS_IGNORED   credit limits neither ahead nor equal
-   6 TX_DISCARDED      switch flits discarded because ready was low
+   6 TX_DISCARDED      switch flits discarded because ready was low, at a
+                       restart, or while a CTRL write or a reset of link_clk
+                       stopped the retry logic
    7 RX_DISCARDED      good flits discarded by state or inactive sublink
    = ================= ========================================================
 
@@ -198,9 +201,15 @@ rx-delivered. The statistics in them are cleared by a reset of core_clk only.
 -----------
 
 A write to CTRL with a legal mode restarts every sublink and empties both
-crossing FIFOs, even when the mode is unchanged. RX_BUFFERS is taken by a
-sublink when it next enters ACKED. REPLAY_TIMEOUT and REFRESH_INTERVAL take
-effect at once.
+crossing FIFOs, even when the mode is unchanged. It holds the retry logic of
+both fast domains stopped for 32 core cycles. ``pcs_tx_valid`` falls 19 to 21
+link cycles before ``reg_ack`` rises, stays low for 33 to 34 link cycles (35
+to 36 with four sublinks) and then carries the new init. ``sw_tx_ready``
+falls within two core cycles of that fall and rises again eight core cycles
+after the sublink is back in RUN. Every switch flit that is not accepted meanwhile is
+discarded and counted in TX_DISCARDED. RX_BUFFERS is taken by a sublink when
+it next enters ACKED. REPLAY_TIMEOUT and REFRESH_INTERVAL take effect at
+once.
 
 4 Requests that meet
 ====================
@@ -232,6 +241,8 @@ outcome is given below.
    VC credit grant and place credit grant  Independent. Both may be granted in one cycle.
    Switch flit and a restart of its        The flit is discarded and counted.
    sublink in one cycle
+   ACK or NACK of a flit and the restart   The restart stops the rewind, and an ignored ACK
+   caused by the next flit in one cycle    or a NACK with a new epoch is still counted.
    CTRL write while a restart is under way The sublinks restart again.
    Resets of two domains ending together   The order is free. Each fast domain waits until it
                                            sees the other out of reset.

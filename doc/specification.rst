@@ -129,7 +129,8 @@ listed below.
 
 Each end names its current life with an 8-bit tag, which init, init
 acknowledge and control flits carry (section 2.1). The tag advances by one
-in the first cycle after a reset and at every restart. Its register is not
+at every restart. The restart that a reset or CTRL write causes advances it
+once, in the first cycle after it. Its register is not
 reset, so that a new life does not reuse the tag of an earlier one whose
 flits may still be on the link. Each sublink also keeps the peer tag, the
 tag of the peer's life that it last took.
@@ -214,16 +215,18 @@ three core cycles after the read (section 7.5). A copy that cannot take the
 port in that cycle waits in a one-flit skid register and enters at the next
 free port cycle. Until its copy has taken the port, a sublink takes no direct
 flit, and no other read except in the cycle in which the copy takes the port.
-A rewind or restart drops a waiting copy. Reads go to the sublink that the
-reader served least recently.
+A NACK rewind or a restart drops a waiting copy, and the replay timer does
+not rewind while a copy waits (section 3.4). Reads go to the sublink that
+the reader served least recently.
 
 The core side also writes every init, init acknowledge and control flit into
 the partition, with the kind that the state gives, the own tag and the peer
 tag as echo: one whenever the state, the own tag or the peer tag changes
 (when the state changes again before that flit is written, only the flit of
-the newest state is written), one in RUN when a credit
-count is pending and the partition is empty, and one whenever the partition
-has been empty for REFRESH_INTERVAL core cycles.
+the newest state is written), one in RUN when a credit count is pending and
+the partition is empty, and a refresh flit in RUN. REFRESH_INTERVAL gives the
+core cycles that an idle sublink's FIFO partition stays empty before a
+refresh flit is written.
 
 The credit fields of a flit are filled as it enters the tx crossing FIFO, for
 new and replayed flits alike. The ack, nack and epoch fields are filled on the
@@ -238,8 +241,9 @@ and a 4-bit epoch. The receiver handles a flit from the rx crossing FIFO as
 follows, in this order.
 
 1. A flit whose CRC failed cannot be trusted in any field but its sublink.
-   In RUN it sets the drop flag and advances the epoch, whether or not the
-   flag was already set. It is then discarded and counted.
+   In RUN it sets the drop flag, advances the epoch whether or not the flag
+   was already set, and is counted in CRC_ERRORS. It is discarded in every
+   state.
 2. A flit whose sublink is not active in the current link mode is discarded
    and counted.
 3. Init, init acknowledge and control flits drive the state machine
@@ -279,15 +283,24 @@ moves to the new ``oldest`` too. This happens when flits that a timer rewind
 is about to send again are acknowledged first, and it keeps the replay
 reader from copying flits whose places were freed.
 
-After the ACK is taken, a set NACK flag whose epoch differs from the last one
-served rewinds ``send_seq`` to ``oldest`` and records the epoch as served. The
-flits already in the tx crossing FIFO are still sent, and the receiver drops
-them as ahead of its expected number.
+After the ACK is taken or ignored, a set NACK flag whose epoch differs from
+the last one served rewinds ``send_seq`` to ``oldest`` and records the epoch
+as served. The flits already in the tx crossing FIFO are still sent, and the
+receiver drops them as ahead of its expected number.
 
-The replay timer counts core cycles while ``oldest`` differs from
-``next_seq``. It restarts from zero when ``oldest`` advances or a NACK rewinds
-the sublink. When it reaches REPLAY_TIMEOUT, ``send_seq`` is rewound to
-``oldest`` and the timer restarts. A REPLAY_TIMEOUT of zero stops the timer.
+The replay timer counts the core cycles in which ``oldest`` differs from
+``next_seq``, ``send_seq`` differs from ``oldest`` and no copy of the sublink
+waits for the tx FIFO write port. It restarts from zero when ``oldest``
+advances or a NACK rewinds the sublink. When it has reached REPLAY_TIMEOUT
+and no copy waits, ``send_seq`` is rewound to ``oldest`` and the timer
+restarts. After a rewind the timer therefore waits until the flit at
+``oldest`` has been read again, and a rewind never drops a copy on its way,
+so every REPLAY_TIMEOUT from 1 to 65535 sends the oldest flit again, however
+busy the write port is with other sublinks.
+
+A restart that lands in the same cycle as the ACK and NACK fields of the
+previous flit stops their rewind and records, but an ignored ACK and a NACK
+with a new epoch are still counted.
 
 3.5 Replay buffer and segments
 ------------------------------
@@ -354,7 +367,8 @@ ACKED. The statistics held in the context banks and the event counters of the
 register file are not restarted.
 
 A restart discards every flit held for replay. Flits that the switch sent on
-credits granted before the restart are discarded on arrival (section 4.1).
+credits granted before the restart are discarded on arrival and counted in
+TX_DISCARDED (section 4.1).
 Flits still in the rx crossing FIFO are handled as the state then requires.
 
 4 Credits
@@ -422,10 +436,14 @@ Every flit written into the tx crossing FIFO carries one return count. It is
 the lowest pending VC after the last one sent on the sublink, or, if none is
 pending, the next VC in rotation, so that every count is sent again at
 regular intervals even when nothing changes. When a sublink in RUN has an
-empty partition and either a pending count or REFRESH_INTERVAL core cycles
-without a written flit, the block writes a control flit that carries one
-count. On the link side, a slot with nothing queued repeats the last init,
-init acknowledge or control flit sent on the sublink. A repeated control
+empty partition and a pending count, the block writes a control flit that
+carries one count. It also writes one as a refresh flit, and REFRESH_INTERVAL
+gives the core cycles that an idle sublink's FIFO partition stays empty before
+a refresh flit is written. The count starts when the last flit has left the
+partition, so refresh flits on an idle sublink follow each other a few core
+cycles further apart than REFRESH_INTERVAL. On the link side, a slot with
+nothing queued repeats the last init, init acknowledge or control flit sent on
+the sublink. A repeated control
 flit carries the credit fields of the last flit of any kind sent on it. A
 lost header therefore never loses a credit, and a repeat never carries a
 count older than one already sent, so it never reads as new credit.
@@ -511,14 +529,36 @@ Both sides therefore start again from empty FIFOs.
 
 While a domain is in reset, no port accepts a transfer behind it:
 ``sw_tx_ready``, ``sw_tx_credit_valid``, ``sw_tx_place_valid``,
-``sw_rx_valid`` and ``pcs_tx_valid`` are low, and flits on ``pcs_rx`` and
-``sw_tx`` are ignored without being counted. A register request that finds core_clk in reset,
-including the 32 cycles after ``core_rst_n`` is released, is acknowledged with
-``reg_err`` and has no effect. Two resets that end together need no order,
-because each domain waits for the other.
+``sw_rx_valid`` and ``pcs_tx_valid`` are low from the clock edges in the
+table below, and flits on ``pcs_rx`` are ignored without being counted.
+Flits on ``sw_tx`` are ignored without being counted while core_clk is in
+reset, and discarded and counted in TX_DISCARDED while only link_clk is. A
+register request that finds core_clk in reset, including the 32 cycles after
+``core_rst_n`` is released, is acknowledged with ``reg_err`` and has no
+effect. Two resets that end together need no order, because each domain
+waits for the other.
+
+The table counts rising edges of the output's clock from the pin's fall,
+the first edge after the fall being edge 1, with ``SWITCH_STAGES`` written S.
+The ranges follow the phase between the two fast clocks. A fall inside a
+synchronizer flop's setup or hold window can add one edge.
+
+.. table:: Outputs low after a reset pin falls
+
+   ============== ============================================== ================ =================
+   Pin            Outputs                                        Clock            Low from edge
+   ============== ============================================== ================ =================
+   ``core_rst_n`` ``sw_tx_ready``, ``sw_tx_credit_valid``,       core_clk         4
+                  ``sw_tx_place_valid``, ``sw_rx_valid``
+   ``core_rst_n`` ``pcs_tx_valid``                               link_clk         6 to 8
+   ``link_rst_n`` ``pcs_tx_valid``                               link_clk         5
+   ``link_rst_n`` ``sw_tx_ready``, ``sw_tx_credit_valid``,       core_clk         7 + S to 9 + S
+                  ``sw_tx_place_valid``, ``sw_rx_valid``
+   ============== ============================================== ================ =================
 
 Writing CTRL restarts the retry state as a reset of core_clk does, but keeps
-the register file.
+the register file, and the switch flits that it discards are counted in
+TX_DISCARDED, which a reset of core_clk does not do (interface, section 3.2).
 
 5.4 Timing modes
 ----------------

@@ -337,6 +337,28 @@ $(FLOW_DIR)/check_clocks_routed.ok: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/stamps/c
 	done
 	touch $@
 
+# The fall of scan_en against each OCC's first pulse in capture, on the
+# final database at the slow corner with the sign-off parasitics. The tight
+# case must fail, or the check itself is broken.
+$(eval $(call stamp,check_scan_enable,scripts/check_scan_enable.tcl tests/cases/scan_enable_margin_tight.txt flow/sdc/capture.sdc))
+
+CHECK_SCAN_ENABLE = $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_scan_enable.tcl STAGE_INPUT=6_final.odb \
+	CORNERS=slow CHECK_ROUTED=1 CHECK_SPEF=$(abspath $(BUILD))/signoff/exedra_llr/parasitics/SS.spef \
+	CHECK_SDC=$(CURDIR)/flow/sdc/capture.sdc
+
+.PHONY: check-scan-enable
+check-scan-enable: $(FLOW_DIR)/check_scan_enable.ok
+
+$(FLOW_DIR)/check_scan_enable.ok: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/stamps/check_scan_enable.sha
+	rm -f $@
+	if $(CHECK_SCAN_ENABLE) RUN_LOG_NAME_STEM=check_scan_enable_case \
+	    SCAN_ENABLE_LIMITS=$(CURDIR)/tests/cases/scan_enable_margin_tight.txt run > /dev/null 2>&1; then \
+	  echo "check_scan_enable passed tests/cases/scan_enable_margin_tight.txt"; exit 1; \
+	fi
+	grep -q "FAIL margin under 100000" $(FLOW_DIR)/logs/check_scan_enable_case.log
+	$(CHECK_SCAN_ENABLE) RUN_LOG_NAME_STEM=check_scan_enable SCAN_ENABLE_LIMITS= run
+	touch $@
+
 flow-image-final: $(FLOW_DIR)/6_final.gds
 	klayout -zz -r flow/scripts/gds_image.py -rd gds=$< \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(FLOW_DIR)/reports/routed.png
