@@ -81,6 +81,7 @@
       "+test=timer_and_credits",
       "+test=stale_flits",
       "+test=crossed_inits",
+      "+test=edge_cycles",
       "+test=legal_ranges"
     ],
     "timescale": "1ns/1ps"
