@@ -1708,7 +1708,8 @@ module exedra_llr_tb;
     register_write(count_address(0, COUNT_CRC_ERRORS), 32'd0);
     register_expect(count_address(0, COUNT_CRC_ERRORS), 32'd0, "CRC_ERRORS after a write");
 
-    // replay timer against a silent sublink 3, then stopped by a zero limit
+    // replay timer against a silent sublink 3, then held off by the longest
+    // limit, about 58 us
     register_write(ADDRESS_REPLAY_TIMEOUT, 32'd100);
     peer_settings.silent = 4'b1000;
     core_cycles(450);
@@ -1716,10 +1717,10 @@ module exedra_llr_tb;
     if (data < 2 || data > 8) begin
       fail($sformatf("%0d timer replays of a silent sublink in about 600 core cycles at 100", data));
     end
-    register_write(ADDRESS_REPLAY_TIMEOUT, 32'd0);
+    register_write(ADDRESS_REPLAY_TIMEOUT, 32'h0000_FFFF);
     register_write(count_address(3, COUNT_TIMER_REPLAYS), 32'd0);
     core_cycles(500);
-    register_expect(count_address(3, COUNT_TIMER_REPLAYS), 32'd0, "TIMER_REPLAYS with the timer stopped");
+    register_expect(count_address(3, COUNT_TIMER_REPLAYS), 32'd0, "TIMER_REPLAYS at the longest limit");
     register_write(ADDRESS_REPLAY_TIMEOUT, RESET_REPLAY_TIMEOUT);
     peer_settings.silent = 4'h0;
     drain("registers");
@@ -2373,8 +2374,9 @@ module exedra_llr_tb;
     switch_settings.free_delay = SWITCH_DEFAULT.free_delay;
 
     // Phase d counts the refresh flits of four idle sublinks, which must
-    // carry every VC's count in turn, and then stops them with a zero
-    // interval while the partner sends on one sublink at a time.
+    // carry every VC's count in turn, and then holds them off with the
+    // longest interval, about 58 us, while the partner sends on one
+    // sublink at a time.
     reset_block();
     open_link(MODE_FOUR);
     peer_settings.vc_mask = 16'hFFFF;
@@ -2401,7 +2403,7 @@ module exedra_llr_tb;
     end
 
     // no refresh, and counts sent only where buffers are freed
-    register_write(ADDRESS_REFRESH_INTERVAL, 32'd0);
+    register_write(ADDRESS_REFRESH_INTERVAL, 32'h0000_FFFF);
     link_cycles(200);
     for (int busy = 3; busy >= 0; busy -= 3) begin
       fresh_mark = fresh_controls;
