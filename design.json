@@ -80,9 +80,7 @@
       "+test=review",
       "+test=timer_and_credits",
       "+test=stale_flits",
-      "+test=crossed_inits",
-      "+test=edge_cycles",
-      "+test=legal_ranges"
+      "+test=crossed_inits"
     ],
     "timescale": "1ns/1ps"
   },

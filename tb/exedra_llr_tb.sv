@@ -3345,14 +3345,12 @@ module exedra_llr_tb;
       "errors":            begin watchdog_ns = 40000.0; run_errors();            end
       "silent_peer":       begin watchdog_ns = 40000.0; run_silent_peer();       end
       "alternating":       begin watchdog_ns = 30000.0; run_alternating();       end
-      "resets":            begin watchdog_ns = 120000.0; run_resets();           end
+      "resets":            begin watchdog_ns = 180000.0; run_resets(); run_edge_cycles(); end
       "registers":         begin watchdog_ns = 60000.0; run_registers();         end
       "review":            begin watchdog_ns = 50000.0; run_review();            end
-      "timer_and_credits": begin watchdog_ns = 30000.0; run_timer_and_credits(); end
+      "timer_and_credits": begin watchdog_ns = 90000.0; run_timer_and_credits(); run_legal_ranges(); end
       "stale_flits":       begin watchdog_ns = 20000.0; run_stale_flits();       end
       "crossed_inits":     begin watchdog_ns = 60000.0; run_crossed_inits();     end
-      "edge_cycles":       begin watchdog_ns = 60000.0; run_edge_cycles();       end
-      "legal_ranges":      begin watchdog_ns = 60000.0; run_legal_ranges();      end
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     $display("  partner: %0d restarts, %0d bad CRCs, %0d gaps, %0d NACK and %0d timer replays, %0d flits discarded",
