@@ -11,7 +11,11 @@ Testbench and mutants
 =========
 
 The twelve runs of the top-level testbench pass on the RTL of commit
-BENCH_COMMIT (``make test``). Their figures are listed below.
+497c0fe with the testbench of commit 8a1549d (``make test``, which also
+gave the coverage and mutant figures of sections 3 and 4 on that commit:
+lines 952 of 958, 99.37%, branches 383 of 386, 99.22%, mutants 27 of 30 and
+20 of 20 with the three survivors of section 3). Their figures are listed
+below.
 
 .. table:: Bench figures
 
@@ -19,9 +23,14 @@ BENCH_COMMIT (``make test``). Their figures are listed below.
    Figure                         Value       Specification    Run
    ============================== =========== ================ ==============
    ``tx_flits_per_kcycle``        1000        at least 999     workload
-   ``rx_flits_per_kcycle``        1000        at least 999     workload
-   ``ack_turnaround_ns``          16          at most 24       ack_turnaround
+   ``rx_flits_per_kcycle``        999         at least 999     workload
+   ``ack_turnaround_ns``          15          at most 24       ack_turnaround
    ============================== =========== ================ ==============
+
+The bench drives core_clk with a half period of 0.4444 ns, which the
+timescale's 1 ps precision rounds to 0.444 ns, so core_clk runs at
+0.888 ns in every run, 0.09% fast. The throughput figures count link
+cycles of exactly 1 ns and are not affected by more than one flit.
 
 2 Throughput faults
 ===================
@@ -129,3 +138,49 @@ run one by one with ``make bench`` (12.2 s before). The mutant scores stay
 at 27 of 30 and 20 of 20, with the same three survivors. The coverage check
 still fails on its row in the pending list, which no longer covers a
 failure. The row must be removed before the check joins CI.
+
+5 Defects found at the ports
+============================
+
+Seven defects were seen in simulation at the ports with SWITCH_STAGES 2
+and 4, and were mended in the RTL of commit 497c0fe. Each has a phase that
+fails on the RTL before that commit and passes on it. The phases run in two
+of the twelve runs, after their own phases, because sign-off takes at most
+twelve bench runs. They are listed below with the message that each gave
+on the earlier RTL.
+
+.. table:: Defect phases
+
+   ================= ======== ==================================================== ========================================
+   Run               Phase    Check                                                Failure on the earlier RTL
+   ================= ======== ==================================================== ========================================
+   timer_and_credits ranges a REFRESH_INTERVAL 0 refused with no effect, 1 and     the zero write accepted
+                              65535 taken, refresh flits go on after the refusal
+   timer_and_credits ranges b REPLAY_TIMEOUT 0 refused with no effect, 1 and 65535 the zero write accepted
+                              taken, timer replays go on after the refusal
+   timer_and_credits ranges c REPLAY_TIMEOUT 1 to 3 in each link mode, the first   0 of 4 flits delivered in 2,000 link
+                              of four flits lost on the link, also beside full-    cycles at REPLAY_TIMEOUT 1
+                              rate traffic on the other sublinks: all four
+                              delivered in order within 2,000 link cycles
+   resets            edge a   ``pcs_tx_valid`` high in every slot of a sublink     ``pcs_tx_valid`` low 1 ns after the
+                              from its first flit, after resets of every domain,   first flit, one-link mode
+                              of core_clk and of link_clk
+   resets            edge b   ACKS_IGNORED and NACK_REPLAYS move by one for a flit ACKS_IGNORED did not move
+                              followed in the next link cycle by an init with a
+                              new tag, at eight clock phases
+   resets            edge c   every switch flit, sent through a four-cycle         591 flits sent, 578 in BANK[1], none in
+                              pipeline, counted in BANK[1] or TX_DISCARDED across  TX_DISCARDED
+                              three CTRL writes in each link mode
+   resets            edge d   ``reg_err`` for an unmapped read and three illegal   ``reg_err`` 0 with ``core_rst_n``
+                              writes with ``core_rst_n`` falling 42 to 61 ns after falling 43 ns after the request
+                              the request
+   ================= ======== ==================================================== ========================================
+
+The phases leave these cases unchecked. Ranges a shows the refusal of a zero
+interval, not the lost credit return that a zero interval caused. In ranges
+c every loss is followed by a NACK, so a lost retransmission, which only the
+timer recovers, is not forced at the short timeouts. Edge cycles a checks
+two and four sublinks after a link reset only, and edge cycles b one link
+with no traffic. Edge cycles c checks TX_DISCARDED per sublink, since the
+counter has no VC. In edge cycles d every core reset restores the register
+defaults anyway, so the absence of an effect is shown only after the reset.

@@ -13,17 +13,49 @@ is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 
 ## Status
 
-The design is **signed off**: sign-off run s8, a whole `signoff run
-signoff/exedra_llr.toml --record` by `make signoff` at commit 4ed5396 on
-the layout of runs p14 to e18, ended in SIGNOFF PASS in func, shift and
-capture at the slow, typical and fast corners, with the lock compared
-and the views then committed (275fc47) rebuilt. Setup is met by 17.6 ps at the slow
-corner and hold by 3.4 ps at the fast corner. The project's checks pass
-on the same layout: check-reset-x, check-occ, check-scan,
-check_floorplan and check_clocks (`runs/s8/`).
+The RTL at the head of main is **not signed off**. Commit 497c0fe mended
+seven defects of the retry core and its register port, seen in simulation
+at the ports, and added a check of `scan_en` in capture. The last
+signed-off layout, that of sign-off run s8, is of the earlier RTL of
+c608049, so it no longer stands for the design. The layout of the mended
+RTL (m9) has been started and has not reached a sign-off run. Release 1.0
+is not made.
 
-Release 1.0 is not made, because `make signoff` has not yet given a
-signed-off layout from a clean clone. The clean-clone runs so far each
+The mends are listed below. Each has a testbench phase that fails on the
+RTL before 497c0fe and passes on it (`runs/bench.rst`, section 5).
+
+| Defect on the earlier RTL | Mend at 497c0fe | Bench run, phase |
+|---|---|---|
+| REFRESH_INTERVAL 0 stopped the refresh flits, so a credit count whose control flit was lost never reached the peer again | 0 is illegal: `reg_err`, no effect | timer_and_credits, ranges a |
+| REPLAY_TIMEOUT 0 stopped the timer, so a lost retransmission stopped the sublink for good | 0 is illegal | timer_and_credits, ranges b |
+| REPLAY_TIMEOUT 1 dropped every copy on its way to the tx FIFO, so a lost flit was never sent again | the timer waits until the oldest flit is read again and never drops a copy on its way | timer_and_credits, ranges c |
+| `pcs_tx_valid` low for one link cycle after a sublink's first flit in one-link mode | that slot repeats the flit | resets, edge a |
+| ACKS_IGNORED and NACK_REPLAYS missed a count when the next flit restarted the sublink | the events are counted through the restart | resets, edge b |
+| switch flits that met a CTRL write were dropped uncounted | counted in TX_DISCARDED | resets, edge c |
+| a failed register request ended with `reg_err` 0 when `core_rst_n` fell while its answer crossed back | the core's response word is not reset | resets, edge d |
+
+No run before timed the fall of `scan_en` in capture, which starts each
+OCC's two pulses and reaches every scan enable and clock gate test enable.
+`make check-scan-enable` (`scripts/check_scan_enable.tcl`, integration
+notes, section 5) now holds that fall against each OCC's launch pulse, at
+the slow corner with extracted parasitics, and is part of `make signoff`.
+It has not yet run on a final layout. On m9's tree database with estimated
+parasitics it gives 989.7 ps of margin on core_clk and 1,838.1 ps on
+link_clk (the fall reaches the worst pin 2,004.6 ps after the port).
+
+M9_STATUS
+
+The last signed-off layout, of the RTL of c608049: sign-off run s8, a
+whole `signoff run signoff/exedra_llr.toml --record` by `make signoff` at
+commit 4ed5396 on the layout of runs p14 to e18, ended in SIGNOFF PASS in
+func, shift and capture at the slow, typical and fast corners, with the
+lock compared and the views then committed (275fc47) rebuilt. Setup was
+met by 17.6 ps at the slow corner and hold by 3.4 ps at the fast corner.
+The project's checks passed on the same layout: check-reset-x, check-occ,
+check-scan, check_floorplan and check_clocks (`runs/s8/`).
+
+`make signoff` has not yet given a signed-off layout from a clean clone
+either. The clean-clone runs so far each
 stopped on a flow finding, written up in `doc/design_review.rst` and
 `runs/README.rst`; C20 to C26 are fixed, C27 is open:
 
@@ -81,14 +113,14 @@ The build folder of e18 was lost with an earlier machine, so the
 committed views in `handoff/` are e18's, and a new `make signoff` fails
 `rebuilt` until the views of its own layout are committed.
 
-The RTL was frozen at commit 665400d and has since changed three times,
-each time for a failure of a run: 8f13d83 (a sum per credit balance and
-eight copies of the replay pair select, C14), f8f608f (the register port
-registers its read words and write targets, C17) and c608049 (the credit
-balances as a packed array, for the rtl check). The layout is of the RTL
-of c608049, which is the RTL at the head of main.
+The RTL was frozen at commit 665400d and has since changed four times:
+8f13d83 (a sum per credit balance and eight copies of the replay pair
+select, C14), f8f608f (the register port registers its read words and
+write targets, C17) and c608049 (the credit balances as a packed array,
+for the rtl check), each for a failure of a run, and 497c0fe for the
+defects above. The layout of s8 is of the RTL of c608049.
 
-How the final layout was made: `make signoff THREADS=8 ROUTE_CORES=8`
+How s8's layout was made: `make signoff THREADS=8 ROUTE_CORES=8`
 started from an empty build folder in a clean clone of 2638072 and ran
 synthesis, placement, tree, global route, detailed route and the first
 ECO round (runs p14, c18, r16, d6, e15). Each later ECO round was added
@@ -145,6 +177,15 @@ What the passes changed, by finding (`doc/design_review.rst`):
 
 Still open:
 
+- A layout of the RTL at the head of main, its whole sign-off run and
+  the project's checks on it, `make check-scan-enable` among them (m9,
+  above). Until then the views in `handoff/` and every layout figure
+  below are of s8's layout and the earlier RTL.
+- The Murphi protocol models (`make model`) were not run again after
+  497c0fe. Their replay timer may expire in any state with flits
+  outstanding, which covers the states in which the mended timer fires,
+  and they hold no event counters or register port, so the mends do not
+  change them.
 - The abstract check (`make check-abstract`) passes since 2f1de75 on the
   views of the final layout (run a1), with a late and an early Liberty
   model for each mode and corner that carry the block's derates (design
@@ -171,9 +212,12 @@ through a sign-off run. The abstract check passes, as above. Capture mode
 timing and its exceptions are recorded in `runs/capture_timing.rst`.
 Release 1.0 is not made (`doc/release_notes.rst`).
 
-The figures below come from sign-off run s8 and the project's checks
-on the final layout (commit 4ed5396) unless marked. Timing rests on
-the typical-only SRAM views with a 10% derate, so it is an estimate.
+The layout figures below come from sign-off run s8 and the project's
+checks on s8's layout (commit 4ed5396), which is of the RTL of c608049,
+not of the RTL at the head of main. The bench, coverage and mutant figures
+come from `make test` at commit 8a1549d, on the RTL at the head. Timing
+rests on the typical-only SRAM views with a 10% derate, so it is an
+estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -186,11 +230,11 @@ the typical-only SRAM views with a 10% derate, so it is an estimate.
 | Power on the workload | no limit | 258.2 mW (estimate, typical-only SRAM views) | run s8 |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s8 |
 | Gate simulation, equivalence, RTL comparison | pass | gatesim, equiv and rtl pass | run s8 |
-| Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | run s8, bench run `workload` |
-| Rx throughput | at least 999 data flits per 1,000 link cycles | 999 (1000 before f8f608f) | run s8, bench run `workload` |
-| ACK turnaround | at most 24 ns | 15 ns | run s8, bench run `ack_turnaround` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
+| Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | `make test` at 8a1549d, bench run `workload` |
+| Rx throughput | at least 999 data flits per 1,000 link cycles | 999 (1000 before f8f608f) | `make test` at 8a1549d, bench run `workload` |
+| ACK turnaround | at most 24 ns | 15 ns | `make test` at 8a1549d, bench run `ack_turnaround` |
+| Coverage | 90% of lines and branches | 99.4% of lines (952 of 958), 99.2% of branches (383 of 386) | `make test` at 8a1549d |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` at 8a1549d |
 | Size | about 56,000 logic cells (plan) | 63,361 cells in synthesis; 74,502 standard cells in the final layout, as the vt mix item of `scripts/check_floorplan.py` counts them | run s8 |
 | Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um); 55.98% utilization | run s8, `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 6.1% (4,553 of 74,502 standard cells) | `scripts/check_floorplan.py` on the final layout |
@@ -201,13 +245,16 @@ The rx figure of the bench is 999 since f8f608f: sublink 3 delivers one
 flit fewer (2,499 of 2,500) in the 10,000-cycle window, and no flit is
 lost, as the bank counts still match. The longer register accesses move
 the start of traffic against the window, which is the likely cause; it
-was not traced further. The figure stands at the limit.
+was not traced further. The figure stands at the limit. The bench runs
+core_clk at 0.888 ns, not 0.8888 ns, because the timescale's 1 ps precision
+rounds its half period (`runs/bench.rst`).
 
 The project's own checks run as follows: `make check-reset-x` (four-state
 simulation, every control output known after reset), `make check-occ`
 (OCC pulses in shift, capture and functional clocking), `make check-scan`
-(every chain traced and shifted), `scripts/check_floorplan.py` and
-`scripts/check_clocks.tcl`. The reset check loads the four `local_tag`
+(every chain traced and shifted), `scripts/check_floorplan.py`,
+`scripts/check_clocks.tcl` and `make check-scan-enable` (the fall of
+`scan_en` against each OCC's launch pulse). The reset check loads the four `local_tag`
 registers, which the specification leaves unreset on purpose (section
 3.1), with fixed values at power-up and holds them until reset has
 acted; every other register starts unknown. Icarus cannot compile this
@@ -242,6 +289,7 @@ The test command is `make test`. It runs
 | `make handoff`, `make check-abstract` | views for the top (LEF, Liberty, SDC, GDS, netlist, SPEF, manifest) and their check; `make handoff-update` copies a new layout's LEF, Liberty and SDC views into `handoff/` |
 | `make signoff` | the flow to GDS, `signoff run --record` and the project's checks (hours, outside CI); `RELEASE=1` adds `--release` |
 | `make check-reset-x`, `check-occ`, `check-scan` | the project's simulation checks; the last two take `NETLIST=` |
+| `make check-scan-enable` | the fall of `scan_en` against each OCC's launch pulse, on the final database with the sign-off run's slow parasitics |
 
 `build/` holds every result and may be a link to a cache folder.
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`. CI runs
