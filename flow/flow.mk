@@ -45,7 +45,7 @@ FLOW_TREE   = flow/config_tree.mk $(FLOW_COMMON)
 define stamp
 $(FLOW_DIR)/stamps/$(1).sha: FLOW_FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) | sed 's| $(CURDIR)/| |' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
