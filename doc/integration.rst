@@ -448,7 +448,12 @@ test enable of the domain before that pulse. ``make check-scan-enable``
 (``scripts/check_scan_enable.tcl``) measures this on the final database at
 the slow corner with the sign-off parasitics, for the worst pin of each
 domain, against the earliest launch that the OCC's own arrival allows.
-SCAN_ENABLE_MARGINS
+The check has not yet run on a final layout of the RTL at the head. On the
+detailed route of run m9 (d12), with parasitics extracted by the flow's
+rules, the fall reaches the worst pin 2,651 ps after the port, which leaves
+330.7 ps before core_clk's launch pulse and 1,384.2 ps before link_clk's.
+The flow buffers ``scan_en`` as a chain of about 30 buffers, each driving
+some 50 pins and the next buffer, and that chain sets the arrival.
 
 Both the OCCs and the pins are fed from the one port, so the margin does
 not depend on when the fall reaches the block. The top must drive

@@ -39,9 +39,12 @@ OCC's two pulses and reaches every scan enable and clock gate test enable.
 `make check-scan-enable` (`scripts/check_scan_enable.tcl`, integration
 notes, section 5) now holds that fall against each OCC's launch pulse, at
 the slow corner with extracted parasitics, and is part of `make signoff`.
-It has not yet run on a final layout. On m9's tree database with estimated
-parasitics it gives 989.7 ps of margin on core_clk and 1,838.1 ps on
-link_clk (the fall reaches the worst pin 2,004.6 ps after the port).
+It has not yet run on a final layout. On m9's detailed route (d12) with
+the flow's extraction it gives 330.7 ps of margin on core_clk and 1,384.2
+ps on link_clk (`runs/m9/scan_enable.txt`). The fall reaches the worst pin
+2,651 ps after the port, because the flow buffers `scan_en` as a chain of
+about 30 BUFx24, each driving some 50 pins and the next buffer
+(`runs/m9/scan_enable_path.txt`); a tree would leave far more margin.
 
 M9_STATUS
 
