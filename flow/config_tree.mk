@@ -67,8 +67,6 @@ export ROUTED_HOLD_BUFFER_PCT = 30
 # Routed repair
 # ----------------------------------------------------------------------------
 
-# The ECO on the routed database, with extracted parasitics.
-export ECO_SETUP_MARGIN       = 0
-export ECO_SETUP_PASSES       = 2
-export ECO_HOLD_MARGIN        = 5
-export ECO_HOLD_BUFFER_PCT    = 30
+# The ECO rounds' settings stand apart, so that changing them leaves the
+# stamps of the stages before them as they are.
+include $(PROJECT_DIR)/flow/config_eco.mk

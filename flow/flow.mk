@@ -259,7 +259,7 @@ gds:   $(FLOW_DIR)/6_final.gds
 
 $(foreach step,detail_route fill final,\
   $(eval $(call stamp,$(step),flow/scripts/$(step).tcl $(FLOW_TREE))))
-$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_keep.tcl $(FLOW_TREE)))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_keep.tcl flow/config_eco.mk $(FLOW_TREE)))
 
 # Route settings live here, not in config.mk, whose hash every stage follows.
 # In run s1 the router cleared all but 2 markers by its fifth round and
@@ -285,10 +285,9 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
 # A second round repairs what the new routes of the first took back, on
 # the first round's extracted parasitics, with a setup margin for its own
 # new routes: run e13's first round repaired to +0.3 ps on its estimates
-# and read -22.0 ps once routed. The margin lives here, not in
-# config_tree.mk, which every stage's stamp reads. The stamps hold the
-# scripts and not this file, so a new margin reruns nothing by itself:
-# remove 5_3_eco_2.odb with it. Only the nets that it changes are routed
+# and read -22.0 ps once routed. The margin lives here, and the stamps
+# hold the scripts and flow/config_eco.mk but not this file, so a new
+# margin reruns nothing by itself: remove 5_3_eco_2.odb with it. Only the nets that it changes are routed
 # again (design review C21): in run e20, which routed every signal net
 # again, a path repaired to the margin read -40.4 ps.
 ECO_LATER_SETUP_MARGIN ?= 20
@@ -297,13 +296,13 @@ $(FLOW_DIR)/5_3_eco_2.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/eco.sha
 
 # A third round repairs hold with the shift and capture SDCs and slew
 # below its limit (flow/scripts/eco_modes.tcl).
-$(eval $(call stamp,eco_modes,flow/scripts/eco_modes.tcl flow/scripts/eco.tcl flow/scripts/eco_keep.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc $(FLOW_TREE)))
+$(eval $(call stamp,eco_modes,flow/scripts/eco_modes.tcl flow/scripts/eco.tcl flow/scripts/eco_keep.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc flow/config_eco.mk $(FLOW_TREE)))
 $(FLOW_DIR)/5_3_eco_3.odb: $(FLOW_DIR)/5_3_eco_2.odb $(FLOW_DIR)/stamps/eco_modes.sha
 	$(call stage,eco_modes)
 
 # A last round fixes the remaining few hold and slew misses and routes
 # only the nets that it changed (flow/scripts/eco_fix.tcl).
-$(eval $(call stamp,eco_fix,flow/scripts/eco_fix.tcl flow/scripts/eco.tcl flow/scripts/eco_keep.tcl $(FLOW_TREE)))
+$(eval $(call stamp,eco_fix,flow/scripts/eco_fix.tcl flow/scripts/eco.tcl flow/scripts/eco_keep.tcl flow/config_eco.mk $(FLOW_TREE)))
 $(FLOW_DIR)/5_3_eco_4.odb: $(FLOW_DIR)/5_3_eco_3.odb $(FLOW_DIR)/stamps/eco_fix.sha
 	$(call stage,eco_fix)
 
@@ -358,6 +357,16 @@ $(FLOW_DIR)/check_scan_enable.ok: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/stamps/che
 	grep -q "FAIL margin under 100000" $(FLOW_DIR)/logs/check_scan_enable_case.log
 	$(CHECK_SCAN_ENABLE) RUN_LOG_NAME_STEM=check_scan_enable SCAN_ENABLE_LIMITS= run
 	touch $@
+
+# Steiner estimates against the extracted stage delays of the worst setup
+# paths on the detailed route, the basis of ECO_WIRE_SCALE (about 40
+# minutes on four threads).
+.PHONY: flow-wire-probe
+flow-wire-probe: $(FLOW_DIR)/5_2_route.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_wire_probe.tcl STAGE_INPUT=5_2_route.odb CORNERS=slow \
+	  SDC_FILE=$(CURDIR)/flow/sdc/func.sdc \
+	  PROBE_PATHS=400 "PROBE_SCALES=1.0 1.15 1.3 1.5" RUN_LOG_NAME_STEM=eco_wire_probe run
+	python3 flow/scripts/eco_wire_summary.py $(FLOW_DIR)/reports/eco_wire_probe.txt
 
 flow-image-final: $(FLOW_DIR)/6_final.gds
 	klayout -zz -r flow/scripts/gds_image.py -rd gds=$< \

@@ -217,6 +217,7 @@ set saved_guides [eco_save_guides $block]
 # extracted parasitics are read again after it, and the guides saved
 # above are the routed ones.
 eco_global_route $::env(REPORTS_DIR)/congestion_eco_before.rpt $::env(ECO_SPEF)
+eco_wire_rc
 est::set_parasitics_src placement
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)

@@ -179,3 +179,19 @@ proc eco_global_route {report {spef ""}} {
     }
   }
 }
+
+# The resizer times each net of a cell that it changes on a Steiner
+# estimate, though a resized cell keeps its nets' wires. ECO_WIRE_SCALE
+# scales the platform's signal wire values so that those estimates read
+# the extracted values of routed nets (design review, C27).
+proc eco_wire_rc {} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    error "eco_wire_rc: no signal wire values in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  set scale $::env(ECO_WIRE_SCALE)
+  set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+  puts "eco: signal wires at $scale times the platform's values"
+}

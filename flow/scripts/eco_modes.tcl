@@ -91,6 +91,7 @@ if {[info exists ::env(ECO_SESSION)] && [string match hold_* $::env(ECO_SESSION)
   read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
   set block [ord::get_db_block]
   set before [cell_states $block]
+  eco_wire_rc
   est::set_parasitics_src placement
   puts "eco_modes: $mode before repair"
   report_worst_slack -min
@@ -136,6 +137,7 @@ set cells_before [cell_states $block]
 # router its grid for the repair (eco.tcl, run e27).
 set saved_guides [eco_save_guides $block]
 eco_global_route $::env(REPORTS_DIR)/congestion_eco_modes_before.rpt $::env(ECO_SPEF)
+eco_wire_rc
 est::set_parasitics_src placement
 puts "eco_modes: flow.sdc after the test modes' hold repair"
 report_worst_slack -max
