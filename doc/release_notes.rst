@@ -10,8 +10,19 @@ Exedra-LLR release notes
 1 Release 1.0
 =============
 
-Release 1.0 is not yet made. The last sign-off run, s8, ended in
-SIGNOFF PASS, and the views for the top are built from its layout. The
+Release 1.0 is not yet made. The RTL at the head of main (commit
+497c0fe) mends seven defects of the retry core and its register port
+(README, Status), and its layout (run m9) has not reached a sign-off run.
+The views in ``handoff/`` are of the earlier RTL of c608049 and its last
+signed-off layout, and must be replaced by those of the mended RTL's
+layout before the release. Integration can start on them, since the
+mends change no port, no register address and no timing budget: they
+change the legal values of REPLAY_TIMEOUT and REFRESH_INTERVAL (1 to
+65535), the counts of ACKS_IGNORED, NACK_REPLAYS and TX_DISCARDED, and
+``pcs_tx_valid`` in the link cycle after a sublink's first flit.
+
+The last sign-off run, s8, ended in SIGNOFF PASS, and the views for the
+top are built from its layout. The
 abstract check of those views passes since 2f1de75 (run a1). What stands
 in the way is that ``make signoff`` has not yet given a signed-off layout
 from a clean clone. Each clean-clone run so far stopped on a flow
@@ -36,8 +47,8 @@ that integration can start on them.
    Item               State
    ================== ==========================================================
    Layout             final layout of run e18, ``make signoff`` in one build
-                      folder from 2638072 to 6bfc42a, RTL of c608049 (the RTL
-                      at the head of main)
+                      folder from 2638072 to 6bfc42a, RTL of c608049 (not
+                      the RTL at the head of main)
    Sign-off           run s8 at commit 4ed5396, SIGNOFF PASS, 29 checks
                       passed, lock compared
    Own checks         check-reset-x, check-occ, check-scan, check_floorplan
