@@ -167,7 +167,10 @@ What the passes changed, by finding (`doc/design_review.rst`):
   guide (C21, C24); since 011b46a the last round buffers long nets with
   a slew miss (C22); since ec45c73 each round routes the whole design
   globally before its repair, so that the resizer finds the router's
-  grid (C26).
+  grid (C26); since 320212a each round times the nets that it changes at
+  1.15 times the platform's signal wire values, fitted to the extracted
+  stage delays of m9's worst paths, and takes up to 10 setup passes
+  (C27).
 - Power grid with M8 at 5.4 um and M9 at 10.8 um pitch and M7 straps over
   the register files (C8), a 2.16 um gap in each replay pair (C9), the
   outline fixed at core 177.984 by 248.400 um (die 46,072 um2).
@@ -198,11 +201,12 @@ Still open:
   1.3).
 - A signed-off layout from `make signoff` in one go from a clean clone
   (C20 to C27): m7, the first clean-clone run with the fixes of C20 to
-  C26, reached GDS at -16.7 ps of setup, because its ECO rounds repair
-  setup on Steiner estimates of the nets that they resize (C27, open).
-  Two clean clones repeat exactly through the first ECO round (det9,
-  m7 and m8); the later rounds have not been compared. A whole `make
-  signoff` takes longer than a session of this machine (above).
+  C26, reached GDS at -16.7 ps of setup, because its ECO rounds repaired
+  setup on Steiner estimates of the nets that they resize (C27). The fix
+  of 320212a is being tried in m9's ECO rounds (above); nets of over 40
+  pins still read about 20% low on the estimates. Two clean clones
+  repeat exactly through the first ECO round (det9, m7 and m8); the
+  later rounds have not been compared.
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
 
