@@ -265,29 +265,31 @@ whole sign-off run to close says so.
         has no grid in that session. The first round had not moved                                                            after it, with the SPEF read again, equal
         a cell for setup (RSZ-0098), so it had not crashed.                                                                   those before it (-20.76 ps). Open until a
                                                                                                                               clean-clone run ends in SIGNOFF PASS.
-   C27  m7's ECO rounds repaired setup on figures that their       ECO rounds time the nets that they change at 1.15 times    det10, probes on e35's database with its SPEF,
-        routes did not keep. The repair's own figure and the       the platform's signal wire values (ECO_WIRE_SCALE,         sizing and Vt swaps only, 30 ps margin, 10
-        routed one were -12.7 and -31.9 ps in e33, +3.7 and -20.8  flow/config_eco.mk) and take up to 10 setup passes. On the passes: +20.6 ps in the repair and -8.1 ps
-        ps in e34, +10.3 and -16.8 ps in e35; the last round       stages of m9's worst 400 setup paths after detailed route, with the SPEF read again, the same with either
-        repairs no setup and read -16.7 ps (e36). Two causes were  Steiner estimates at the platform's values summed to 0.972 parasitics source (placement,
-        read in the logs and in timing probes of e34 and e35. The  of the extracted stage delays and at 1.15 times them to    detailed_routing); a second loop on the reread
-        setup repair stops after two passes (ECO_SETUP_PASSES),    1.009 (det11). Nets of over 40 pins still read about 20%   figures: +21.2 and -8.7 ps. Trial e37, e35's
-        and e33 and e34 ended with RSZ-0062, short of their        low at 1.15, because their routes run longer than a        database through the second round's script
-        margins of 0 and 20 ps. And a resized cell keeps its nets' Steiner tree; such nets are not yet split. A repair by     with a 30 ps margin and 10 passes: +31.0 ps in
-        wires, but the repair times each net of a cell that it     sizing and Vt swaps only keeps every net's wire, but       the repair, 64 nets to route, no wire cleared;
-        changes on a Steiner estimate: e35 swapped one sink of     looping it on the SPEF read again did not converge         stopped in its route at the end of the
+   C27  m7's ECO rounds repaired setup on figures that their       Fixed in 320212a. ECO rounds time the nets that they       det10, probes on e35's database with its SPEF,
+        routes did not keep. The repair's own figure and the       change at 1.15 times the platform's signal wire values     sizing and Vt swaps only, 30 ps margin, 10
+        routed one were -12.7 and -31.9 ps in e33, +3.7 and -20.8  (ECO_WIRE_SCALE, flow/config_eco.mk) and take up to 10     passes: +20.6 ps in the repair and -8.1 ps
+        ps in e34, +10.3 and -16.8 ps in e35; the last round       setup passes. On the stages of m9's worst 400 setup paths  with the SPEF read again, the same with either
+        repairs no setup and read -16.7 ps (e36). Two causes were  after detailed route, Steiner estimates at the platform's  parasitics source (placement,
+        read in the logs and in timing probes of e34 and e35. The  values summed to 0.972 of the extracted stage delays and   detailed_routing); a second loop on the reread
+        setup repair stops after two passes (ECO_SETUP_PASSES),    at 1.15 times them to 1.009 (det11). Nets of over 40 pins  figures: +21.2 and -8.7 ps. Trial e37, e35's
+        and e33 and e34 ended with RSZ-0062, short of their        still read about 20% low at 1.15, because their routes run database through the second round's script
+        margins of 0 and 20 ps. And a resized cell keeps its nets' longer than a Steiner tree; such nets are not yet split. A with a 30 ps margin and 10 passes: +31.0 ps in
+        wires, but the repair times each net of a cell that it     repair by sizing and Vt swaps only keeps every net's wire, the repair, 64 nets to route, no wire cleared;
+        changes on a Steiner estimate: e35 swapped one sink of     but looping it on the SPEF read again did not converge     stopped in its route at the end of the
         place12735's 77-pin net (ack_sublink[1] fanned out to the  (det10).                                                   session. det11 (m9's d12): the probe above.
         sublink 1 sequence state) to SLVT, and the worst path                                                                 e38, m9's first round on a copy of d12 with 10
         through that net, with every cell on it unchanged, read as                                                            passes at the platform's values: -2.9 ps, hold
-        met in the repair and -16.8 ps routed, 0.5 ps better than                                                             +1.3 ps, one route try. E39_RESULT
-        in e34. m5 had met setup after its second round with the
-        same scripts but for C25.
+        met in the repair and -16.8 ps routed, 0.5 ps better than                                                             +1.3 ps, one route try. m9's rounds with the
+        in e34. m5 had met setup after its second round with the                                                              fix: +0.4, -4.1, +10.0 and +10.0 ps, hold +1.1
+        same scripts but for C25.                                                                                             to +4.5 ps, each routed in one try (e39 to
+                                                                                                                              e42); sign-off run s11 on that layout: SIGNOFF
+                                                                                                                              PASS, setup +10.0 ps. Closed.
    C28  No run bounded the fall of scan_en in capture. Every sign- scripts/check_scan_enable.tcl (make check-scan-enable,     m9's d12 with the flow's extraction: 330.7 ps
         off mode holds scan_en by case analysis, and flow.sdc      part of make signoff) times the fall on the final database on core_clk, 1,384.2 ps on link_clk, the worst
         times it only against scan_clk, but in capture its fall    at the slow corner with the sign-off parasitics against    pin reached 2,651 ps after the port (c25,
-        starts each OCC's two pulses about three fast cycles after the fourth fast edge after the fall reaches the OCC's      estimated: 989.7 and 1,838.1 ps). Not yet run
-        it reaches the OCC, and the same net drives every scan     first synchronizer flop, for every pin of each fast        on a final layout. Open.
-        enable and the test enable of the functional clock gates.  domain, and must fail on
+        starts each OCC's two pulses about three fast cycles after the fourth fast edge after the fall reaches the OCC's      estimated: 989.7 and 1,838.1 ps). s11's layout
+        it reaches the OCC, and the same net drives every scan     first synchronizer flop, for every pin of each fast        (make signoff): 331.5 ps on core_clk, 1,383.7
+        enable and the test enable of the functional clock gates.  domain, and must fail on                                   ps on link_clk. Closed.
         A far pin that the fall reaches after the launch pulse     tests/cases/scan_enable_margin_tight.txt. Integration
         shifts instead of launching, and no check would see it.    notes, section 5, give the bound that the top keeps. The
         The flow buffers scan_en as a chain of about 30 BUFx24,    chain stays: it meets the check, and a tree would change

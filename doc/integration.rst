@@ -18,13 +18,12 @@ views below. ``make handoff HANDOFF_RUN=<run>`` builds them from the final
 database, netlist and GDS of the flow, with parasitics that are extracted
 from the final database for the views. The manifest gives each file's size
 and SHA-256, the commit and the sign-off run. The views described here are
-built by ``make handoff-views`` from the final layout of run e18 (RTL of
-c608049): the LEF and SDC views at commit 275fc47 and the Liberty models at
-2f1de75, checked by ``make check-abstract`` in run a1. Their sign-off run
-is s8 (commit 4ed5396),
-which ended in SIGNOFF PASS. Its worst setup slack is +17.6 ps at SS and
-its worst hold slack +3.4 ps at FF. Every figure in these notes is from
-run s8 unless another run is named.
+built by ``make handoff-views`` from the final layout of run m9 (RTL of
+497c0fe) and committed at fe8315e, and checked by ``make check-abstract``
+in run a2. Their sign-off run is s11 (commit fe8315e), which ended in
+SIGNOFF PASS. Its worst setup slack is +10.0 ps at SS and its worst hold
+slack +2.4 ps at FF. Figures named with run s8 or a1 come from the earlier
+layout of the RTL of c608049 and were not measured again on m9's.
 
 .. table:: Hand-off files
 
@@ -407,14 +406,14 @@ every reset pin (capture procedure, section 3).
 5 Scan and on-chip clock control
 ================================
 
-The block holds 16 scan chains of 827 or 828 flops, 13,239 flops in all, as
-``make check-scan`` finds them in the final netlist of run s8. Chains 0 to
-6 hold 828 flops and chains 7 to 15 hold 827. Every flop is on a chain
+The block holds 16 scan chains of 827 or 828 flops, 13,246 flops in all, as
+``make check-scan`` finds them in the final netlist of run s11. Chains 0 to
+13 hold 828 flops and chains 14 and 15 hold 827. Every flop is on a chain
 except the ten flops of the two OCC controllers and the first stage of each
 of the three reset synchronizers.
 Chain 0 passes one lockup latch where it crosses from one clock domain
 into another. The scan flops have an inverting output only, so the chains
-of 827 flops, chains 7 to 15, deliver their bits inverted.
+of 827 flops, chains 14 and 15, deliver their bits inverted.
 
 The hook-up is listed below. In functional operation the top ties the test
 inputs to the values of the func column, which the func SDC assumes.
@@ -448,10 +447,9 @@ test enable of the domain before that pulse. ``make check-scan-enable``
 (``scripts/check_scan_enable.tcl``) measures this on the final database at
 the slow corner with the sign-off parasitics, for the worst pin of each
 domain, against the earliest launch that the OCC's own arrival allows.
-The check has not yet run on a final layout of the RTL at the head. On the
-detailed route of run m9 (d12), with parasitics extracted by the flow's
-rules, the fall reaches the worst pin 2,651 ps after the port, which leaves
-330.7 ps before core_clk's launch pulse and 1,384.2 ps before link_clk's.
+On the layout of sign-off run s11 the fall reaches the worst pin 2,651 ps
+after the port, which leaves 331.5 ps before core_clk's launch pulse and
+1,383.7 ps before link_clk's.
 The flow buffers ``scan_en`` as a chain of about 30 buffers, each driving
 some 50 pins and the next buffer, and that chain sets the arrival.
 
@@ -474,19 +472,19 @@ the outputs open.
 7 Power and IR drop
 ===================
 
-The workload draws 258.2 mW in func at the typical corner (run s8). The
+The workload draws 258.7 mW in func at the typical corner (run s11). The
 parts are listed below.
 
-.. table:: Power on the workload, run s8
+.. table:: Power on the workload, run s11
 
    ========================= ========
    Part                      mW
    ========================= ========
-   SRAM macros               204.2
+   SRAM macros               204.1
    Sequential cells          22.8
-   Combinational cells       16.9
-   Clock tree                14.4
-   Total                     258.2
+   Combinational cells       17.5
+   Clock tree                14.3
+   Total                     258.7
    ========================= ========
 
 The SRAM figure is an estimate. The rest of it beyond the macros' Liberty
@@ -496,8 +494,7 @@ twenty fakeregfile_64x64 macros, 72 mW in all. Leakage is 3.3 mW of the
 total.
 
 With an ideal supply at each of the seventeen M9 straps of a net, the
-static drop is 1.51% of 0.7 V on VDD (10.6 mV), at
-``clkbuf_0_clock_core_region_net_6`` near (47, 135) um, and 1.51% on VSS
-(10.6 mV), at ``u_link.u_rx_fifo.g_macro[6].u_ram.u_macro`` near (31, 184)
-um (run s8). Both are within the 3% limit. The top's own drop to the straps comes on top of these
+static drop is 1.69% of 0.7 V on VDD (11.8 mV), at ``clock_sram_160``
+near (47, 196) um, and 1.72% on VSS (12.1 mV), at ``clock_sram_158`` near
+(47, 140) um (run s11). Both are within the 3% limit. The top's own drop to the straps comes on top of these
 figures.

@@ -13,13 +13,17 @@ is one flat ASAP7 level, `exedra_llr`, with 24 SRAM macros, core_clk at
 
 ## Status
 
-The RTL at the head of main is **not signed off**. Commit 497c0fe mended
-seven defects of the retry core and its register port, seen in simulation
-at the ports, and added a check of `scan_en` in capture. The last
-signed-off layout, that of sign-off run s8, is of the earlier RTL of
-c608049, so it no longer stands for the design. The layout of the mended
-RTL (m9) has been started and has not reached a sign-off run. Release 1.0
-is not made.
+The design is **signed off** on the RTL at the head of main: sign-off run
+s11, `make signoff THREADS=12` on the layout of run m9 at commit fe8315e,
+ended in SIGNOFF PASS in func, shift and capture at the slow, typical and
+fast corners, with the lock compared and the views committed at fe8315e
+rebuilt. Setup is met by 10.0 ps at the slow corner and hold by 2.4 ps at
+the fast corner. The project's checks pass on the same layout:
+check-reset-x, check-occ, check-scan, check_floorplan, check_clocks and
+check-scan-enable (`runs/s11/`). Commit 497c0fe mended seven defects of
+the retry core and its register port, seen in simulation at the ports,
+and the flow gained a check of `scan_en` in capture. Release 1.0 is not
+made (below).
 
 The mends are listed below. Each has a testbench phase that fails on the
 RTL before 497c0fe and passes on it (`runs/bench.rst`, section 5).
@@ -38,17 +42,28 @@ No run before timed the fall of `scan_en` in capture, which starts each
 OCC's two pulses and reaches every scan enable and clock gate test enable.
 `make check-scan-enable` (`scripts/check_scan_enable.tcl`, integration
 notes, section 5) now holds that fall against each OCC's launch pulse, at
-the slow corner with extracted parasitics, and is part of `make signoff`.
-It has not yet run on a final layout. On m9's detailed route (d12) with
-the flow's extraction it gives 330.7 ps of margin on core_clk and 1,384.2
-ps on link_clk (`runs/m9/scan_enable.txt`). The fall reaches the worst pin
+the slow corner with the sign-off parasitics, and is part of `make
+signoff`. On s11's layout it passes with 331.5 ps of margin on core_clk and
+1,383.7 ps on link_clk (`runs/s11/check_scan_enable.txt`). The fall reaches the worst pin
 2,651 ps after the port, because the flow buffers `scan_en` as a chain of
 about 30 BUFx24, each driving some 50 pins and the next buffer
 (`runs/m9/scan_enable_path.txt`); a tree would leave far more margin.
 
-M9_STATUS
+How s11's layout was made: m9 is `make route THREADS=8 ROUTE_CORES=8` in a
+clean clone of 497c0fe with an empty build folder and an empty HOME, which
+reached detailed route in 70 minutes at -59.5 ps extracted (d12). A timing
+probe on d12 fitted the ECO rounds' wire values to the extracted stage
+delays (C27, det11), and the clone was pulled to 320212a, whose rounds
+use them, and went on with `make gds THREADS=8 ROUTE_CORES=8`: the four
+rounds read +0.4, -4.1, +10.0 and +10.0 ps with hold +1.1 to +4.5 ps, each
+routed in one try (e39 to e42, 2 hours). The pull changed, for the stages
+before the ECO, only the file that had held the ECO settings and the
+stamp format, so their stamps were written again instead of the stages
+run again. The views were then built, committed (fe8315e) and the clone
+pulled to that commit before `make signoff THREADS=12` (s11, 19 minutes,
+then the project's checks). `runs/README.rst` has the run table.
 
-The last signed-off layout, of the RTL of c608049: sign-off run s8, a
+The earlier signed-off layout, of the RTL of c608049: sign-off run s8, a
 whole `signoff run signoff/exedra_llr.toml --record` by `make signoff` at
 commit 4ed5396 on the layout of runs p14 to e18, ended in SIGNOFF PASS in
 func, shift and capture at the slow, typical and fast corners, with the
@@ -57,10 +72,12 @@ met by 17.6 ps at the slow corner and hold by 3.4 ps at the fast corner.
 The project's checks passed on the same layout: check-reset-x, check-occ,
 check-scan, check_floorplan and check_clocks (`runs/s8/`).
 
-`make signoff` has not yet given a signed-off layout from a clean clone
-either. The clean-clone runs so far each
-stopped on a flow finding, written up in `doc/design_review.rst` and
-`runs/README.rst`; C20 to C26 are fixed, C27 is open:
+Release 1.0 is not made, because `make signoff` has not yet given a
+signed-off layout in one go from a clean clone: m9 was pulled to a new
+commit twice on its way, and `make signoff RELEASE=1` has not been run.
+The clean-clone runs before m9 each stopped on a flow finding, written up
+in `doc/design_review.rst` and `runs/README.rst`; C20 to C27 are fixed,
+the last by 320212a, which m9's ECO rounds used:
 
 - m0 (345dffb) and m1, m2 (2f1de75) made layouts of their own, because
   the tree repair stage mirrored a different number of cells from one
@@ -99,7 +116,7 @@ pulled to 1b22d2e before its ECO rounds, is the first run with every fix.
 It reached detailed route with no marker at -68.0 ps extracted (d11)
 and GDS after four ECO rounds at -16.7 ps of setup, hold +4.8 ps (e33 to
 e36), so it was not taken to sign-off. Its rounds repaired setup on
-figures that their routes did not keep (C27, open): the setup repair
+figures that their routes did not keep (C27): the setup repair
 stops after two passes, and it times the nets of each cell that it
 resizes on a Steiner estimate, though those nets keep their wires (e35:
 +10.3 ps in the repair, -16.8 ps routed, the worst path through a 77-pin
@@ -183,10 +200,12 @@ What the passes changed, by finding (`doc/design_review.rst`):
 
 Still open:
 
-- A layout of the RTL at the head of main, its whole sign-off run and
-  the project's checks on it, `make check-scan-enable` among them (m9,
-  above). Until then the views in `handoff/` and every layout figure
-  below are of s8's layout and the earlier RTL.
+- Release 1.0: a `make signoff RELEASE=1` in one go from a clean clone
+  (above). With the flow as it stands, m9 took 70 minutes to detailed
+  route, 2 hours of ECO rounds and 30 minutes of views and sign-off, so
+  such a run now fits in one session of this machine.
+- `scan_en` reaches its far pins through a chain of buffers (above): the
+  check passes with 331.5 ps on core_clk, and a tree would widen that.
 - The Murphi protocol models (`make model`) were not run again after
   497c0fe. Their replay timer may expire in any state with flits
   outstanding, which covers the states in which the mended timer fires,
@@ -199,14 +218,10 @@ Still open:
   the top reads up to 19.7 ps more hold slack than flat, so the top
   should keep 20 ps of hold margin there (`doc/integration.rst`, section
   1.3).
-- A signed-off layout from `make signoff` in one go from a clean clone
-  (C20 to C27): m7, the first clean-clone run with the fixes of C20 to
-  C26, reached GDS at -16.7 ps of setup, because its ECO rounds repaired
-  setup on Steiner estimates of the nets that they resize (C27). The fix
-  of 320212a is being tried in m9's ECO rounds (above); nets of over 40
-  pins still read about 20% low on the estimates. Two clean clones
-  repeat exactly through the first ECO round (det9, m7 and m8); the
-  later rounds have not been compared.
+- The ECO rounds' wire values fit the extracted stage delays on the
+  whole, but nets of over 40 pins still read about 20% low on the
+  estimates (C27). Two clean clones repeat exactly through the first ECO
+  round (det9, m7 and m8); the later rounds have not been compared.
 - The rx throughput of the bench is 999 flits per 1,000 link cycles,
   exactly the limit (below).
 
@@ -219,34 +234,33 @@ through a sign-off run. The abstract check passes, as above. Capture mode
 timing and its exceptions are recorded in `runs/capture_timing.rst`.
 Release 1.0 is not made (`doc/release_notes.rst`).
 
-The layout figures below come from sign-off run s8 and the project's
-checks on s8's layout (commit 4ed5396), which is of the RTL of c608049,
-not of the RTL at the head of main. The bench, coverage and mutant figures
-come from `make test` at commit 8a1549d, on the RTL at the head. Timing
-rests on the typical-only SRAM views with a 10% derate, so it is an
-estimate.
+The figures below come from sign-off run s11 and the project's checks on
+its layout (`make signoff` at commit fe8315e, RTL of 497c0fe) unless
+marked. Timing rests on the typical-only SRAM views with a 10% derate, so
+it is an estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; frozen, antenna, levels, faults and record not applicable | run s8 |
-| Setup, slowest corner | met | +17.6 ps in func and capture; shift +4,370.7 ps | run s8 |
-| Hold, fastest corner | met | +3.4 ps in func, shift and capture | run s8 |
-| Clock insertion and skew | 350 ps, 80 ps | routed, func: core_clk 284.4 to 328.9 ps, skew 44.5 ps; link_clk 242.1 to 271.8 ps, 29.7 ps; cfg_clk 258.1 to 294.0 ps, 35.9 ps (pass; capture passes too) | `scripts/check_clocks.tcl` on the final layout with the parasitics of s8 |
-| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 17.5 ps, switch 19.2 ps, register 3.1 ps (slow corner) | run s8 |
-| Static IR drop | 3% per rail | 1.51% VDD, 1.51% VSS | run s8 |
-| Power on the workload | no limit | 258.2 mW (estimate, typical-only SRAM views) | run s8 |
-| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s8 |
-| Gate simulation, equivalence, RTL comparison | pass | gatesim, equiv and rtl pass | run s8 |
-| Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | `make test` at 8a1549d, bench run `workload` |
-| Rx throughput | at least 999 data flits per 1,000 link cycles | 999 (1000 before f8f608f) | `make test` at 8a1549d, bench run `workload` |
-| ACK turnaround | at most 24 ns | 15 ns | `make test` at 8a1549d, bench run `ack_turnaround` |
-| Coverage | 90% of lines and branches | 99.4% of lines (952 of 958), 99.2% of branches (383 of 386) | `make test` at 8a1549d |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` at 8a1549d |
-| Size | about 56,000 logic cells (plan) | 63,361 cells in synthesis; 74,502 standard cells in the final layout, as the vt mix item of `scripts/check_floorplan.py` counts them | run s8 |
-| Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um); 55.98% utilization | run s8, `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 6.1% (4,553 of 74,502 standard cells) | `scripts/check_floorplan.py` on the final layout |
-| Scan | 16 chains within 5% | 827 to 828 flops a chain, 13,239 in all | `make check-scan` on the final netlist |
-| Global route | no overflow | 0 | run r16 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; frozen, antenna, levels, faults and record not applicable | run s11 |
+| Setup, slowest corner | met | +10.0 ps in func and capture; shift +4,340.3 ps | run s11 |
+| Hold, fastest corner | met | +2.4 ps in shift, +4.5 ps in func and capture | run s11 |
+| Clock insertion and skew | 350 ps, 80 ps | routed, func: core_clk 276.9 to 328.8 ps, skew 51.9 ps; link_clk 231.1 to 260.1 ps, 29.0 ps; cfg_clk 255.8 to 293.7 ps, 37.9 ps (pass; capture passes too) | `scripts/check_clocks.tcl` on the final layout with the parasitics of s11 |
+| Port registers against their clock's mean | 5% of the period or 30 ps | PCS 15.8 ps, switch 13.8 ps, register 3.2 ps (slow corner) | run s11 |
+| Static IR drop | 3% per rail | 1.69% VDD, 1.72% VSS | run s11 |
+| Power on the workload | no limit | 258.7 mW (estimate, typical-only SRAM views) | run s11 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | run s11 |
+| Gate simulation, equivalence, RTL comparison | pass | gatesim, equiv and rtl pass | run s11 |
+| Fall of `scan_en` before each OCC's launch pulse | before it (capture procedure, section 2) | 331.5 ps on core_clk, 1,383.7 ps on link_clk | `make check-scan-enable` on the final layout with the parasitics of s11 |
+| Tx throughput | at least 999 data flits per 1,000 link cycles | 1000 | run s11, bench run `workload` |
+| Rx throughput | at least 999 data flits per 1,000 link cycles | 999 (1000 before f8f608f) | run s11, bench run `workload` |
+| ACK turnaround | at most 24 ns | 15 ns | run s11, bench run `ack_turnaround` |
+| Coverage | 90% of lines and branches | 99.4% of lines (952 of 958), 99.2% of branches (383 of 386) | `make test` at 8a1549d, run s11 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` at 8a1549d, run s11 |
+| Size | about 56,000 logic cells (plan) | 63,796 cells in synthesis; 75,888 standard cells in the final layout, as the vt mix item of `scripts/check_floorplan.py` counts them | run s11 |
+| Outline | die at most 46,100 um2 | 46,072 um2 (core 177.984 by 248.400 um); 56.10% utilization | run s11, `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 6.4% (4,844 of 75,888 standard cells) | `scripts/check_floorplan.py` on the final layout |
+| Scan | 16 chains within 5% | 827 to 828 flops a chain, 13,246 in all | `make check-scan` on the final netlist |
+| Global route | no overflow | 0 | run r22 |
 
 The rx figure of the bench is 999 since f8f608f: sublink 3 delivers one
 flit fewer (2,499 of 2,500) in the 10,000-cycle window, and no flit is
