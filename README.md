@@ -211,13 +211,6 @@ Still open:
   outstanding, which covers the states in which the mended timer fires,
   and they hold no event counters or register port, so the mends do not
   change them.
-- The abstract check (`make check-abstract`) passes since 2f1de75 on the
-  views of the final layout (run a1), with a late and an early Liberty
-  model for each mode and corner that carry the block's derates (design
-  review, C19). One port stands beyond 5.8 ps: at `link_rst_n` in shift
-  the top reads up to 19.7 ps more hold slack than flat, so the top
-  should keep 20 ps of hold margin there (`doc/integration.rst`, section
-  1.3).
 - The ECO rounds' wire values fit the extracted stage delays on the
   whole, but nets of over 40 pins still read about 20% low on the
   estimates (C27). Two clean clones repeat exactly through the first ECO
@@ -228,9 +221,13 @@ Still open:
 The views for the top (`handoff/`: LEF, Liberty models of func, shift
 and capture at the slow and fast corners, and the three SDCs) are built
 by `make handoff-views` from the final layout and compared by sign-off
-under `[[rebuilt]]`: the LEF and SDCs passed that comparison in s8; the
-Liberty models were written again at 2f1de75 and have not yet been
-through a sign-off run. The abstract check passes, as above. Capture mode
+under `[[rebuilt]]`: the views of m9's layout, committed at fe8315e,
+passed that comparison in s11, and the abstract check (`make
+check-abstract`, run a2) passes on them with a late and an early Liberty
+model for each mode and corner that carry the block's derates (design
+review, C19): top minus flat is within 8.5 ps on every port, the most at
+`link_rst_n` in shift, where the top should keep 10 ps of hold margin
+(`doc/integration.rst`, section 1.3). Capture mode
 timing and its exceptions are recorded in `runs/capture_timing.rst`.
 Release 1.0 is not made (`doc/release_notes.rst`).
 
