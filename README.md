@@ -20,7 +20,7 @@ fast corners, with the lock compared and the views committed at fe8315e
 rebuilt. Setup is met by 10.0 ps at the slow corner and hold by 2.4 ps at
 the fast corner. The project's checks pass on the same layout:
 check-reset-x, check-occ, check-scan, check_floorplan, check_clocks and
-check-scan-enable (`runs/s11/`). Commit 497c0fe mended seven defects of
+check-scan-enable, and check-abstract passes on its views (`runs/s11/`). Commit 497c0fe mended seven defects of
 the retry core and its register port, seen in simulation at the ports,
 and the flow gained a check of `scan_en` in capture. Release 1.0 is not
 made (below).
@@ -43,9 +43,9 @@ OCC's two pulses and reaches every scan enable and clock gate test enable.
 `make check-scan-enable` (`scripts/check_scan_enable.tcl`, integration
 notes, section 5) now holds that fall against each OCC's launch pulse, at
 the slow corner with the sign-off parasitics, and is part of `make
-signoff`. On s11's layout it passes with 331.5 ps of margin on core_clk and
-1,383.7 ps on link_clk (`runs/s11/check_scan_enable.txt`). The fall reaches the worst pin
-2,651 ps after the port, because the flow buffers `scan_en` as a chain of
+signoff`. On s11's layout it passes with 331.5 ps of margin on core_clk
+and 1,383.7 ps on link_clk (`runs/s11/check_scan_enable.txt`). The fall
+reaches the worst pin 2,651 ps after the port, because the flow buffers `scan_en` as a chain of
 about 30 BUFx24, each driving some 50 pins and the next buffer
 (`runs/m9/scan_enable_path.txt`); a tree would leave far more margin.
 
